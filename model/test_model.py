@@ -1,6 +1,9 @@
+import filecmp
 import os
 import random
+import subprocess
 import sys
+import tempfile
 import traceback
 
 import numpy as np
@@ -9,6 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import tdec_model as tm  # noqa: E402
 
 TYPED_SIZES = sorted(tm.QPP_TABLE)
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+CASES_DIR = os.path.join(MODEL_DIR, "..", "tests", "cases")
 
 
 # SCALAR REFERENCE OF ONE ENGINE
@@ -254,6 +259,34 @@ def test_metric_width_saturated():
         print(f"  10 bits: {err}")
     else:
         raise AssertionError("10-bit metrics did not overflow")
+
+
+def test_case_file_fields():
+    # header fields sliced out of the line text, then the block decoded again
+    lines = open(os.path.join(CASES_DIR, "small.in.hex")).read().split()
+    outs = open(os.path.join(CASES_DIR, "small.out.hex")).read().split()
+    assert lines[-1] == "f" * 45 and outs[-1] == "fff"
+    assert all(len(line) == 45 for line in lines) and all(len(o) == 3 for o in outs)
+    bits = bin(int(lines[0], 16))[2:].zfill(180)
+    assert bits[:3] == "000"
+    f2, f1, K, first = int(bits[3:13], 2), int(bits[13:22], 2), int(bits[22:35], 2), bits[35]
+    assert (K, f1, f2, first) == (40, 3, 10, "1"), (K, f1, f2, first)
+    beats = [int(line, 16) & ((1 << 144) - 1) for line in lines[:6]]
+    out = tm.output_beats(tm.decode_block(beats, K, f1, f2, 6))
+    expected = [int(o, 16) for o in outs[:5]]
+    assert [v & 0xFF for v in expected] == out
+    assert [v >> 8 for v in expected] == [0, 0, 0, 0, 1]
+
+
+def test_cases_current():
+    # the committed vectors must be what the generator writes now
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, os.path.join(MODEL_DIR, "gen_cases.py"), folder],
+                       check=True, stdout=subprocess.DEVNULL)
+        names = sorted(os.listdir(folder))
+        match, mismatch, missing = filecmp.cmpfiles(CASES_DIR, folder, names, shallow=False)
+        assert not mismatch and not missing, (mismatch, missing)
+        print(f"  {len(match)} files in tests/cases match the generator")
 
 
 def main():

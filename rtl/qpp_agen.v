@@ -1,0 +1,305 @@
+// QPP read and write address generators with the write-side replay buffer.
+module qpp_agen #(
+  parameter WIN = 20
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        cfg_load,
+  input  wire [9:0]  cfg_size,
+  input  wire [8:0]  cfg_f1,
+  input  wire [9:0]  cfg_f2,
+  output wire        cfg_ready,
+  input  wire        rd_start,
+  input  wire        rd_half,
+  input  wire        rd_last,
+  output wire        rd_valid,
+  output wire [9:0]  rd_word,
+  output wire [2:0]  rd_q,
+  output wire [2:0]  rd_c1,
+  output wire [2:0]  rd_c2,
+  input  wire        wr_valid,
+  output wire [2:0]  wr_q,
+  output wire [2:0]  wr_c1,
+  output wire [2:0]  wr_c2,
+  output wire        wr_en,
+  output wire [9:0]  wr_addr,
+  output wire [31:0] wr_mask,
+  output wire        wr_hard,
+  output wire        wr_busy
+);
+
+  // BLOCK CONFIGURATION
+  reg [9:0] size_q;
+  reg [2:0] f1_low_q;
+  reg [2:0] f2_low_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_q   <= 10'd0;
+      f1_low_q <= 3'd0;
+      f2_low_q <= 3'd0;
+    end else if (cfg_load) begin
+      size_q   <= cfg_size;
+      f1_low_q <= cfg_f1[2:0];
+      f2_low_q <= cfg_f2[2:0];
+    end
+  end
+
+  // SET-UP DIVIDERS
+  // d(0) = f1 + f2 and the step increment 2*f2 are divided by S one quotient
+  // bit a cycle. The remainder is the word and the quotient modulo 8 the
+  // bank, which together are the value modulo K = 8*S.
+  wire [10:0] first_step = {2'b00, cfg_f1} + {1'b0, cfg_f2};
+  wire [10:0] step_incr  = {cfg_f2, 1'b0};
+
+  reg  [3:0]  div_count;
+  reg  [10:0] div_first_num;
+  reg  [10:0] div_incr_num;
+  reg  [9:0]  div_first_rem;
+  reg  [9:0]  div_incr_rem;
+  reg  [2:0]  div_first_quo;
+  reg  [2:0]  div_incr_quo;
+  reg         ready_q;
+
+  wire [10:0] first_trial = {div_first_rem, div_first_num[10]};
+  wire [10:0] incr_trial  = {div_incr_rem, div_incr_num[10]};
+  wire [11:0] first_diff  = {1'b0, first_trial} - {2'b00, size_q};
+  wire [11:0] incr_diff   = {1'b0, incr_trial} - {2'b00, size_q};
+  wire        first_fits  = ~first_diff[11];
+  wire        incr_fits   = ~incr_diff[11];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_count     <= 4'd0;
+      div_first_num <= 11'd0;
+      div_incr_num  <= 11'd0;
+      div_first_rem <= 10'd0;
+      div_incr_rem  <= 10'd0;
+      div_first_quo <= 3'd0;
+      div_incr_quo  <= 3'd0;
+      ready_q       <= 1'b0;
+    end else if (cfg_load) begin
+      div_count     <= 4'd11;
+      div_first_num <= first_step;
+      div_incr_num  <= step_incr;
+      div_first_rem <= 10'd0;
+      div_incr_rem  <= 10'd0;
+      ready_q       <= 1'b0;
+    end else if (div_count != 4'd0) begin
+      div_count     <= div_count - 4'd1;
+      div_first_num <= {div_first_num[9:0], 1'b0};
+      div_incr_num  <= {div_incr_num[9:0], 1'b0};
+      div_first_rem <= first_fits ? first_diff[9:0] : first_trial[9:0];
+      div_incr_rem  <= incr_fits ? incr_diff[9:0] : incr_trial[9:0];
+      div_first_quo <= {div_first_quo[1:0], first_fits};
+      div_incr_quo  <= {div_incr_quo[1:0], incr_fits};
+      ready_q       <= (div_count == 4'd1);
+    end
+  end
+
+  assign cfg_ready = ready_q;
+
+  // c2 = f2*S mod 8, a 3-bit product
+  wire [2:0] c2_product = f2_low_q * size_q[2:0];
+  wire [2:0] c1_incr    = {f2_low_q[1:0], 1'b0};
+
+  // READ GENERATOR
+  // pi(t) and d(t) are kept as (bank, word) pairs with the word below S:
+  // pi(t+1) = pi(t) + d(t), d(t+1) = d(t) + 2*f2, each a word add with one
+  // conditional subtract of S and a 3-bit bank add taking the carry. The
+  // natural order runs the same recursion with d = (0, 1) and no increment.
+  reg       running_q;
+  reg       half_q;
+  reg       last_q;
+  reg [9:0] step_q;
+  reg [9:0] word_q;
+  reg [2:0] bank_q;
+  reg [9:0] delta_word_q;
+  reg [2:0] delta_bank_q;
+  reg [2:0] c1_q;
+
+  wire [9:0] incr_word = half_q ? div_incr_rem : 10'd0;
+  wire [2:0] incr_bank = half_q ? div_incr_quo : 3'd0;
+  wire [2:0] c1_step   = half_q ? c1_incr : 3'd0;
+
+  wire [10:0] word_sum   = word_q + delta_word_q;
+  wire [11:0] word_diff  = {1'b0, word_sum} - {2'b00, size_q};
+  wire        word_wrap  = ~word_diff[11];
+  wire [9:0]  word_next  = word_wrap ? word_diff[9:0] : word_sum[9:0];
+  wire [2:0]  bank_next  = bank_q + delta_bank_q + {2'b00, word_wrap};
+
+  wire [10:0] delta_sum  = delta_word_q + incr_word;
+  wire [11:0] delta_diff = {1'b0, delta_sum} - {2'b00, size_q};
+  wire        delta_wrap = ~delta_diff[11];
+  wire [9:0]  delta_next = delta_wrap ? delta_diff[9:0] : delta_sum[9:0];
+  wire [2:0]  dbank_next = delta_bank_q + incr_bank + {2'b00, delta_wrap};
+
+  wire        final_step = (step_q == size_q - 10'd1);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q    <= 1'b0;
+      half_q       <= 1'b0;
+      last_q       <= 1'b0;
+      step_q       <= 10'd0;
+      word_q       <= 10'd0;
+      bank_q       <= 3'd0;
+      delta_word_q <= 10'd0;
+      delta_bank_q <= 3'd0;
+      c1_q         <= 3'd1;
+    end else if (rd_start) begin
+      running_q    <= 1'b1;
+      half_q       <= rd_half;
+      last_q       <= rd_last;
+      step_q       <= 10'd0;
+      word_q       <= 10'd0;
+      bank_q       <= 3'd0;
+      delta_word_q <= rd_half ? div_first_rem : 10'd1;
+      delta_bank_q <= rd_half ? div_first_quo : 3'd0;
+      c1_q         <= rd_half ? f1_low_q : 3'd1;
+    end else if (running_q) begin
+      running_q    <= ~final_step;
+      step_q       <= step_q + 10'd1;
+      word_q       <= word_next;
+      bank_q       <= bank_next;
+      delta_word_q <= delta_next;
+      delta_bank_q <= dbank_next;
+      c1_q         <= c1_q + c1_step;
+    end
+  end
+
+  wire [2:0] c2_now = half_q ? c2_product : 3'd0;
+
+  assign rd_valid = running_q;
+  assign rd_word  = word_q;
+  assign rd_q     = bank_q;
+  assign rd_c1    = c1_q;
+  assign rd_c2    = c2_now;
+
+  // REPLAY BUFFER
+  // Entry t mod 128 keeps the word and bank of read step t. c1 is not kept
+  // because it depends only on t mod 4.
+  reg [12:0] replay [0:127];
+
+  always @(posedge clk) begin
+    if (running_q) begin
+      replay[step_q[6:0]] <= {bank_q, word_q};
+    end
+  end
+
+  // WRITE ORDER
+  // The engines return each window from its highest offset down. next_pos
+  // is the step whose entry the head loads when the current write is taken.
+  localparam [10:0] WIN_ONE = WIN;
+  localparam [10:0] WIN_TWO = 2 * WIN;
+
+  wire [9:0]  first_top  = ({1'b0, size_q} > WIN_ONE) ? (WIN_ONE[9:0] - 10'd1) : (size_q - 10'd1);
+
+  reg         head_valid_q;
+  reg         busy_q;
+  reg  [9:0]  head_word_q;
+  reg  [2:0]  head_bank_q;
+  reg  [2:0]  head_c1_q;
+  reg         next_valid_q;
+  reg  [9:0]  next_pos_q;
+  reg  [9:0]  next_base_q;
+
+  // following position after (pos, base)
+  function [20:0] follow;
+    input [9:0] pos;
+    input [9:0] base;
+    input [9:0] size;
+    reg   [10:0] new_base;
+    reg   [10:0] new_end;
+    reg   [10:0] top;
+    begin
+      new_base = {1'b0, base} + WIN_ONE;
+      new_end  = {1'b0, base} + WIN_TWO;
+      top      = (new_end > {1'b0, size}) ? ({1'b0, size} - 11'd1) : (new_end - 11'd1);
+      if (pos != base) begin
+        follow = {1'b1, pos - 10'd1, base};
+      end else if (new_base < {1'b0, size}) begin
+        follow = {1'b1, top[9:0], new_base[9:0]};
+      end else begin
+        follow = {1'b0, pos, base};
+      end
+    end
+  endfunction
+
+  wire        take       = wr_valid & head_valid_q;
+  wire        head_start = running_q & (step_q == first_top);
+  wire [20:0] follow_first = follow(first_top, 10'd0, size_q);
+  wire [20:0] follow_next  = follow(next_pos_q, next_base_q, size_q);
+  wire [12:0] replay_out   = replay[next_pos_q[6:0]];
+  wire [2:0]  c1_offset    = c1_step * {1'b0, next_pos_q[1:0]};
+  wire [2:0]  next_c1      = (half_q ? f1_low_q : 3'd1) + c1_offset;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q       <= 1'b0;
+      head_valid_q <= 1'b0;
+      head_word_q  <= 10'd0;
+      head_bank_q  <= 3'd0;
+      head_c1_q    <= 3'd1;
+      next_valid_q <= 1'b0;
+      next_pos_q   <= 10'd0;
+      next_base_q  <= 10'd0;
+    end else if (rd_start) begin
+      busy_q       <= 1'b1;
+      head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else if (head_start) begin
+      head_valid_q <= 1'b1;
+      head_word_q  <= word_q;
+      head_bank_q  <= bank_q;
+      head_c1_q    <= c1_q;
+      next_valid_q <= follow_first[20];
+      next_pos_q   <= follow_first[19:10];
+      next_base_q  <= follow_first[9:0];
+    end else if (take) begin
+      busy_q       <= next_valid_q;
+      head_valid_q <= next_valid_q;
+      head_word_q  <= replay_out[9:0];
+      head_bank_q  <= replay_out[12:10];
+      head_c1_q    <= next_c1;
+      next_valid_q <= follow_next[20];
+      next_pos_q   <= follow_next[19:10];
+      next_base_q  <= follow_next[9:0];
+    end
+  end
+
+  assign wr_q    = head_bank_q;
+  assign wr_c1   = head_c1_q;
+  assign wr_c2   = c2_now;
+  assign wr_busy = busy_q;
+
+  // BANK WRITE
+  // Extrinsics go to bits 13:6 of word w. Hard decisions are packed 32 to a
+  // word from word 768 on, one bit written per position.
+  reg        wr_en_q;
+  reg        wr_hard_q;
+  reg [9:0]  wr_addr_q;
+  reg [31:0] wr_mask_q;
+
+  wire [31:0] hard_bit = 32'd1 << head_word_q[4:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en_q   <= 1'b0;
+      wr_hard_q <= 1'b0;
+      wr_addr_q <= 10'd0;
+      wr_mask_q <= 32'd0;
+    end else begin
+      wr_en_q   <= take;
+      wr_hard_q <= last_q;
+      wr_addr_q <= last_q ? {5'b11000, head_word_q[9:5]} : head_word_q;
+      wr_mask_q <= last_q ? hard_bit : 32'h0000_3FC0;
+    end
+  end
+
+  assign wr_en   = wr_en_q;
+  assign wr_addr = wr_addr_q;
+  assign wr_mask = wr_mask_q;
+  assign wr_hard = wr_hard_q;
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/qpp_agen.v
+tests/unit/qpp_agen_tb.sv

@@ -1,0 +1,666 @@
+===============================
+Corcovado-TDEC interface
+===============================
+
+The decoder takes LTE turbo code blocks on a 144-bit LLR stream in the core
+clock ``clk``, returns the decoded bits eight at a time on a second stream in
+``clk``, and is set up and observed over APB3 in ``pclk``. The two clocks are
+asynchronous. This note gives what is seen at the ports and registers, and the
+outcome wherever two requests can meet on one address or resource.
+
+Top-level ports
+===============
+
+Budgets are input and output delays in ``func`` mode, relative to the port's
+clock. In ``shift`` mode every port has 10 ns. Ports are driven by
+``sg13g2_buf_4`` and load 15 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 9 9 51
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``pclk``
+     - in
+     - 1
+     -
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     -
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``llr_valid``
+     - in
+     - 1
+     - clk
+     - 4.0 ns
+     - LLR beat offered
+   * - ``llr_ready``
+     - out
+     - 1
+     - clk
+     - 4.0 ns
+     - LLR beat accepted when both are 1
+   * - ``llr_first``
+     - in
+     - 1
+     - clk
+     - 4.0 ns
+     - header beat (beat 0 of a block)
+   * - ``llr_data``
+     - in
+     - 144
+     - clk
+     - 4.0 ns
+     - eight lanes of {parity 2, parity 1, systematic}
+   * - ``llr_size``
+     - in
+     - 13
+     - clk
+     - 4.0 ns
+     - K, read on header beats only
+   * - ``llr_f1``
+     - in
+     - 9
+     - clk
+     - 4.0 ns
+     - QPP f1, read on header beats only
+   * - ``llr_f2``
+     - in
+     - 10
+     - clk
+     - 4.0 ns
+     - QPP f2, read on header beats only
+   * - ``dec_valid``
+     - out
+     - 1
+     - clk
+     - 5.0 ns
+     - output beat offered
+   * - ``dec_ready``
+     - in
+     - 1
+     - clk
+     - 5.0 ns
+     - output beat taken when both are 1
+   * - ``dec_data``
+     - out
+     - 8
+     - clk
+     - 5.0 ns
+     - eight decoded bits
+   * - ``dec_last``
+     - out
+     - 1
+     - clk
+     - 5.0 ns
+     - last beat of a block
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - 9.0 ns
+     - byte address, bits [1:0] ignored
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - pclk
+     - 9.0 ns
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - 9.0 ns
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - 9.0 ns
+     - read data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - pclk
+     - 9.0 ns
+     - access completion and error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 5.0 ns
+     - scan shift enable, 0 in operation
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static
+     - bypasses the reset synchronizers, 0 in operation
+   * - ``scan_in``
+     - in
+     - 9
+     - see note
+     - 5.0 ns
+     - chains 0 to 7 in ``clk``, chain 8 in ``pclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - see note
+     - 5.0 ns
+     - as ``scan_in``
+
+The chains are stitched after placement. In the RTL ``scan_out`` is driven 0
+and ``scan_in`` is unused.
+
+LLR input stream
+================
+
+A beat is transferred on a rising ``clk`` edge at which ``llr_valid`` and
+``llr_ready`` are both 1. The source holds a beat until it is transferred.
+LLRs are 6-bit two's complement, positive for a logical 0.
+
+A block of K bits is S+1 beats, with S = K/8:
+
+* Beat 0 is the header. It has ``llr_first`` = 1 and carries K on
+  ``llr_size`` and the interleaver coefficients on ``llr_f1`` and ``llr_f2``.
+  These three fields are ignored on every other beat.
+* Beat t (t = 0 to S-1) carries in lane i the three values of position
+  i*S+t, so the header beat is also the first data beat.
+* Beat S carries the tail.
+
+.. list-table:: Data beat, lane i = ``llr_data[18i+17:18i]``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits of the lane
+     - value
+   * - [5:0]
+     - systematic, d(0) of position i*S+t
+   * - [11:6]
+     - parity 1, d(1) of position i*S+t
+   * - [17:12]
+     - parity 2, d(2) of position i*S+t (second encoder, interleaved order)
+
+.. list-table:: Tail beat
+   :header-rows: 1
+   :widths: 20 80
+
+   * - lanes
+     - value
+   * - lane m, m = 0 to 3
+     - d(0), d(1), d(2) of index K+m in bits [5:0], [11:6], [17:12]
+   * - lanes 4 to 7
+     - ignored
+
+The values d(0), d(1), d(2) are those of 3GPP TS 36.212, section 5.1.3.2, and
+the tail follows section 5.1.3.2.2.
+
+K must be one of the 188 sizes of the standard's interleaver table: 40 to 512
+in steps of 8, 528 to 1,024 in steps of 16, 1,056 to 2,048 in steps of 32, or
+2,112 to 6,144 in steps of 64. The coefficients are used as given, with
+pi(i) = (f1*i + f2*i*i) mod K.
+
+``llr_ready`` is 1 except in two cases. It is 0 while the core is in reset,
+from ``rst_n`` falling until the synchronized release two or three ``clk``
+edges after ``rst_n`` rises. It is also 0 from the transfer of a block's tail beat until
+that block's decoding has ended, because the banks then hold that block. The
+cycle in which it returns to 1 after decoding is not part of the interface.
+A block is therefore loaded at one beat per cycle while the previous block's
+output runs.
+
+Decoded output stream
+=====================
+
+A beat is transferred on a rising ``clk`` edge at which ``dec_valid`` and
+``dec_ready`` are both 1. Once raised, ``dec_valid`` stays 1 and ``dec_data``
+and ``dec_last`` stay stable until the transfer. ``dec_valid`` may drop
+between beats.
+
+Each block of K bits gives K/8 beats in natural order. Beat n holds bits 8n to
+8n+7 of the block, bit 8n in ``dec_data[0]``. A decoded 1 is a logical 1.
+``dec_last`` is 1 on beat K/8-1 only. Blocks leave in the order in which they
+were loaded, and only blocks whose S+1 beats were all accepted give output.
+
+A sink that holds ``dec_ready`` low stalls only the output. The next block
+still loads, and its decoding starts when the stalled output has ended.
+
+Stream errors
+=============
+
+A header is expected after reset and after a block's tail beat. The errors
+below never hang the stream and never touch a correctly framed block before or
+after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - case
+     - outcome
+     - counter
+   * - header with K outside the 188 sizes
+     - rejected. The header and every beat up to the next ``llr_first`` are
+       consumed with ``llr_ready`` = 1 and give no output
+     - HDR_REJECT + 1
+   * - beat without ``llr_first`` while a header is expected
+     - dropped
+     - BEAT_DROP + 1 per beat
+   * - ``llr_first`` before a block's S+1 beats are in (the tail position
+       included)
+     - the block is aborted and gives no output. The new beat is taken as a
+       header and checked like any other
+     - ABORTED + 1
+   * - f1, f2 not the standard's pair for K (for example f1 = f2 = 0)
+     - decoded with the coefficients as given. The block gives exactly K/8
+       beats with ``dec_last``, whose bits are meaningless. The next block is
+       decoded correctly
+     - none
+
+Beats consumed after a rejected header are not counted in BEAT_DROP.
+
+Registers
+=========
+
+The registers are 32 bits wide at byte addresses, with ``paddr[1:0]`` ignored.
+They live in the ``clk`` domain and are reset by ``rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 8 13 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x7DEC0100
+     - constant
+   * - 0x004
+     - ITER
+     - RW
+     - 6
+     - [3:0] iteration count I, 1 to 8. A write whose whole ``pwdata`` is
+       outside 1 to 8 completes with ``pslverr`` = 1 and changes nothing
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] loading, [1] decoding, [2] outputting, [3] header expected
+   * - 0x00C
+     - BLOCKS
+     - RO
+     - 0
+     - [15:0] blocks decoded and fully output, wraps
+   * - 0x010
+     - HDR_REJECT
+     - RO
+     - 0
+     - [15:0] headers rejected for an illegal K, wraps
+   * - 0x014
+     - BEAT_DROP
+     - RO
+     - 0
+     - [15:0] beats dropped without ``llr_first``, wraps
+   * - 0x018
+     - ABORTED
+     - RO
+     - 0
+     - [15:0] blocks cut short by ``llr_first``, wraps
+
+Unused bits read 0. A read of any other address, and a write to a read-only or
+unmapped address, completes with ``pslverr`` = 1 and ``prdata`` = 0 and
+changes nothing.
+
+The iteration count is latched for each block when its decoding starts. Each
+counter steps when its event is accepted on the stream: BLOCKS on the beat
+with ``dec_last``, HDR_REJECT on the rejected header, BEAT_DROP on each
+dropped beat and ABORTED on the ``llr_first`` beat that cuts a block short.
+STATUS[0] is 1 from the header to the tail beat, STATUS[1] during the
+half-iterations, STATUS[2] from the end of decoding to the ``dec_last``
+transfer, and STATUS[3] while the input waits for a header with no block being
+loaded and no rejected header pending. STATUS[0] and STATUS[2] can both be 1.
+
+APB access
+==========
+
+The APB side follows APB3 with wait states. Each access crosses into the
+``clk`` domain by a four-phase level handshake:
+
+1. When an access starts, the ``pclk`` side captures ``paddr``, ``pwrite`` and
+   ``pwdata`` into holding registers and raises a request.
+2. The ``clk`` side sees the request through a two-flop synchronizer, executes
+   the access in one ``clk`` cycle (a register write, or a capture of the read
+   data and the error flag) and raises an acknowledge.
+3. The ``pclk`` side sees the acknowledge through a two-flop synchronizer and
+   completes the access from its own registers. ``pready`` is 1 for exactly
+   one cycle, with ``pslverr`` and ``prdata``. It then drops the request.
+4. The ``clk`` side drops the acknowledge when the request has gone. A new
+   request is raised only after the ``pclk`` side has seen the acknowledge
+   drop.
+
+The ``pclk`` side takes an access at the edge that ends its setup phase. If
+it is still in reset at that edge, it takes the access at the first edge after
+it leaves reset, since APB holds the address and data until the access
+completes. The number of wait states depends on the phase between the clocks.
+At the nominal periods an access completes within 16 ``pclk`` cycles of its
+setup phase, which covers two synchronizers each way for the access and the
+return of the previous access's handshake. An access that completes with
+``pslverr`` = 0 has been executed exactly once.
+
+Resets
+======
+
+Each reset is asserted asynchronously in its own domain and released through a
+two-flop reset synchronizer (bypassed when ``test_mode`` = 1). Each reset also
+reaches the other domain through a two-flop synchronizer that delays its
+assertion as well as its release, so neither reset ever acts asynchronously on
+logic that the other clock is running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - clears
+     - leaves alone
+   * - ``rst_n``
+     - every ``clk``-domain state: the block being loaded, decoded or output
+       is dropped, counters go to 0, ITER to 6. ``llr_ready`` = 0 and
+       ``dec_valid`` = 0 during the reset
+     - the ``pclk`` side of the handshake, which refuses accesses while it
+       sees the core in reset. SRAM contents
+   * - ``presetn``
+     - the ``pclk`` side of the handshake (``pready`` = 0, request dropped).
+       The ``clk`` side drops its acknowledge and ignores requests from two or
+       three ``clk`` edges after ``presetn`` falls until two or three after it
+       rises
+     - every register, the streams and the block in progress
+
+Minimum lengths, so that each reset is seen by the other domain's
+synchronizer and the handshake has settled before release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - reset
+     - in ``clk`` cycles
+     - in ``pclk`` cycles
+   * - ``rst_n`` low
+     - at least 8
+     - at least 4
+   * - ``presetn`` low
+     - at least 8
+     - at least 4
+
+Outcomes around resets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - access pending when ``rst_n`` falls
+     - completes with ``pslverr`` = 1 once the ``pclk`` side sees the core
+       reset (two or three ``pclk`` edges), or with ``pslverr`` = 0 if it had
+       been executed before the reset. Either way the registers hold their
+       reset values after the reset
+   * - access starting while the ``pclk`` side sees the core in reset
+     - completes without wait states with ``pslverr`` = 1 and is never
+       executed
+   * - access whose setup phase ends at the first or second ``pclk`` edge
+       after ``rst_n`` rises
+     - refused as above
+   * - same at the third edge
+     - refused or executed, either is correct
+   * - same at the fourth edge or later
+     - executed normally
+   * - write pending when ``presetn`` falls
+     - takes effect entirely if its request reached the ``clk`` side before
+       that side saw the APB reset, otherwise never. No register is ever
+       written in part. The master sees no completion
+   * - access starting in the first cycles after ``presetn`` rises
+     - held with ``pready`` = 0 until both sides have left reset, then
+       executed normally
+   * - beat offered while ``rst_n`` is asserted or during its synchronized
+       release
+     - not accepted. After release the input expects a header
+   * - block being output when ``rst_n`` falls
+     - the output stops without ``dec_last``. The next beat is the first beat
+       of a later block
+   * - ``presetn`` alone during traffic
+     - no effect on the streams, registers or decoding
+
+Shared resources and ordering
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - LLR bank word, port A read and port B write in one cycle
+     - never in a correct schedule. Possible with a malformed f1, f2
+     - the read returns the word being written, with the write's bits where
+       the mask is set and the old bits elsewhere
+   * - LLR and parity banks in scan shift
+     - scan patterns on the wrapper registers
+     - every SRAM port is disabled while ``scan_en`` = 1, so nothing is read
+       or written
+   * - parity bank port
+     - parity load and engine read
+     - never meet, because loading and decoding never overlap
+   * - LLR banks during OUTPUT and the next LOAD
+     - OUTPUT reads words 768 to 791 on port A, LOAD writes words 0 to S-1 on
+       port B
+     - different ports and words, order free
+   * - block size during OUTPUT
+     - next header arrives while the previous block is output
+     - OUTPUT uses its own copy of K and S, unaffected
+   * - ITER, APB write and the start of decoding
+     - a write during loading or decoding
+     - a write completed before a block's tail beat is transferred applies to
+       that block. A write that starts after a block's first output beat
+       applies from the next block on. In between either is correct. ITER
+       reads back the written value at once
+   * - counter or STATUS read and its update
+     - read executed in the cycle of an event
+     - returns the value before or after the event, order free
+   * - ``llr_first`` inside a block
+     - header of a new block against the block being loaded
+     - the old block is aborted (see stream errors)
+
+Partition interface
+===================
+
+The partition ``siso_pair`` holds two engines (``u_engine0``, ``u_engine1``,
+module ``siso_engine``) and their parity banks (``u_parity0``, ``u_parity1``,
+module ``parity_bank``). Engine 0 is the western one. Inside the pair, engine
+0's east side meets engine 1's west side with the same register timing as
+between partitions. The notes below are for integration at the top.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset, asynchronous to the flops
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``
+     - in
+     - 8
+     - partition chains, west edge. Unused in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     - partition chains, east edge. Driven 0 in the RTL
+   * - ``rd_data0``, ``rd_data1``
+     - in
+     - 14
+     - read data of engine 0 and 1: [5:0] Ls, [13:6] La
+   * - ``wr_valid``
+     - out
+     - 1
+     - output strobe, both engines together
+   * - ``wr_ext0``, ``wr_ext1``
+     - out
+     - 8
+     - Le of engine 0 and 1
+   * - ``wr_hard0``, ``wr_hard1``
+     - out
+     - 1
+     - hard decision of engine 0 and 1
+   * - ``ld_valid``
+     - in
+     - 1
+     - parity load strobe
+   * - ``ld_addr``
+     - in
+     - 10
+     - parity word t
+   * - ``ld_par0``, ``ld_par1``
+     - in
+     - 12
+     - parity of engine 0 and 1: [5:0] parity 1, [11:6] parity 2
+   * - ``seq_start``
+     - in
+     - 1
+     - one-cycle pulse, starts a half-iteration
+   * - ``seq_block``
+     - in
+     - 1
+     - with ``seq_start``: first half-iteration of a block
+   * - ``seq_half``
+     - in
+     - 1
+     - 0 decoder 1 (natural order), 1 decoder 2 (interleaved)
+   * - ``seq_last``
+     - in
+     - 1
+     - last half-iteration, hard decisions instead of extrinsics
+   * - ``seq_size``
+     - in
+     - 10
+     - S
+   * - ``west_alpha_in``
+     - in
+     - 88
+     - alpha_in of engine 0
+   * - ``west_beta_out``
+     - out
+     - 88
+     - beta_out of engine 0
+   * - ``east_alpha_out``
+     - out
+     - 88
+     - alpha_out of engine 1
+   * - ``east_beta_in``
+     - in
+     - 88
+     - beta_in of engine 1
+
+Metric vectors carry state s in bits [11s+10 : 11s]. Every input port goes
+into a register first and every output port comes straight from a register.
+Inputs may arrive 6.0 ns after the clock edge, and outputs leave within
+3.7 ns. ``west_alpha_in``, ``east_beta_in`` and ``scan_in`` may also change
+0.3 ns before the partition's clock edge, and the partition pads those hold
+paths itself. ``rd_*``, ``wr_*``, ``ld_*`` and ``seq_*`` pins are on the north
+edge, ``west_*`` and ``scan_in`` on the west edge, ``east_*`` and
+``scan_out`` on the east edge. One pin set serves all four placements in
+orientation R0.
+
+Cycle timing
+------------
+
+E is the edge at which the partition's input register captures
+``seq_start`` = 1. ``seq_block``, ``seq_half``, ``seq_last`` and ``seq_size``
+are captured with it, and the top holds them stable for the whole
+half-iteration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - event
+   * - E-1
+     - the top's ``seq_start`` register rises
+   * - E
+     - ``seq_*`` captured
+   * - E+1
+     - ``west_beta_out`` and ``east_alpha_out`` show the engines' stored
+       metrics for decoder ``seq_half`` and hold them until E'+1 of the next
+       half-iteration
+   * - E+1+t
+     - parity bank address register holds word t
+   * - E+2
+     - ``west_alpha_in`` and ``east_beta_in`` captured. The engines keep these
+       values for the half-iteration
+   * - E+2+t
+     - ``rd_data0``/``rd_data1`` of step t captured (t = 0 to S-1, on
+       consecutive edges)
+   * - E+3+t
+     - step t, with its parity, reaches the branch metric inputs
+   * - at most E+S+3W+24
+     - the last ``wr_valid`` leaves the output register
+
+The stored metrics are those computed in the previous half-iteration of the
+same decoder, or zeros if there has been none since the last ``seq_block``.
+The top drives ``u_pair0``'s ``west_alpha_in`` with the start state {0,
+NEG x7} and ``u_pair3``'s ``east_beta_in`` with the tail metrics of decoder
+``seq_half``, both stable from before E+1 to the end of the half-iteration.
+
+``wr_valid`` is 1 with ``wr_ext*`` and ``wr_hard*`` for each of the S steps,
+in window order and, within a window, from its highest offset down to its
+lowest (window 0 gives offsets min(W,S)-1 down to 0, then window 1 follows).
+The output cycles depend only on S and W, and both engines of all four pairs
+give their outputs in the same cycles. The top writes ``wr_ext*`` back when
+``seq_last`` = 0 and ``wr_hard*`` when ``seq_last`` = 1.
+
+A parity load is captured in the input register and written into word
+``ld_addr`` of both parity banks on the next edge. Loads share the bank port
+with reads, so the top never loads while decoding.

@@ -1,0 +1,49 @@
+# CLOCKS
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Scan shift: the flops take their scan inputs, the clock gates are held open
+# and the parity banks are disabled.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DESIGN RULES
+set_max_fanout 8 [current_design]
+set_max_transition 2.5 [current_design]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# PORT BUDGETS
+# Every port is registered inside the partition. Inputs arrive at most 6.0 ns
+# after the clock and outputs leave within 3.7 ns, counted from the mean clock
+# arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set output_budget [expr {40.0 - 3.7}]
+
+# Read data, parity load and sequencer controls from the top
+set top_inputs [get_ports {rd_data0* rd_data1* ld_* seq_* rst_n scan_en test_mode}]
+set_input_delay {*}$core_clock -max 6.0 $top_inputs
+set_input_delay {*}$core_clock -min 0.0 $top_inputs
+
+# Edge metrics and scan data from the neighbour partitions
+# They cross a 40 um channel from a neighbour's register and may change 0.3 ns
+# before this partition's clock edge.
+set neighbour_inputs [get_ports {west_alpha_in* east_beta_in* scan_in*}]
+set_input_delay {*}$core_clock -max 6.0 $neighbour_inputs
+set_input_delay {*}$core_clock -min -0.3 $neighbour_inputs
+
+# Write data to the top, edge metrics and scan data to the neighbours
+set outputs [get_ports {wr_* west_beta_out* east_alpha_out* scan_out*}]
+set_output_delay {*}$core_clock -max $output_budget $outputs
+set_output_delay {*}$core_clock -min 0.0 $outputs

@@ -142,7 +142,9 @@ load of S+1 beats, a block in steady state takes::
 D is three windows of engine schedule (see below) plus the pipeline around
 it: the three cycles by which the read generator leads the partition, the
 engine's own latency, the three-cycle write path and one cycle between the
-last write and the next read. We plan D = 3W + 12.
+last write and the next read. We plan D = 3W + 12. Phase changes, and the
+output's read latency where OUTPUT outlasts the next LOAD, add a few cycles
+per block to the formula.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,7 @@ last write and the next read. We plan D = 3W + 12.
      - 56.6 Mbps
    * - cycles allowed by the 50 Mbps limit, 6,144 / 50 Mbps
      - 12,288
-   * - largest D within the limit, (12,288 - 769) / 12 - 768
+   * - largest D within the limit, (12,288 - 769) / 12 - 768, rounded down
      - 191
 
 The partition guarantees its last output by edge E + S + 3W + 24 (see the
@@ -169,7 +171,8 @@ that, D would be 3W + 29, which is 89 at W = 20 (11,053 cycles, 55.6 Mbps) and
 101 at W = 24. Both stay well inside 191. The testbench measures the
 steady-state interval between the first beats of consecutive blocks in a
 back-to-back run of 6,144-bit blocks and prints it as
-``FIGURE block_cycles``. Measured: to be measured.
+``FIGURE block_cycles``. The measured interval is to come from that run (to
+be measured).
 
 Read round trip
 ===============
@@ -273,8 +276,9 @@ candidates stays below 1024 in magnitude. We bound it as follows:
 * A compare adds the spread of its two metrics to the difference of their
   branch metrics, at most 576 + 192 = 768.
 
-768 is below 1024, so 11 bits suffice. A 10-bit metric only compares right
-below 512 and is exceeded, which saturated inputs reach. Near a start from
+768 is below 1024, so 11 bits suffice. A 10-bit metric compares right only
+below 512, and with saturated inputs a compare difference reaches 512, so
+10 bits are not enough. Near a start from
 {0, NEG x7} the spread can reach 256 + 2 x 192 = 640 before the third step, so
 the compare is at most 832 there, still below 1024. The model asserts that
 every compare difference and every spread stays below 1024, and a 10-bit
@@ -398,10 +402,9 @@ budget split is simple:
 
 * Inputs arrive at most 6.0 ns after the clock edge. With 0.3 ns of setup
   uncertainty the partition keeps 3.7 ns from pin to register.
-* Outputs leave at most 3.7 ns after the edge. The receiver keeps 6.0 ns,
-  minus its own uncertainty. Between neighbors that leaves about 2.3 ns for
-  40 um of wire, and between the network register and a partition it leaves
-  6.0 ns for the route down from the bank band.
+* Outputs leave at most 3.7 ns after the edge, so the receiver keeps 6.0 ns
+  after uncertainty. Between neighbors that leaves 2.3 ns for 40 um of wire.
+  From the network register down to a partition pin the top has 6.0 ns.
 * ``west_alpha_in``, ``east_beta_in`` and ``scan_in`` may change 0.3 ns before
   the partition's clock edge. A neighbor launches them over only 40 um of
   wire, so the partition pads these hold paths itself. The 0.3 ns covers the
@@ -439,11 +442,16 @@ at W = 20, most of them in the window buffers and alpha stores:
 
 We take the partition as about 0.67 x 2.0 mm (1.34 mm2). The die follows:
 
-* Width: the keep-out of 1.1 mm, four partitions of 0.67 mm and three 40 um
-  channels (2.8 mm) make 3.9 mm, so the die is about 4.0 mm wide.
+* Width: four partitions of 0.67 mm with three 40 um channels take 2.8 mm.
+  East of the 1.1 mm keep-out that makes 3.9 mm, so the die is about 4.0 mm
+  wide.
 * Height: the partitions take 2.0 mm. Above them two rows of LLR banks
   (685.5 x 385.4 um each) and the 200 um channel between them take about
-  0.97 mm, so the die is about 3.1 mm tall.
+  0.97 mm, so the die is about 3.1 mm tall. That leaves only about 0.13 mm
+  for the core margins and the wiring between the bank band and the
+  partitions, which is the tightest dimension of the floorplan.
+* A row of four LLR banks is 2.74 mm wide, which leaves about 1.26 mm east of
+  the band for the control units.
 * That gives 12.4 mm2 and an aspect ratio of 1.29. The keep-out of about
   1.1 x 1.1 mm is 1.21 mm2, about a tenth of the die.
 
@@ -571,4 +579,5 @@ Size
 
 W is set after the first synthesis, within 16 to 24, to bring the partition
 nearest 18,000 cells. Throughput barely moves with W, because D grows by only
-three cycles per unit of W.
+three cycles per unit of W. At W = 24 a 6,144-bit block takes 10,993 cycles
+(55.9 Mbps), and at W = 16 it takes 10,705 (57.4 Mbps).

@@ -223,11 +223,11 @@ pi(i) = (f1*i + f2*i*i) mod K.
 
 ``llr_ready`` is 1 except in two cases. It is 0 while the core is in reset,
 from ``rst_n`` falling until the synchronized release two or three ``clk``
-edges after ``rst_n`` rises. It is also 0 from the transfer of a block's tail beat until
-that block's decoding has ended, because the banks then hold that block. The
-cycle in which it returns to 1 after decoding is not part of the interface.
-A block is therefore loaded at one beat per cycle while the previous block's
-output runs.
+edges after ``rst_n`` rises. It is also 0 from the transfer of a block's tail
+beat until that block's decoding has ended, because the banks then hold that
+block. The cycle in which it returns to 1 after decoding is not part of the
+interface. While the previous block's output runs, the next block loads at up
+to one beat per cycle.
 
 Decoded output stream
 =====================
@@ -240,7 +240,8 @@ between beats.
 Each block of K bits gives K/8 beats in natural order. Beat n holds bits 8n to
 8n+7 of the block, bit 8n in ``dec_data[0]``. A decoded 1 is a logical 1.
 ``dec_last`` is 1 on beat K/8-1 only. Blocks leave in the order in which they
-were loaded, and only blocks whose S+1 beats were all accepted give output.
+were loaded. Only blocks with a legal K whose S+1 beats were all accepted give
+output.
 
 A sink that holds ``dec_ready`` low stalls only the output. The next block
 still loads, and its decoding starts when the stalled output has ended.

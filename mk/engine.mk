@@ -1,0 +1,28 @@
+# SISO PARTITION UNIT TEST
+ENGINE_BUILD   := $(BUILD)/engine
+ENGINE_RTL     := rtl/siso_pair.v rtl/siso_engine.v rtl/siso_acs.v rtl/siso_llr.v rtl/parity_bank.v rtl/clock_gate.v
+ENGINE_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ENGINE_MODELS  := tests/unit/engine_cells.v $(ENGINE_SRAM)/RM_IHPSG13_1P_1024x16_c2_bm_bist.v $(ENGINE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ENGINE_BENCH   := tests/unit/siso_pair_tb.sv $(ENGINE_RTL) $(ENGINE_MODELS)
+ENGINE_VECTORS := tests/cases/engine_pair.hex
+ENGINE_ENV     := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
+
+.PHONY: engine-test engine-vectors engine-lint
+
+engine-vectors: ## regenerate the siso_pair unit vectors from the reference model
+	$(ENGINE_ENV) $(PYTHON) tests/unit/engine_vectors.py $(ENGINE_VECTORS)
+
+engine-lint:
+	@mkdir -p $(ENGINE_BUILD)
+	$(VERILATE) --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module siso_pair $(ENGINE_RTL) $(ENGINE_MODELS) 2>&1 | grep -E '^%' | grep -v sg13g2_sram | tee $(ENGINE_BUILD)/lint.log || true
+	! grep -q '^%Error' $(ENGINE_BUILD)/lint.log
+
+# The committed vectors must match what the model gives today.
+engine-test: engine-lint ## siso_pair unit test against the reference model, in the simulator and in Verilator
+	$(ENGINE_ENV) $(PYTHON) tests/unit/engine_vectors.py $(ENGINE_BUILD)/engine_pair.hex
+	cmp $(ENGINE_BUILD)/engine_pair.hex $(ENGINE_VECTORS)
+	set -o pipefail; $(SIM) -DFUNCTIONAL --top siso_pair_tb $(ENGINE_BENCH) 2>&1 | tee $(ENGINE_BUILD)/sim.log
+	tail -n 3 $(ENGINE_BUILD)/sim.log | grep -q '^BENCH PASS'
+	$(VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module siso_pair_tb -Mdir $(ENGINE_BUILD)/verilator $(ENGINE_BENCH) > $(ENGINE_BUILD)/verilator_build.log 2>&1
+	set -o pipefail; $(ENGINE_BUILD)/verilator/Vsiso_pair_tb 2>&1 | tee $(ENGINE_BUILD)/verilator.log | tail -n 4
+	grep -q '^BENCH PASS' $(ENGINE_BUILD)/verilator.log

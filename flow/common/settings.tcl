@@ -1,0 +1,73 @@
+# KIT
+set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $kit_dir/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/lef/sg13g2_stdcell.lef
+set slow_corner slow_1p08V_125C
+set cell_lib $kit_dir/lib/sg13g2_stdcell_$slow_corner.lib
+set rc_script $kit_dir/setRC.tcl
+
+# MACROS
+set parity_macro RM_IHPSG13_1P_1024x16_c2_bm_bist
+set llr_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
+set sram_supply_pins {VDD! VDDARRAY! VSS!}
+
+# The kit folder of the flow carries some SRAMs, the PDK all of them.
+proc macro_file {name kind} {
+  set base [expr {$kind eq "lef" ? "$name.lef" : "${name}_$::slow_corner.lib"}]
+  foreach dir [list $::kit_dir $::sram_dir] {
+    if {[file exists $dir/$kind/$base]} {
+      return $dir/$kind/$base
+    }
+  }
+  error "no $kind view of $name"
+}
+
+# FLOORPLAN
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set start_utilization 0.54
+set pair_aspect 3.0                  ;# height over width of the partition
+set pair_margin_x 4.80               ;# die edge to core, partition
+set pair_margin_y 3.78
+set pair_macro_halo 8.0
+set pair_name siso_pair
+set pair_instances {u_pair0 u_pair1 u_pair2 u_pair3}
+set pair_channel 40.0
+set die_aspect 1.3
+set keepout_share 0.10               ;# monitor corner, share of the die area
+set top_edge_margin 30.0             ;# die edge to partitions and banks
+set bank_channel 200.0
+set bank_gap 60.0                    ;# opening in the lower bank row
+
+# TRACKS
+proc make_level_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# ROUTING
+set pair_routing {Metal1 Metal5}
+set pair_supply_layer TopMetal1
+set top_routing {Metal1 TopMetal1}
+set top_supply_layer TopMetal2
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# PLACEMENT
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set place_density 0.62
+set pair_place_density 0.60
+
+# SCAN
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set pair_scan_chains 8

@@ -1,0 +1,41 @@
+source [file dirname [info script]]/../common/views.tcl
+source [file dirname [info script]]/../common/checks.tcl
+
+set results [env_or RESULTS build/siso_pair]
+set sdc [env_or SDC constraints/siso_pair.func.sdc]
+
+read_views [list $parity_macro]
+read_def $results/floorplan.def
+read_constraints $sdc
+timing_setup
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $pair_routing -]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $pair_place_density -pad_left 1 -pad_right 1
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+optimize_mirroring
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $results/place_timing.rpt
+report_design_area
+
+# OUTPUTS
+write_def $results/place.def
+write_abstract_lef $results/$pair_name.lef
+write_timing_model -library_name ${pair_name}_$slow_corner $results/${pair_name}_$slow_corner.lib
+
+# CHECKS
+finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}]]

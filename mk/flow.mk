@@ -1,0 +1,36 @@
+# FLOORPLAN AND PLACEMENT
+PAIR_NETLIST ?= $(BUILD)/siso_pair/synth.v
+PAIR_SDC     ?= constraints/siso_pair.func.sdc
+PAIR_DIR     ?= $(BUILD)/siso_pair
+TOP_NETLIST  ?= $(BUILD)/tdec/synth.v
+TOP_SDC      ?= constraints/tdec.func.sdc
+TOP_DIR      ?= $(BUILD)/tdec
+FLOW_COMMON  := $(wildcard flow/common/*.tcl)
+PAIR_VIEWS   := $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
+
+# Runs one stage with its log beside the database; a failed stage leaves no
+# database behind, so make never takes it for done.
+define run_stage
+	@mkdir -p $(dir $@)
+	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; rm -f $@; exit 1; }
+endef
+
+.PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan
+
+floorplan-siso_pair: $(PAIR_DIR)/floorplan.def ## Partition outline, parity banks, pins, scan flops and grid
+
+place-siso_pair: $(PAIR_DIR)/place.def ## Partition placement with its timing, constraint, macro and supply checks
+
+floorplan-tdec: $(TOP_DIR)/floorplan.def ## Top outline, keep-out, banks, partitions, pins and grid
+
+place-tdec: $(TOP_DIR)/place.def ## Top placement with its timing, constraint, macro and supply checks
+
+$(PAIR_DIR)/floorplan.def: $(PAIR_NETLIST) flow/siso_pair/floorplan.tcl flow/siso_pair/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,NETLIST=$(PAIR_NETLIST) RESULTS=$(PAIR_DIR),flow/siso_pair/floorplan.tcl)
+	@grep -E '^(outline|scan):' $(basename $@).log
+
+$(PAIR_DIR)/place.def: $(PAIR_DIR)/floorplan.def $(PAIR_SDC) flow/siso_pair/place.tcl $(FLOW_COMMON)
+	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/place.tcl)
+	@grep -E '^(worst slack|tns|Design area|stage checks)' $(basename $@).log
+
+$(PAIR_VIEWS): $(PAIR_DIR)/place.def

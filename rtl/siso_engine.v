@@ -115,7 +115,6 @@ module siso_engine #(
   reg        bwd_edge_q;
   reg        bwd_last_q;
   reg  [4:0] fwd_addr_q;
-  reg  [4:0] bwd_addr_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +128,6 @@ module siso_engine #(
       bwd_edge_q <= 1'b0;
       bwd_last_q <= 1'b0;
       fwd_addr_q <= 5'd0;
-      bwd_addr_q <= 5'd0;
     end else begin
       dummy_run_q <= dummy_act;
       dummy_load_q <= slot_end | ~dummy_act;
@@ -141,7 +139,6 @@ module siso_engine #(
       bwd_edge_q <= (rem_fwd <= WIN_WIDE);
       bwd_last_q <= bwd_act & (bwd_offset == 5'd0) & (rem_bwd == size);
       fwd_addr_q <= fwd_addr;
-      bwd_addr_q <= bwd_addr;
     end
   end
 
@@ -319,14 +316,22 @@ module siso_engine #(
     end
   endgenerate
 
-  wire [76:0] alpha_read = alpha_words[77 * bwd_addr_q +: 77];
+  // The store is read one cycle ahead for the LLR unit. At a slot boundary
+  // the entry wanted is the one the forward recursion writes in that very
+  // cycle, so it is taken from the write data.
+  wire        alpha_bypass = fwd_run_q & (fwd_addr_q == bwd_addr);
+  reg  [76:0] alpha_read_q;
+
+  always @(posedge clk) begin
+    alpha_read_q <= alpha_bypass ? alpha_norm : alpha_words[77 * bwd_addr +: 77];
+  end
 
   // LLR UNIT
   siso_llr u_llr (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (bwd_run_q),
-    .alpha_norm (alpha_read),
+    .alpha_norm (alpha_read_q),
     .beta       (beta_q),
     .parity     (bwd_parity),
     .apriori    (bwd_apriori),

@@ -1,4 +1,4 @@
-// Pipelined max-log-MAP output: extrinsic with 0.75 scaling and hard decision, three register stages.
+// Pipelined max-log-MAP output: extrinsic with 0.75 scaling and hard decision, four register stages.
 module siso_llr (
   input  wire        clk,
   input  wire        rst_n,
@@ -75,7 +75,7 @@ module siso_llr (
     apriori1 <= apriori;
   end
 
-  // STAGE 2: MAX OVER STATES AND DIFFERENCE
+  // STAGE 2: SECOND MAX LEVEL
   wire signed [12:0] zero_a = pair_max_q[12:0];
   wire signed [12:0] zero_b = pair_max_q[25:13];
   wire signed [12:0] zero_c = pair_max_q[38:26];
@@ -89,12 +89,12 @@ module siso_llr (
   wire signed [12:0] zero_cd = (zero_c > zero_d) ? zero_c : zero_d;
   wire signed [12:0] one_ab = (one_a > one_b) ? one_a : one_b;
   wire signed [12:0] one_cd = (one_c > one_d) ? one_c : one_d;
-  wire signed [12:0] zero_max = (zero_ab > zero_cd) ? zero_ab : zero_cd;
-  wire signed [12:0] one_max = (one_ab > one_cd) ? one_ab : one_cd;
-  wire signed [13:0] raw = {zero_max[12], zero_max} - {one_max[12], one_max};
 
   reg               valid2;
-  reg signed [13:0] raw_q;
+  reg signed [12:0] zero_ab_q;
+  reg signed [12:0] zero_cd_q;
+  reg signed [12:0] one_ab_q;
+  reg signed [12:0] one_cd_q;
   reg        [8:0]  apriori2;
 
   always @(posedge clk or negedge rst_n) begin
@@ -106,17 +106,42 @@ module siso_llr (
   end
 
   always @(posedge clk) begin
-    raw_q <= raw;
+    zero_ab_q <= zero_ab;
+    zero_cd_q <= zero_cd;
+    one_ab_q <= one_ab;
+    one_cd_q <= one_cd;
     apriori2 <= apriori1;
   end
 
-  // STAGE 3: SCALING, SATURATION, HARD DECISION
+  // STAGE 3: LAST MAX LEVEL AND DIFFERENCE
+  wire signed [12:0] zero_max = (zero_ab_q > zero_cd_q) ? zero_ab_q : zero_cd_q;
+  wire signed [12:0] one_max = (one_ab_q > one_cd_q) ? one_ab_q : one_cd_q;
+  wire signed [13:0] raw = {zero_max[12], zero_max} - {one_max[12], one_max};
+
+  reg               valid3;
+  reg signed [13:0] raw_q;
+  reg        [8:0]  apriori3;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid3 <= 1'b0;
+    end else begin
+      valid3 <= valid2;
+    end
+  end
+
+  always @(posedge clk) begin
+    raw_q <= raw;
+    apriori3 <= apriori2;
+  end
+
+  // STAGE 4: SCALING, SATURATION, HARD DECISION
   wire signed [15:0] raw_times3 = {{2{raw_q[13]}}, raw_q} + {raw_q[13], raw_q, 1'b0};
   wire signed [13:0] scaled = raw_times3[15:2];
   wire               too_high = (scaled > 14'sd127);
   wire               too_low = (scaled < -14'sd128);
   wire        [7:0]  ext = too_high ? 8'h7F : (too_low ? 8'h80 : scaled[7:0]);
-  wire signed [14:0] posterior = {raw_q[13], raw_q} + {{6{apriori2[8]}}, apriori2};
+  wire signed [14:0] posterior = {raw_q[13], raw_q} + {{6{apriori3[8]}}, apriori3};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,8 +149,8 @@ module siso_llr (
       out_ext <= 8'd0;
       out_hard <= 1'b0;
     end else begin
-      out_valid <= valid2;
-      if (valid2) begin
+      out_valid <= valid3;
+      if (valid3) begin
         out_ext <= ext;
         out_hard <= posterior[14];
       end

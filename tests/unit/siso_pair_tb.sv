@@ -191,9 +191,9 @@ module siso_pair_tb;
       $error("half %0d: %0d outputs, expected %0d", halves, out_count, size);
       errors++;
     end
-    if (first_offset != 3 * WIN + 7 || last_offset != size + 3 * WIN + 6) begin
+    if (first_offset != 3 * WIN + 8 || last_offset != size + 3 * WIN + 7) begin
       $error("half %0d: outputs at E+%0d .. E+%0d, expected E+%0d .. E+%0d", halves,
-             first_offset, last_offset, 3 * WIN + 7, size + 3 * WIN + 6);
+             first_offset, last_offset, 3 * WIN + 8, size + 3 * WIN + 7);
       errors++;
     end
     if (last_offset > bound) begin

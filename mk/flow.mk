@@ -34,3 +34,23 @@ $(PAIR_DIR)/place.def: $(PAIR_DIR)/floorplan.def $(PAIR_SDC) flow/siso_pair/plac
 	@grep -E '^(worst slack|tns|Design area|stage checks)' $(basename $@).log
 
 $(PAIR_VIEWS): $(PAIR_DIR)/place.def
+
+$(TOP_DIR)/floorplan.def: $(TOP_NETLIST) $(PAIR_VIEWS) flow/tdec/floorplan.tcl flow/tdec/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,NETLIST=$(TOP_NETLIST) RESULTS=$(TOP_DIR) PAIR_LEF=$(word 1,$(PAIR_VIEWS)) PAIR_LIB=$(word 2,$(PAIR_VIEWS)),flow/tdec/floorplan.tcl)
+	@grep -E '^(outline|partitions|banks|scan):' $(basename $@).log
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(TOP_SDC) flow/tdec/place.tcl $(FLOW_COMMON)
+	$(call run_stage,SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) PAIR_LEF=$(word 1,$(PAIR_VIEWS)) PAIR_LIB=$(word 2,$(PAIR_VIEWS)),flow/tdec/place.tcl)
+	@grep -E '^(worst slack|tns|Design area|stage checks)' $(basename $@).log
+
+# PICTURES
+# Drawn by the open layout viewer, which reads the stage's DEF.
+LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+pictures: runs/siso_pair_place.png runs/tdec_place.png ## Small pictures of both placed levels
+
+runs/siso_pair_place.png: $(PAIR_DIR)/place.def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ RESOLUTION=4 $(LAYOUT_VIEWER) flow/common/picture.tcl > $(PAIR_DIR)/picture.log 2>&1 || { tail $(PAIR_DIR)/picture.log; exit 1; }
+
+runs/tdec_place.png: $(TOP_DIR)/place.def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }

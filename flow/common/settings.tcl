@@ -35,11 +35,11 @@ set pair_macro_halo 8.0
 set pair_name siso_pair
 set pair_instances {u_pair0 u_pair1 u_pair2 u_pair3}
 set pair_channel 40.0
-set die_aspect 1.3
 set keepout_share 0.10               ;# monitor corner, share of the die area
-set top_edge_margin 30.0             ;# die edge to partitions and banks
-set bank_channel 200.0
-set bank_gap 60.0                    ;# opening in the lower bank row
+set top_margin 30.24                 ;# die edge to core, top
+set bank_channel 200.0               ;# between the two bank rows
+set pair_to_bank 60.0                ;# between the partitions and the lower bank row
+set top_macro_halo 10.0
 
 # TRACKS
 proc make_level_tracks {} {
@@ -51,9 +51,9 @@ proc make_level_tracks {} {
 }
 
 # ROUTING
-set pair_routing {Metal1 Metal5}
+set pair_routing {Metal2 Metal5}
 set pair_supply_layer TopMetal1
-set top_routing {Metal1 TopMetal1}
+set top_routing {Metal2 TopMetal1}
 set top_supply_layer TopMetal2
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4

@@ -1,0 +1,2 @@
+rtl/bank_net.v
+tests/unit/bank_net_tb.sv

@@ -1,0 +1,2 @@
+rtl/llr_bank.v
+tests/unit/llr_bank_tb.sv

@@ -111,29 +111,12 @@ module qpp_agen_tb;
     return r;
   endfunction
 
-  // Rows of the standard's interleaver table used by the project's cases
-  function automatic bit table_row(int k, output int f1, output int f2);
-    table_row = 1'b1;
-    case (k)
-      40:      begin f1 = 3;   f2 = 10;  end
-      48:      begin f1 = 7;   f2 = 12;  end
-      104:     begin f1 = 7;   f2 = 26;  end
-      512:     begin f1 = 31;  f2 = 64;  end
-      1008:    begin f1 = 55;  f2 = 84;  end
-      1504:    begin f1 = 49;  f2 = 846; end
-      4736:    begin f1 = 71;  f2 = 444; end
-      6144:    begin f1 = 263; f2 = 480; end
-      default: table_row = 1'b0;
-    endcase
-  endfunction
-
   // Valid QPP pair by construction: f1 odd and coprime with K, f2 a
   // multiple of every prime factor of K (so even), both below K.
   function automatic void qpp_pair(int k, int seed, output int f1, output int f2);
     int limit;
     int rad;
     int mult;
-    if (table_row(k, f1, f2)) return;
     limit = (k < 512) ? k : 512;
     f1 = 3 + 2 * ((seed * 37) % ((limit - 3) / 2));
     while (gcd(f1, k) != 1) begin
@@ -145,6 +128,9 @@ module qpp_agen_tb;
     mult = 1 + (seed * 13) % ((limit - 1) / rad);
     f2 = rad * mult;
   endfunction
+
+  // {K[12:0], f1[8:0], f2[9:0]} per legal size, then an end marker
+  reg [31:0] qpp_table [0:188];
 
   // SCHEDULE OF ENGINE RESULTS
   int rec_word  [0:767];
@@ -331,6 +317,7 @@ module qpp_agen_tb;
     int f1;
     int f2;
     int pi_first [0:4];
+    string table_file;
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
@@ -356,15 +343,34 @@ module qpp_agen_tb;
     repeat (10) @(posedge clk);
     #1;
 
-    // every legal size, both halves and the hard-decision pass
+    // every legal size with the table's pair, then with a constructed pair
+    // of larger coefficients; both halves and the hard-decision pass
+    if (!$value$plusargs("qpp_table=%s", table_file)) table_file = "tests/cases/qpp_table.hex";
+    for (int n = 0; n < 189; n++) qpp_table[n] = 32'h0;
+    $readmemh(table_file, qpp_table);
+    check(qpp_table[188] == 32'hffff_ffff, $sformatf("end marker of %s", table_file));
+    for (int n = 0; n < 188; n++) begin
+      k = legal_size(n);
+      check(qpp_table[n][31:19] == k, $sformatf("table row %0d has K=%0d", n, qpp_table[n][31:19]));
+      run_block(k, qpp_table[n][18:10], qpp_table[n][9:0], 0);
+    end
     for (int n = 0; n < 188; n++) begin
       k = legal_size(n);
       qpp_pair(k, n, f1, f2);
       run_block(k, f1, f2, 0);
     end
 
-    // write order at the edge of the buffer and with short last windows
+    // pairs of the standard's table used by the project's cases
     run_block(40, 3, 10, 0);
+    run_block(48, 7, 12, 0);
+    run_block(104, 7, 26, 0);
+    run_block(512, 31, 64, 0);
+    run_block(1008, 55, 84, 0);
+    run_block(1504, 49, 846, 0);
+    run_block(4736, 71, 444, 0);
+    run_block(6144, 263, 480, 0);
+
+    // writes at the buffer's limit and short last windows (S = 5, 21, 768)
     run_block(168, 11, 42, 0);
     run_block(6144, 263, 480, 119 - 4 * WIN);
 

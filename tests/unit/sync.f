@@ -1,0 +1,3 @@
+rtl/sync_2ff.v
+rtl/reset_sync.v
+tests/unit/sync_tb.sv

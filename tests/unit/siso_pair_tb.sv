@@ -134,6 +134,7 @@ module siso_pair_tb;
     logic [87:0] expect_west_beta;
     logic [87:0] expect_east_alpha;
     int          bound;
+    int          last_iteration;
 
     @(negedge clk);
     seq_block = vectors[pointer][0];
@@ -166,9 +167,11 @@ module siso_pair_tb;
     @(negedge clk);
 
     // At iteration k the last rising edge was E+k; rd_data of step t is
-    // captured at edge E+2+t.
+    // captured at edge E+2+t. The loop ends so that the next half-iteration
+    // starts at E+S+3W+12, the spacing the sequencer uses.
     bound = size + 3 * WIN + 24;
-    for (int k = 1; k <= bound + 4; k++) begin
+    last_iteration = size + 3 * WIN + 9;
+    for (int k = 1; k <= last_iteration; k++) begin
       if (k >= 1 && k <= size) begin
         rd_data0 = rd_steps[k - 1][13:0];
         rd_data1 = rd_steps[k - 1][27:14];
@@ -176,7 +179,7 @@ module siso_pair_tb;
         rd_data0 = '0;
         rd_data1 = '0;
       end
-      if (k == 1 || k == bound) begin
+      if (k == 1 || k == last_iteration) begin
         if (west_beta_out !== expect_west_beta || east_alpha_out !== expect_east_alpha) begin
           $error("half %0d edge outputs at E+%0d: west_beta_out %h (expected %h), east_alpha_out %h (expected %h)",
                  halves, k, west_beta_out, expect_west_beta, east_alpha_out, expect_east_alpha);
@@ -200,7 +203,7 @@ module siso_pair_tb;
       $error("half %0d: last output at E+%0d, after the bound E+%0d", halves, last_offset, bound);
       errors++;
     end
-    $display("half %0d: S=%0d block=%0d half=%0d outputs E+%0d .. E+%0d", halves, size,
+    $display("half %0d: E=%0d S=%0d block=%0d half=%0d outputs E+%0d .. E+%0d", halves, start_edge, size,
              seq_block, seq_half, first_offset, last_offset);
     halves++;
   endtask

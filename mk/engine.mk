@@ -18,7 +18,7 @@ engine-lint:
 	! grep -q '^%Error' $(ENGINE_BUILD)/lint.log
 
 # The committed vectors must match what the model gives today.
-engine-test: engine-lint ## siso_pair unit test against the reference model, in the simulator and in Verilator
+engine-test: engine-lint engine-test-windows ## siso_pair unit test against the reference model, in the simulator and in Verilator
 	$(ENGINE_ENV) $(PYTHON) tests/unit/engine_vectors.py $(ENGINE_BUILD)/engine_pair.hex
 	cmp $(ENGINE_BUILD)/engine_pair.hex $(ENGINE_VECTORS)
 	set -o pipefail; $(SIM) -DFUNCTIONAL --top siso_pair_tb $(ENGINE_BENCH) 2>&1 | tee $(ENGINE_BUILD)/sim.log
@@ -26,3 +26,17 @@ engine-test: engine-lint ## siso_pair unit test against the reference model, in 
 	$(VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module siso_pair_tb -Mdir $(ENGINE_BUILD)/verilator $(ENGINE_BENCH) > $(ENGINE_BUILD)/verilator_build.log 2>&1
 	set -o pipefail; $(ENGINE_BUILD)/verilator/Vsiso_pair_tb 2>&1 | tee $(ENGINE_BUILD)/verilator.log | tail -n 4
 	grep -q '^BENCH PASS' $(ENGINE_BUILD)/verilator.log
+
+# The window length is the partition's sizing parameter, so both ends of its
+# legal range are run from vectors generated on the spot.
+ENGINE_WINS := 16 24
+
+.PHONY: engine-test-windows
+engine-test-windows: ## siso_pair unit test at W = 16 and 24, in the simulator
+	@mkdir -p $(ENGINE_BUILD)
+	set -e; for win in $(ENGINE_WINS); do \
+	  $(ENGINE_ENV) $(PYTHON) tests/unit/engine_vectors.py $(ENGINE_BUILD)/engine_pair_w$$win.hex $$win; \
+	  $(SIM) -DFUNCTIONAL -G WIN=$$win --top siso_pair_tb $(ENGINE_BENCH) +vectors=$(ENGINE_BUILD)/engine_pair_w$$win.hex > $(ENGINE_BUILD)/sim_w$$win.log 2>&1 || true; \
+	  tail -n 2 $(ENGINE_BUILD)/sim_w$$win.log; \
+	  tail -n 3 $(ENGINE_BUILD)/sim_w$$win.log | grep -q '^BENCH PASS'; \
+	done

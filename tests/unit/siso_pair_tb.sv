@@ -1,8 +1,9 @@
 `timescale 1ns / 1ps
 
-module siso_pair_tb;
+module siso_pair_tb #(
+  parameter int WIN = 20
+);
 
-  localparam int WIN = 20;
   localparam int VECTOR_MAX = 65536;
   localparam int STEP_MAX = 1024;
 

@@ -12,10 +12,11 @@ ENGINE_ENV     := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECO
 engine-vectors: ## regenerate the siso_pair unit vectors from the reference model
 	$(ENGINE_ENV) $(PYTHON) tests/unit/engine_vectors.py $(ENGINE_VECTORS)
 
-engine-lint:
+# Warnings are printed for reading; an error stops the target.
+engine-lint: ## lint the partition RTL in Verilator with every warning on
 	@mkdir -p $(ENGINE_BUILD)
-	$(VERILATE) --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module siso_pair $(ENGINE_RTL) $(ENGINE_MODELS) 2>&1 | grep -E '^%' | grep -v sg13g2_sram | tee $(ENGINE_BUILD)/lint.log || true
-	! grep -q '^%Error' $(ENGINE_BUILD)/lint.log
+	$(VERILATE) --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module siso_pair $(ENGINE_RTL) $(ENGINE_MODELS) > $(ENGINE_BUILD)/lint.log 2>&1
+	grep -E '^%' $(ENGINE_BUILD)/lint.log | grep -v sg13g2_sram | grep -v tests/unit || true
 
 # The committed vectors must match what the model gives today.
 engine-test: engine-lint engine-test-windows ## siso_pair unit test against the reference model, in the simulator and in Verilator

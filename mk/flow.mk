@@ -15,7 +15,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; rm -f $@; exit 1; }
 endef
 
-.PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan
+.PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan
 
 floorplan-siso_pair: $(PAIR_DIR)/floorplan.def ## Partition outline, parity banks, pins, scan flops and grid
 
@@ -54,3 +54,28 @@ runs/siso_pair_place.png: $(PAIR_DIR)/place.def flow/common/picture.tcl
 
 runs/tdec_place.png: $(TOP_DIR)/place.def flow/common/picture.tcl
 	DEF=$< PICTURE=$@ RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+
+# FLOORPLAN CHECK
+# Each level at both stages against the floorplan and scan targets; the
+# faulted copy of the placed partition must fail on every planned item.
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+FAULT_CASE      := tests/cases/floorplan_faults.tcl
+FAULT_ITEMS     := routing:settings routing:pins pins:sides pins:facing macros:parity scan:flops
+
+check-floorplan: check-floorplan-siso_pair check-floorplan-tdec ## Floorplan and scan targets at both levels
+
+check-floorplan-siso_pair: $(PAIR_DIR)/floorplan.def $(PAIR_DIR)/place.def $(FLOORPLAN_CHECK)
+	LEVEL=siso_pair STAGE=floorplan DEF=$(PAIR_DIR)/floorplan.def $(PNR) $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)'; exit $${PIPESTATUS[0]}
+	LEVEL=siso_pair STAGE=place DEF=$(PAIR_DIR)/place.def $(PNR) $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)'; exit $${PIPESTATUS[0]}
+
+check-floorplan-tdec: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(FLOORPLAN_CHECK)
+	LEVEL=tdec STAGE=floorplan DEF=$(TOP_DIR)/floorplan.def PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(PNR) $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)'; exit $${PIPESTATUS[0]}
+	LEVEL=tdec STAGE=place DEF=$(TOP_DIR)/place.def PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(PNR) $(FLOORPLAN_CHECK) 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)'; exit $${PIPESTATUS[0]}
+
+test-check-floorplan: $(PAIR_DIR)/place.def $(FLOORPLAN_CHECK) $(FAULT_CASE) ## The floorplan check must fail on a faulted partition
+	@LEVEL=siso_pair STAGE=place DEF=$(PAIR_DIR)/place.def FAULTS=$(FAULT_CASE) $(PNR) $(FLOORPLAN_CHECK) > $(PAIR_DIR)/check_faults.log 2>&1; \
+	status=$$?; missed=""; \
+	for item in $(FAULT_ITEMS); do grep -q "^FAIL $$item:" $(PAIR_DIR)/check_faults.log || missed="$$missed $$item"; done; \
+	grep -E '^(FAIL|check_floorplan)' $(PAIR_DIR)/check_faults.log; \
+	if [ $$status -ne 1 ] || [ -n "$$missed" ]; then echo "floorplan check missed faults:$$missed (exit $$status)"; exit 1; fi; \
+	echo "floorplan check failed on every injected fault"

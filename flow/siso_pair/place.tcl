@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/scan_stitch.tcl
 
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
@@ -13,6 +14,9 @@ set_routing_layers -signal [join $pair_routing -]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $pair_place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+stitch_scan_chains $pair_scan_chains scan_in scan_out
 
 # DESIGN REPAIR
 estimate_parasitics -placement

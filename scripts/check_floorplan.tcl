@@ -1,0 +1,430 @@
+# Holds a floorplanned or placed level and the flow's settings to the
+# floorplan and scan targets. A failed item makes the exit status 1.
+
+source [file dirname [info script]]/../flow/common/settings.tcl
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set limits [file dirname [info script]]/../signoff/$level.limits.toml
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro [list $parity_macro $llr_macro] {
+  read_lef [macro_file $macro lef]
+}
+if {$level eq "tdec"} {
+  read_lef $::env(PAIR_LEF)
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# A test case can put faults into the design here.
+if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} {
+  source $::env(FAULTS)
+}
+
+set passed 0
+set failed 0
+proc item {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+proc side_of {box} {
+  set die $::die
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# ROUTING LAYERS
+# The flow's settings against the specification's limits, and the design
+# against both.
+set text [read [open $limits]]
+regexp {top_layer\s*=\s*"([^"]+)"} $text -> limit_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $text -> limit_supply
+if {$level eq "siso_pair"} {
+  set flow_layer [lindex $pair_routing end]
+  set flow_supply $pair_supply_layer
+} else {
+  set flow_layer [lindex $top_routing end]
+  set flow_supply $top_supply_layer
+}
+item routing:settings [expr {$flow_layer eq $limit_layer && $flow_supply eq $limit_supply}] \
+  "flow routes to $flow_layer with supply pins on $flow_supply, limits $limit_layer and $limit_supply"
+
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $limit_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $limit_supply] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level_of_pin [[$box getTechLayer] getRoutingLevel]
+      if {([$bterm getSigType] in {POWER GROUND} && $level_of_pin != $supply_level) ||
+          ([$bterm getSigType] ni {POWER GROUND} && $level_of_pin > $top_level)} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+item routing:pins [expr {[llength $high_pins] == 0}] \
+  "signal pins at or below $limit_layer, supply pins on $limit_supply ([llength $high_pins] off: [lrange $high_pins 0 4])"
+set highest 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if {[$layer getType] eq "ROUTING"} {
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+  }
+}
+item routing:grid [expr {$highest == $supply_level}] "grid reaches routing level $highest, supply layer is level $supply_level"
+
+# PIN SIDES
+if {$level eq "siso_pair"} {
+  set sides {
+    north {rd_data* wr_* ld_* seq_* clk rst_n scan_en test_mode}
+    west {west_* scan_in*}
+    east {east_* scan_out*}
+  }
+  set pin_layers {north Metal4 west Metal3 east Metal3}
+} else {
+  set sides {
+    north {llr_* clk rst_n pclk presetn scan_en test_mode scan_in* scan_out*}
+    east {dec_* paddr* psel penable pwrite pwdata* prdata* pready pslverr}
+  }
+  set pin_layers {north Metal4 east Metal3}
+}
+set wrong {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set planned ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set planned $side
+      }
+    }
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  if {$bpin eq ""} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  set box [lindex [$bpin getBoxes] 0]
+  set actual [side_of $box]
+  incr checked
+  if {$planned eq "" || $actual ne $planned || [[$box getTechLayer] getName] ne [dict get $pin_layers $planned]} {
+    lappend wrong "$name $actual/[[$box getTechLayer] getName]"
+  }
+}
+item pins:sides [expr {[llength $wrong] == 0}] "$checked signal pins on their planned edge and layer ([llength $wrong] off: [lrange $wrong 0 4])"
+
+# West and east pins must meet at one height, since neighbours abut.
+if {$level eq "siso_pair"} {
+  set pairs {}
+  for {set i 0} {$i < 88} {incr i} {
+    lappend pairs "west_alpha_in\[$i\]" "east_alpha_out\[$i\]" "west_beta_out\[$i\]" "east_beta_in\[$i\]"
+  }
+  for {set i 0} {$i < $pair_scan_chains} {incr i} {
+    lappend pairs "scan_in\[$i\]" "scan_out\[$i\]"
+  }
+  set misaligned {}
+  foreach {west east} $pairs {
+    set west_box [lindex [[lindex [[$block findBTerm $west] getBPins] 0] getBoxes] 0]
+    set east_box [lindex [[lindex [[$block findBTerm $east] getBPins] 0] getBoxes] 0]
+    if {[$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax]} {
+      lappend misaligned $west
+    }
+  }
+  item pins:facing [expr {[llength $misaligned] == 0}] \
+    "[expr {[llength $pairs] / 2}] west and east pins at shared heights ([llength $misaligned] off: [lrange $misaligned 0 4])"
+}
+
+# MACROS
+set row_dbu [expr {round($row_height * $dbu)}]
+if {$level eq "siso_pair"} {
+  set banks [macros_of $parity_macro]
+  set wrong {}
+  foreach bank $banks {
+    if {[$bank getOrient] ne "R0" || [$core yMax] - [[$bank getBBox] yMax] >= $row_dbu} {
+      lappend wrong "[$bank getName] [$bank getOrient]"
+    }
+  }
+  item macros:parity [expr {[llength $banks] == 2 && [llength $wrong] == 0}] \
+    "[llength $banks] parity banks R0 against the north edge, pins facing the cells ([llength $wrong] off: $wrong)"
+} else {
+  set banks [macros_of $llr_macro]
+  set upper {}
+  set lower {}
+  set wrong {}
+  foreach bank $banks {
+    if {[$core yMax] - [[$bank getBBox] yMax] < $row_dbu} {
+      lappend upper $bank
+      if {[$bank getOrient] ne "R0"} { lappend wrong "[$bank getName] [$bank getOrient]" }
+    } else {
+      lappend lower $bank
+      if {[$bank getOrient] ne "MX"} { lappend wrong "[$bank getName] [$bank getOrient]" }
+    }
+  }
+  item macros:banks [expr {[llength $upper] == 4 && [llength $lower] == 4 && [llength $wrong] == 0}] \
+    "[llength $upper] banks R0 against the north edge, [llength $lower] MX below them ([llength $wrong] off: $wrong)"
+
+  set pairs [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [macros_of $pair_name]]
+  set wrong {}
+  set previous ""
+  set widest 0.0
+  foreach pair $pairs {
+    set box [$pair getBBox]
+    if {[$pair getOrient] ne "R0" || [$box yMin] != [$core yMin]} {
+      lappend wrong "[$pair getName] [$pair getOrient]"
+    }
+    if {$previous ne ""} {
+      set widest [expr {max($widest, [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]])}]
+    }
+    set previous $pair
+  }
+  item macros:partitions [expr {[llength $pairs] == 4 && [llength $wrong] == 0 && $widest <= $pair_channel}] \
+    [format "%d partitions R0 in one row on the south edge, widest channel %.2f um ([llength $wrong] off: $wrong)" [llength $pairs] $widest]
+}
+
+# KEEP-OUT
+# The obstruction at the die's south-west corner on Metal1 gives its size.
+if {$level eq "tdec"} {
+  set side 0
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin]} {
+      lappend covered [[$box getTechLayer] getName]
+      if {[[$box getTechLayer] getName] eq "Metal1"} {
+        set side [$box xMax]
+      }
+    }
+  }
+  set missing {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $covered} {
+      lappend missing [$layer getName]
+    }
+  }
+  set share [expr {100.0 * $side * $side / (double([$die dx]) * [$die dy])}]
+  item keepout:size [expr {$side > 0 && $share >= 9.0 && $share <= 11.0}] \
+    [format "%.0f um square, %.1f%% of the die" [microns $side] $share]
+  item keepout:layers [expr {$side > 0 && [llength $missing] == 0}] "blocked on every metal and cut layer ([llength $missing] missing: [lrange $missing 0 4])"
+
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $side && [$box yMax] >= $side} {
+      set blocked 1
+    }
+  }
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] 0 0 $side $side]} {
+      lappend intruders [$inst getName]
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[overlaps $wire 0 0 $side $side]} {
+          lappend intruders "[$net getName] grid"
+          break
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [overlaps [$wire getBBox] 0 0 $side $side]} {
+      lappend intruders "[$net getName] wire"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[overlaps $box 0 0 $side $side]} {
+          lappend intruders "[$bterm getName] pin"
+        }
+      }
+    }
+  }
+  item keepout:untouched [expr {$blocked && [llength $intruders] == 0}] \
+    "placement blockage [expr {$blocked ? "present" : "missing"}], [llength $intruders] cells, wires or pins inside ([lrange $intruders 0 4])"
+}
+
+# UTILIZATION
+# The outline is set at the floorplan, so the starting figure is read there.
+if {$level eq "siso_pair" && $stage eq "floorplan"} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set area [expr {$area + double([$box dx]) * [$box dy]}]
+  }
+  set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+  item utilization:start [expr {abs($utilization - 100.0 * $start_utilization) <= 1.0}] \
+    [format "%.2f%% of the core, target %.0f%%" $utilization [expr {100.0 * $start_utilization}]]
+}
+
+# SCAN
+# Every register is a scan flop with its enable on scan_en, through buffers
+# at most; once placed, each partition chain runs from scan_in to scan_out.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Buffers and inverter pairs that the placer adds are looked through.
+proc repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc reaches_port {net port} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![repeater [$driver getInst]]} {
+      return 0
+    }
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The next scan input, or the scan output port, seen from a net
+proc next_in_chain {net port} {
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set next_front {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [list port $bterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list flop [$iterm getInst]]
+        }
+        if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next_front [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next_front
+  }
+  return {}
+}
+
+set plain {}
+set scan 0
+set loose {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_map $master]} {
+    lappend plain [$inst getName]
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
+    incr scan
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || ![reaches_port $enable scan_en]} {
+      lappend loose [$inst getName]
+    }
+  }
+}
+item scan:flops [expr {[llength $plain] == 0 && $scan > 0 && [llength $loose] == 0}] \
+  "$scan scan flops, [llength $plain] plain registers ([lrange $plain 0 2]), [llength $loose] enables off scan_en ([lrange $loose 0 2])"
+
+if {$level eq "siso_pair" && $stage eq "place"} {
+  set in_chains 0
+  set broken {}
+  set length 0.0
+  for {set chain 0} {$chain < $pair_scan_chains} {incr chain} {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set net [$in_term getNet]
+    set position [[lindex [$in_term getBPins] 0] getBBox]
+    set last_x [$position xMin]
+    set last_y [$position yMin]
+    set hops 0
+    set ended 0
+    while {$net ne "NULL" && $hops <= $scan} {
+      lassign [next_in_chain $net "scan_out\[$chain\]"] kind object
+      if {$kind ne "flop"} {
+        set ended [expr {$kind eq "port"}]
+        break
+      }
+      lassign [$object getLocation] x y
+      set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
+      set last_x $x
+      set last_y $y
+      incr hops
+      set net [[$object findITerm Q] getNet]
+    }
+    if {!$ended} {
+      lappend broken $chain
+    }
+    incr in_chains $hops
+  }
+  item scan:chains [expr {[llength $broken] == 0 && $in_chains == $scan}] \
+    [format "%d chains hold %d of %d scan flops, %.1f mm of chain wire by distance (broken: %s)" \
+      $pair_scan_chains $in_chains $scan [expr {$length / $dbu / 1000.0}] $broken]
+}
+
+puts "check_floorplan $level $stage: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

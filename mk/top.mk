@@ -1,0 +1,65 @@
+# TOP-LEVEL CONTROL UNIT TESTS
+TOP_BUILD     := $(BUILD)/top
+TOP_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TOP_CELLS     := tests/unit/engine_cells.v
+TOP_SRAM_SIM  := -DFUNCTIONAL $(TOP_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(TOP_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(TOP_SRAM)/RM_IHPSG13_1P_1024x16_c2_bm_bist.v $(TOP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+TOP_UNITS     := rtl/apb_regs.v rtl/tail_unit.v rtl/llr_input.v rtl/dec_output.v rtl/sequencer.v
+TOP_ALL_RTL   := $(sort $(wildcard rtl/*.v))
+TOP_VL_OPTS   := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
+TOP_PHASES    := 0.5 3.7 7.3 13.1 19.4
+TOP_ENV       := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
+
+APB_BENCH     := tests/unit/apb_regs_tb.sv rtl/apb_regs.v rtl/sync_2ff.v rtl/reset_sync.v rtl/clock_gate.v $(TOP_CELLS)
+TAIL_BENCH    := tests/unit/tail_unit_tb.sv rtl/tail_unit.v rtl/clock_gate.v $(TOP_CELLS)
+INPUT_BENCH   := tests/unit/llr_input_tb.sv rtl/llr_input.v rtl/clock_gate.v $(TOP_CELLS)
+
+.PHONY: top-test top-lint top-sim top-verilator
+
+top-test: top-lint top-sim top-verilator ## control unit tests (APB crossing and resets, tail unit, LLR input), in the simulator and in Verilator
+
+# Own units lint clean with every warning on; the whole design must lint
+# without errors, since the sign-off testbench runs in Verilator. The reset
+# crossings sample each reset as data on purpose, and the cell model's file
+# is named for its use.
+TOP_LINT_WAIVE := -Wno-SYNCASYNCNET -Wno-DECLFILENAME
+
+top-lint:
+	@mkdir -p $(TOP_BUILD)
+	for top in apb_regs tail_unit llr_input dec_output sequencer; do \
+	  $(VERILATE) --lint-only -Wall $(TOP_LINT_WAIVE) --top-module $$top $(TOP_UNITS) rtl/clock_gate.v rtl/sync_2ff.v rtl/reset_sync.v $(TOP_CELLS) || exit 1; \
+	done
+	$(VERILATE) --lint-only -Wno-fatal --top-module tdec $(TOP_ALL_RTL) $(TOP_CELLS) $(TOP_SRAM_SIM) > $(TOP_BUILD)/lint_tdec.log 2>&1 || true
+	! grep -q '^%Error' $(TOP_BUILD)/lint_tdec.log
+
+$(TOP_BUILD)/tail_vectors.txt: tests/unit/tail_vectors.py model/tdec_model.py
+	@mkdir -p $(TOP_BUILD)
+	$(TOP_ENV) $(PYTHON) tests/unit/tail_vectors.py $@
+
+# Every bench ends with "NAME: N passed, N failed" and exits non-zero on a miss.
+top-sim: $(TOP_BUILD)/tail_vectors.txt
+	for phase in $(TOP_PHASES); do \
+	  $(SIM) $(APB_BENCH) --top apb_regs_tb +pclk_phase=$$phase > $(TOP_BUILD)/apb_regs_$$phase.log 2>&1 || { tail -n 20 $(TOP_BUILD)/apb_regs_$$phase.log; exit 1; }; \
+	  grep -q ' 0 failed$$' $(TOP_BUILD)/apb_regs_$$phase.log || exit 1; \
+	  tail -n 1 $(TOP_BUILD)/apb_regs_$$phase.log; \
+	done
+	$(SIM) $(TAIL_BENCH) --top tail_unit_tb +vectors=$(TOP_BUILD)/tail_vectors.txt > $(TOP_BUILD)/tail_unit.log 2>&1 || { tail -n 20 $(TOP_BUILD)/tail_unit.log; exit 1; }
+	tail -n 1 $(TOP_BUILD)/tail_unit.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/tail_unit.log
+	$(SIM) $(INPUT_BENCH) --top llr_input_tb > $(TOP_BUILD)/llr_input.log 2>&1 || { tail -n 20 $(TOP_BUILD)/llr_input.log; exit 1; }
+	tail -n 1 $(TOP_BUILD)/llr_input.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/llr_input.log
+
+top-verilator: $(TOP_BUILD)/tail_vectors.txt
+	$(VERILATE) $(TOP_VL_OPTS) --top-module apb_regs_tb -Mdir $(TOP_BUILD)/vl_apb_regs $(APB_BENCH) > $(TOP_BUILD)/vl_apb_regs.build.log 2>&1
+	$(TOP_BUILD)/vl_apb_regs/Vapb_regs_tb +pclk_phase=7.3 > $(TOP_BUILD)/vl_apb_regs.log 2>&1 || { tail -n 20 $(TOP_BUILD)/vl_apb_regs.log; exit 1; }
+	grep ' failed$$' $(TOP_BUILD)/vl_apb_regs.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/vl_apb_regs.log
+	$(VERILATE) $(TOP_VL_OPTS) --top-module tail_unit_tb -Mdir $(TOP_BUILD)/vl_tail_unit $(TAIL_BENCH) > $(TOP_BUILD)/vl_tail_unit.build.log 2>&1
+	$(TOP_BUILD)/vl_tail_unit/Vtail_unit_tb +vectors=$(TOP_BUILD)/tail_vectors.txt > $(TOP_BUILD)/vl_tail_unit.log 2>&1 || { tail -n 20 $(TOP_BUILD)/vl_tail_unit.log; exit 1; }
+	grep ' failed$$' $(TOP_BUILD)/vl_tail_unit.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/vl_tail_unit.log
+	$(VERILATE) $(TOP_VL_OPTS) --top-module llr_input_tb -Mdir $(TOP_BUILD)/vl_llr_input $(INPUT_BENCH) > $(TOP_BUILD)/vl_llr_input.build.log 2>&1
+	$(TOP_BUILD)/vl_llr_input/Vllr_input_tb > $(TOP_BUILD)/vl_llr_input.log 2>&1 || { tail -n 20 $(TOP_BUILD)/vl_llr_input.log; exit 1; }
+	grep ' failed$$' $(TOP_BUILD)/vl_llr_input.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/vl_llr_input.log

@@ -55,12 +55,13 @@ datapath-verilator:
 
 # EXPECTED FAILURES
 # Each bench must reject a broken copy of its unit: the step recursion of
-# the design review's first finding (d(0) = f1), replay entries swapped in
-# pairs (writes to the wrong word), P(1) without c2 in the switch settings,
-# no collision handling in the bank, and a synchronizer of one flop. The
-# target passes only when every copy fails its bench with a counted miss.
+# the design review's first finding (d(0) = f1), the replay buffer read one
+# stage off (writes to a neighbor's word), P(1) without c2 in the switch
+# settings, no collision handling in the bank, and a synchronizer of one
+# flop. The target passes only when every copy fails its bench with a
+# counted miss.
 MUTANT_QPP_STEP      := s/first_step = {2.b00, cfg_f1} + {1.b0, cfg_f2};/first_step = cfg_f1;/
-MUTANT_QPP_REPLAY    := s/replay\[step_q\[6:0\]\] <=/replay[step_q[6:0] ^ 1] <=/
+MUTANT_QPP_REPLAY    := s/next_stage_q <= cycle_q - follow_next\[16:10\];/next_stage_q <= cycle_q - follow_next[16:10] + 1;/
 MUTANT_NET_SETTINGS  := s/p1 = q + c1 + c2;/p1 = q + c1;/
 MUTANT_BANK_COLLIDE  := s/wire collide = rd_en & wr_en & (rd_addr == wr_addr);/wire collide = 0;/
 MUTANT_SYNC_DEPTH    := s/sync_out  <= sync_meta;/sync_out  <= d;/

@@ -111,6 +111,9 @@ module qpp_agen #(
   reg       running_q;
   reg       half_q;
   reg       last_q;
+  reg [9:0] incr_word_q;
+  reg [2:0] incr_bank_q;
+  reg [2:0] c1_step_q;
   reg [9:0] step_q;
   reg [9:0] word_q;
   reg [2:0] bank_q;
@@ -118,21 +121,19 @@ module qpp_agen #(
   reg [2:0] delta_bank_q;
   reg [2:0] c1_q;
 
-  wire [9:0] incr_word = half_q ? div_incr_rem : 10'd0;
-  wire [2:0] incr_bank = half_q ? div_incr_quo : 3'd0;
-  wire [2:0] c1_step   = half_q ? c1_incr : 3'd0;
-
-  wire [10:0] word_sum   = word_q + delta_word_q;
-  wire [11:0] word_diff  = {1'b0, word_sum} - {2'b00, size_q};
+  // Sum and sum minus S are formed side by side, the sign of the second
+  // picks one.
+  wire [10:0] word_sum   = {1'b0, word_q} + {1'b0, delta_word_q};
+  wire [11:0] word_diff  = {2'b00, word_q} + {2'b00, delta_word_q} - {2'b00, size_q};
   wire        word_wrap  = ~word_diff[11];
   wire [9:0]  word_next  = word_wrap ? word_diff[9:0] : word_sum[9:0];
   wire [2:0]  bank_next  = bank_q + delta_bank_q + {2'b00, word_wrap};
 
-  wire [10:0] delta_sum  = delta_word_q + incr_word;
-  wire [11:0] delta_diff = {1'b0, delta_sum} - {2'b00, size_q};
+  wire [10:0] delta_sum  = {1'b0, delta_word_q} + {1'b0, incr_word_q};
+  wire [11:0] delta_diff = {2'b00, delta_word_q} + {2'b00, incr_word_q} - {2'b00, size_q};
   wire        delta_wrap = ~delta_diff[11];
   wire [9:0]  delta_next = delta_wrap ? delta_diff[9:0] : delta_sum[9:0];
-  wire [2:0]  dbank_next = delta_bank_q + incr_bank + {2'b00, delta_wrap};
+  wire [2:0]  dbank_next = delta_bank_q + incr_bank_q + {2'b00, delta_wrap};
 
   wire        final_step = (step_q == size_q - 10'd1);
 
@@ -141,6 +142,9 @@ module qpp_agen #(
       running_q    <= 1'b0;
       half_q       <= 1'b0;
       last_q       <= 1'b0;
+      incr_word_q  <= 10'd0;
+      incr_bank_q  <= 3'd0;
+      c1_step_q    <= 3'd0;
       step_q       <= 10'd0;
       word_q       <= 10'd0;
       bank_q       <= 3'd0;
@@ -151,6 +155,9 @@ module qpp_agen #(
       running_q    <= 1'b1;
       half_q       <= rd_half;
       last_q       <= rd_last;
+      incr_word_q  <= rd_half ? div_incr_rem : 10'd0;
+      incr_bank_q  <= rd_half ? div_incr_quo : 3'd0;
+      c1_step_q    <= rd_half ? c1_incr : 3'd0;
       step_q       <= 10'd0;
       word_q       <= 10'd0;
       bank_q       <= 3'd0;
@@ -164,7 +171,7 @@ module qpp_agen #(
       bank_q       <= bank_next;
       delta_word_q <= delta_next;
       delta_bank_q <= dbank_next;
-      c1_q         <= c1_q + c1_step;
+      c1_q         <= c1_q + c1_step_q;
     end
   end
 
@@ -177,23 +184,49 @@ module qpp_agen #(
   assign rd_c2    = c2_now;
 
   // REPLAY BUFFER
-  // Entry t mod 128 keeps the word and bank of read step t. c1 is not kept
-  // because it depends only on t mod 4.
+  // A 128-stage shift register of (bank, word) that moves every cycle, so
+  // its flops need no write enables. In cycle G+m stage i holds read step
+  // m-1-i, and step t is lost after cycle G+t+128. c1 is not kept because
+  // it depends only on t mod 4.
   reg [12:0] replay [0:127];
+  reg [6:0]  cycle_q;
+
+  integer stage;
 
   always @(posedge clk) begin
-    if (running_q) begin
-      replay[step_q[6:0]] <= {bank_q, word_q};
+    replay[0] <= {bank_q, word_q};
+    for (stage = 1; stage < 128; stage = stage + 1) begin
+      replay[stage] <= replay[stage - 1];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= 7'd0;
+    end else if (rd_start) begin
+      cycle_q <= 7'd0;
+    end else begin
+      cycle_q <= cycle_q + 7'd1;
     end
   end
 
   // WRITE ORDER
   // The engines return each window from its highest offset down. next_pos
-  // is the step whose entry the head loads when the current write is taken.
+  // is the step whose entry the head loads when the current write is taken,
+  // and next_stage the shift stage that holds it.
   localparam [10:0] WIN_ONE = WIN;
   localparam [10:0] WIN_TWO = 2 * WIN;
 
-  wire [9:0]  first_top  = ({1'b0, size_q} > WIN_ONE) ? (WIN_ONE[9:0] - 10'd1) : (size_q - 10'd1);
+  // top of window 0, taken from S once per block
+  reg  [9:0]  first_top_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_top_q <= 10'd0;
+    end else begin
+      first_top_q <= ({1'b0, size_q} > WIN_ONE) ? (WIN_ONE[9:0] - 10'd1) : (size_q - 10'd1);
+    end
+  end
 
   reg         head_valid_q;
   reg         busy_q;
@@ -203,6 +236,7 @@ module qpp_agen #(
   reg         next_valid_q;
   reg  [9:0]  next_pos_q;
   reg  [9:0]  next_base_q;
+  reg  [6:0]  next_stage_q;
 
   // following position after (pos, base)
   function [20:0] follow;
@@ -227,11 +261,11 @@ module qpp_agen #(
   endfunction
 
   wire        take       = wr_valid & head_valid_q;
-  wire        head_start = running_q & (step_q == first_top);
-  wire [20:0] follow_first = follow(first_top, 10'd0, size_q);
+  wire        head_start = running_q & (step_q == first_top_q);
+  wire [20:0] follow_first = follow(first_top_q, 10'd0, size_q);
   wire [20:0] follow_next  = follow(next_pos_q, next_base_q, size_q);
-  wire [12:0] replay_out   = replay[next_pos_q[6:0]];
-  wire [2:0]  c1_offset    = c1_step * {1'b0, next_pos_q[1:0]};
+  wire [12:0] replay_out   = replay[next_stage_q];
+  wire [2:0]  c1_offset    = c1_step_q * {1'b0, next_pos_q[1:0]};
   wire [2:0]  next_c1      = (half_q ? f1_low_q : 3'd1) + c1_offset;
 
   always @(posedge clk or negedge rst_n) begin
@@ -244,6 +278,7 @@ module qpp_agen #(
       next_valid_q <= 1'b0;
       next_pos_q   <= 10'd0;
       next_base_q  <= 10'd0;
+      next_stage_q <= 7'd0;
     end else if (rd_start) begin
       busy_q       <= 1'b1;
       head_valid_q <= 1'b0;
@@ -256,6 +291,7 @@ module qpp_agen #(
       next_valid_q <= follow_first[20];
       next_pos_q   <= follow_first[19:10];
       next_base_q  <= follow_first[9:0];
+      next_stage_q <= cycle_q - follow_first[16:10];
     end else if (take) begin
       busy_q       <= next_valid_q;
       head_valid_q <= next_valid_q;
@@ -265,6 +301,9 @@ module qpp_agen #(
       next_valid_q <= follow_next[20];
       next_pos_q   <= follow_next[19:10];
       next_base_q  <= follow_next[9:0];
+      next_stage_q <= cycle_q - follow_next[16:10];
+    end else begin
+      next_stage_q <= next_stage_q + 7'd1;
     end
   end
 

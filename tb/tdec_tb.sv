@@ -1,0 +1,1171 @@
+`timescale 1ns/1ps
+
+module tdec_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_ITER       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_BLOCKS     = 12'h00C;
+  localparam logic [11:0] ADDR_HDR_REJECT = 12'h010;
+  localparam logic [11:0] ADDR_BEAT_DROP  = 12'h014;
+  localparam logic [11:0] ADDR_ABORTED    = 12'h018;
+  localparam logic [31:0] ID_VALUE        = 32'h7DEC_0100;
+  localparam logic [31:0] STATUS_IDLE     = 32'h0000_0008;
+
+  // LIMITS
+  localparam int MAX_IN_LINES  = 4096;
+  localparam int MAX_OUT_LINES = 4096;
+  localparam int MAX_BLOCKS    = 64;
+  localparam int APB_TIMEOUT   = 200;      // pclk cycles for one access
+  localparam int IDLE_LIMIT    = 60000;    // clk cycles without any transfer
+  localparam real SAMPLE_NS    = 0.02;     // strobe ahead of each rising edge
+
+  // CLOCKS AND RESETS
+  real clk_period_ns  = 10.0;
+  real pclk_period_ns = 20.0;
+  real pclk_phase_ns  = 3.71;
+  real clk_drive_ns;
+  real pclk_drive_ns;
+  logic clk = 1'b0;
+  logic clk_sample = 1'b0;
+  logic pclk = 1'b0;
+  logic pclk_sample = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // DUT PORTS
+  logic         llr_valid = 1'b0;
+  logic         llr_first = 1'b0;
+  logic         llr_ready;
+  logic [143:0] llr_data = '0;
+  logic [12:0]  llr_size = '0;
+  logic [8:0]   llr_f1 = '0;
+  logic [9:0]   llr_f2 = '0;
+  logic         dec_valid;
+  logic         dec_last;
+  logic         dec_ready = 1'b0;
+  logic [7:0]   dec_data;
+  logic [11:0]  paddr = '0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [31:0]  pwdata = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  tdec dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .llr_valid (llr_valid),
+    .llr_first (llr_first),
+    .llr_ready (llr_ready),
+    .llr_data  (llr_data),
+    .llr_size  (llr_size),
+    .llr_f1    (llr_f1),
+    .llr_f2    (llr_f2),
+    .dec_valid (dec_valid),
+    .dec_last  (dec_last),
+    .dec_ready (dec_ready),
+    .dec_data  (dec_data),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name = "workload";
+  string       case_name;
+  int unsigned seed;
+  int unsigned rng_state;
+  longint      cycle = 0;
+  longint      pcycle = 0;
+  longint      last_progress = 0;
+  longint      watchdog_cycles = 400000;
+  bit          finished = 1'b0;
+
+  // VECTORS AND BLOCK TABLE
+  logic [179:0] in_mem  [0:MAX_IN_LINES-1];
+  logic [11:0]  out_mem [0:MAX_OUT_LINES-1];
+  int n_in;
+  int n_out;
+  int n_blocks;
+  int blk_line  [MAX_BLOCKS];    // header line
+  int blk_beats [MAX_BLOCKS];    // lines up to the next header
+  int blk_k     [MAX_BLOCKS];
+  int blk_out   [MAX_BLOCKS];    // first output line, -1 for none
+  int blk_iter  [MAX_BLOCKS];
+  int line_block_end [0:MAX_IN_LINES-1];
+  bit line_rejected  [0:MAX_IN_LINES-1];
+  int exp_blocks;
+  int exp_hdr_reject;
+  int exp_beat_drop;
+  int exp_aborted;
+
+  // SCOREBOARD
+  int     exp_q[$];              // output lines still expected, in order
+  int     blocks_out = 0;        // dec_last beats since the last core reset
+  int     beats_out = 0;
+  int     beats_in = 0;
+  longint hdr_cycles[$];
+  int     core_epoch = 0;
+  int     apb_epoch = 0;
+  bit     core_in_reset = 1'b0;
+  bit     apb_in_reset = 1'b0;
+  int     core_reset_samples = 0;
+  int     apb_reset_samples = 0;
+  bit     power_on = 1'b1;
+
+  // TRAFFIC SETTINGS
+  int llr_gap_pct = 0;
+  int ready_mode = 0;            // 0 always ready, 1 random stalls, 2 long stalls
+  int ready_stall_pct = 0;
+  int ready_force = -1;          // 0 or 1 overrides ready_mode
+  bit player_busy = 1'b0;
+  bit push_on_accept = 1'b0;     // queue a block's outputs when its last beat is taken
+  int player_block = -1;
+  int player_beats = 0;
+  int cur_iter = 6;
+
+  // MESSAGES
+  task automatic fail(input string msg);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL: %s (test %s, %0t ps, clk cycle %0d)", msg, test_name, $time, cycle);
+      $finish;
+    end
+  endtask
+
+  task automatic pass();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("test %s: %0d input beats, %0d output beats, %0d clk cycles", test_name, beats_in, beats_out, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // RANDOM NUMBERS
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(input int lo, input int hi);
+    return lo + int'(rand32() % unsigned'(hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return int'(rand32() % 100) < pct;
+  endfunction
+
+  function automatic int unsigned name_hash(input string s);
+    int unsigned h = 32'h811C_9DC5;
+    for (int i = 0; i < s.len(); i++) begin
+      h = (h ^ s[i]) * 32'h0100_0193;
+    end
+    return h;
+  endfunction
+
+  // CLOCK GENERATION
+  // Each clock raises a sample strobe just before its rising edge. The bench
+  // reads every output there and drives inputs a little after the edge, so no
+  // result depends on event order within a time step.
+  task automatic run_clk();
+    forever begin
+      #(clk_period_ns / 2.0 - SAMPLE_NS);
+      clk_sample = 1'b1;
+      #(SAMPLE_NS);
+      clk = 1'b1;
+      clk_sample = 1'b0;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    #(pclk_phase_ns);
+    forever begin
+      #(pclk_period_ns / 2.0 - SAMPLE_NS);
+      pclk_sample = 1'b1;
+      #(SAMPLE_NS);
+      pclk = 1'b1;
+      pclk_sample = 1'b0;
+      #(pclk_period_ns / 2.0);
+      pclk = 1'b0;
+    end
+  endtask
+
+  task automatic next_clk();
+    @(posedge clk);
+    #(clk_drive_ns);
+  endtask
+
+  task automatic next_pclk();
+    @(posedge pclk);
+    #(pclk_drive_ns);
+  endtask
+
+  task automatic wait_clk(input int n);
+    repeat (n) next_clk();
+  endtask
+
+  // VECTOR FILES
+  function automatic bit legal_k(input int k);
+    if (k >= 40 && k <= 512) return (k % 8) == 0;
+    if (k > 512 && k <= 1024) return (k % 16) == 0;
+    if (k > 1024 && k <= 2048) return (k % 32) == 0;
+    if (k > 2048 && k <= 6144) return (k % 64) == 0;
+    return 1'b0;
+  endfunction
+
+  function automatic bit line_first(input int line);
+    return in_mem[line][144];
+  endfunction
+
+  function automatic int line_size(input int line);
+    return int'(in_mem[line][157:145]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string in_file;
+    string out_file;
+    int fd;
+    int b;
+    int out_line;
+    int s;
+    in_file = {"tests/cases/", name, ".in.hex"};
+    out_file = {"tests/cases/", name, ".out.hex"};
+    fd = $fopen(in_file, "r");
+    if (fd == 0) fail({"cannot read ", in_file});
+    $fclose(fd);
+    fd = $fopen(out_file, "r");
+    if (fd == 0) fail({"cannot read ", out_file});
+    $fclose(fd);
+    for (int i = 0; i < MAX_IN_LINES; i++) in_mem[i] = '0;
+    for (int i = 0; i < MAX_OUT_LINES; i++) out_mem[i] = '0;
+    $readmemh(in_file, in_mem);
+    $readmemh(out_file, out_mem);
+
+    // end markers
+    n_in = -1;
+    for (int i = 0; i < MAX_IN_LINES; i++) begin
+      if (in_mem[i][179:177] == 3'b111) begin
+        n_in = i;
+        break;
+      end
+    end
+    n_out = -1;
+    for (int i = 0; i < MAX_OUT_LINES; i++) begin
+      if (out_mem[i] == 12'hFFF) begin
+        n_out = i;
+        break;
+      end
+    end
+    if (n_in <= 0 || n_out < 0) fail({"no end marker in the vectors of case ", name});
+
+    // blocks and expected counters
+    n_blocks = 0;
+    exp_blocks = 0;
+    exp_hdr_reject = 0;
+    exp_beat_drop = 0;
+    exp_aborted = 0;
+    for (int i = 0; i < n_in; i++) begin
+      line_block_end[i] = -1;
+      line_rejected[i] = 1'b0;
+    end
+    for (int i = 0; i < n_in; i++) begin
+      if (line_first(i)) begin
+        if (n_blocks == MAX_BLOCKS) fail("too many blocks in the case");
+        blk_line[n_blocks] = i;
+        blk_beats[n_blocks] = 0;
+        blk_k[n_blocks] = line_size(i);
+        blk_out[n_blocks] = -1;
+        blk_iter[n_blocks] = 6;
+        n_blocks++;
+      end
+      if (n_blocks == 0) exp_beat_drop++;
+      else blk_beats[n_blocks-1]++;
+    end
+    out_line = 0;
+    for (b = 0; b < n_blocks; b++) begin
+      if (!legal_k(blk_k[b])) begin
+        exp_hdr_reject++;
+        for (int i = blk_line[b] + 1; i < blk_line[b] + blk_beats[b]; i++) line_rejected[i] = 1'b1;
+        continue;
+      end
+      s = blk_k[b] / 8;
+      if (blk_beats[b] < s + 1) begin
+        if (b == n_blocks - 1) fail("the case ends inside a block");
+        exp_aborted++;
+        continue;
+      end
+      exp_beat_drop += blk_beats[b] - (s + 1);
+      line_block_end[blk_line[b] + s] = b;
+      blk_out[b] = out_line;
+      for (int n = 0; n < s; n++) begin
+        if (out_mem[out_line + n][11:10] != 2'b00 || out_mem[out_line + n][8] != (n == s - 1))
+          fail($sformatf("output vectors of block %0d disagree with K=%0d at line %0d", b, blk_k[b], out_line + n));
+      end
+      out_line += s;
+      exp_blocks++;
+    end
+    if (out_line != n_out) fail($sformatf("case %s: %0d output lines, blocks need %0d", name, n_out, out_line));
+  endtask
+
+  // ITERATION PLAN
+  task automatic set_iteration_plan(input string name);
+    if (name == "iter") begin
+      blk_iter[0] = 6;
+      blk_iter[1] = 3;
+      blk_iter[2] = 1;
+      blk_iter[3] = 8;
+    end
+  endtask
+
+  // LLR SOURCE
+  task automatic llr_idle();
+    llr_valid = 1'b0;
+    llr_first = rand32() % 2;
+    llr_size = 13'(rand32());
+    llr_f1 = 9'(rand32());
+    llr_f2 = 10'(rand32());
+    for (int i = 0; i < 9; i++) llr_data[16*i +: 16] = 16'(rand32());
+  endtask
+
+  task automatic llr_present(input int line);
+    llr_valid = 1'b1;
+    llr_data = in_mem[line][143:0];
+    llr_first = in_mem[line][144];
+    llr_size = in_mem[line][157:145];
+    llr_f1 = in_mem[line][166:158];
+    llr_f2 = in_mem[line][176:167];
+  endtask
+
+  // Presents one beat and holds it until accepted. A core reset ends the wait
+  // and leaves the beat on the port.
+  task automatic send_beat(input int line, input int epoch, input bit no_gap, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    if (!no_gap) begin
+      while (chance(llr_gap_pct)) begin
+        llr_idle();
+        next_clk();
+      end
+    end
+    llr_present(line);
+    waited = 0;
+    forever begin
+      @(posedge clk_sample);
+      if (core_epoch != epoch) begin
+        aborted = 1'b1;
+        return;
+      end
+      if (llr_ready === 1'b1) break;
+      if (line_rejected[line]) fail($sformatf("beat %0d after a rejected header was not taken at once", line));
+      waited++;
+    end
+    beats_in++;
+    last_progress = cycle;
+    if (llr_first) hdr_cycles.push_back(cycle);
+    if (line_block_end[line] >= 0 && push_on_accept) queue_block(line_block_end[line]);
+    next_clk();
+    llr_idle();
+  endtask
+
+  task automatic queue_block(input int b);
+    for (int n = 0; n < blk_k[b] / 8; n++) exp_q.push_back(blk_out[b] + n);
+  endtask
+
+  // Plays input lines first .. first+count-1; stops early on a core reset.
+  task automatic play_lines(input int first, input int count, input bit no_gap_first, output bit aborted);
+    int epoch;
+    epoch = core_epoch;
+    aborted = 1'b0;
+    player_busy = 1'b1;
+    player_beats = 0;
+    if (!no_gap_first) next_clk();
+    for (int line = first; line < first + count; line++) begin
+      send_beat(line, epoch, no_gap_first && line == first, aborted);
+      if (aborted) break;
+      player_beats++;
+    end
+    player_busy = 1'b0;
+  endtask
+
+  task automatic play_block(input int b, input bit no_gap_first);
+    bit aborted;
+    player_block = b;
+    play_lines(blk_line[b], blk_beats[b], no_gap_first, aborted);
+  endtask
+
+  task automatic play_block_background(input int b, input bit no_gap_first);
+    player_busy = 1'b1;
+    player_beats = 0;
+    fork
+      play_block(b, no_gap_first);
+    join_none
+    #0;
+  endtask
+
+  // DECODED OUTPUT SINK
+  task automatic run_ready();
+    int run;
+    run = 0;
+    forever begin
+      next_clk();
+      if (ready_force >= 0) dec_ready = ready_force[0];
+      else if (ready_mode == 0) dec_ready = 1'b1;
+      else if (ready_mode == 1) dec_ready = !chance(ready_stall_pct);
+      else begin
+        if (run == 0) begin
+          dec_ready = !dec_ready;
+          run = dec_ready ? rand_range(1, 60) : rand_range(50, 1500);
+        end
+        run--;
+      end
+    end
+  endtask
+
+  logic       hold_valid = 1'b0;
+  logic [8:0] hold_beat;
+
+  always @(posedge clk_sample) begin
+    cycle <= cycle + 1;
+    if (!finished) begin
+      if (cycle > watchdog_cycles) fail($sformatf("watchdog: %0d clk cycles", cycle));
+      if (cycle - last_progress > IDLE_LIMIT) fail($sformatf("no transfer for %0d clk cycles", IDLE_LIMIT));
+    end
+
+    // outputs held low in core reset
+    if (!rst_n) begin
+      core_reset_samples <= core_reset_samples + 1;
+      if (!power_on || core_reset_samples >= 1) begin
+        if (llr_ready !== 1'b0) fail("llr_ready not low in core reset");
+        if (dec_valid !== 1'b0) fail("dec_valid not low in core reset");
+      end
+      hold_valid <= 1'b0;
+    end
+    else begin
+      core_reset_samples <= 0;
+      if (!power_on) begin
+        if ($isunknown(llr_ready) || $isunknown(dec_valid)) fail("llr_ready or dec_valid unknown after reset");
+
+        // held output beat
+        if (hold_valid) begin
+          if (dec_valid !== 1'b1) fail("dec_valid dropped before dec_ready");
+          else if ({dec_last, dec_data} !== hold_beat) fail("dec_data or dec_last changed while stalled");
+        end
+
+        // decoded beat
+        if (dec_valid === 1'b1 && dec_ready) begin
+          check_output_beat();
+        end
+        hold_valid <= dec_valid === 1'b1 && !dec_ready;
+        hold_beat <= {dec_last, dec_data};
+      end
+    end
+  end
+
+  task automatic check_output_beat();
+    int line;
+    logic [11:0] expected;
+    if (exp_q.size() == 0) begin
+      fail($sformatf("output beat %h with none expected", {dec_last, dec_data}));
+      return;
+    end
+    line = exp_q.pop_front();
+    expected = out_mem[line];
+    if (dec_last !== expected[8])
+      fail($sformatf("dec_last %b, expected %b, output line %0d", dec_last, expected[8], line));
+    if (!expected[9] && dec_data !== expected[7:0])
+      fail($sformatf("dec_data %h, expected %h, output line %0d", dec_data, expected[7:0], line));
+    beats_out++;
+    last_progress = cycle;
+    if (dec_last) blocks_out++;
+  endtask
+
+  // APB MASTER
+  logic [31:0] apb_rdata;
+  bit          apb_err;
+  bit          apb_done;
+  logic        pending_access = 1'b0;
+
+  task automatic apb_idle();
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = rand32() % 2;
+    paddr = 12'(rand32());
+    pwdata = rand32();
+  endtask
+
+  // One access. A presetn assertion abandons it (done = 0). With at_once the
+  // setup phase is driven at the current time, else after the next pclk edge.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input bit at_once, output logic [31:0] rdata, output bit err, output bit done);
+    int epoch;
+    int waited;
+    done = 1'b0;
+    err = 1'b0;
+    rdata = '0;
+    if (!at_once) next_pclk();
+    epoch = apb_epoch;
+    if (!presetn) return;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? wdata : rand32();
+    next_pclk();
+    if (apb_epoch != epoch) return;
+    penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk_sample);
+      if (apb_epoch != epoch) return;
+      if (pready === 1'b1) break;
+      waited++;
+      if (waited > APB_TIMEOUT) fail($sformatf("APB access to %h gets no pready", addr));
+    end
+    rdata = prdata;
+    err = pslverr;
+    done = 1'b1;
+    last_progress = cycle;
+    if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata)))
+      fail($sformatf("unknown pslverr or prdata from %h", addr));
+    next_pclk();
+    if (apb_epoch == epoch) apb_idle();
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output bit err);
+    bit done;
+    apb_access(1'b0, addr, '0, 1'b0, data, err, done);
+    if (!done) fail($sformatf("APB read of %h abandoned", addr));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit err);
+    logic [31:0] unused;
+    bit done;
+    apb_access(1'b1, addr, data, 1'b0, unused, err, done);
+    if (!done) fail($sformatf("APB write of %h abandoned", addr));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    bit err;
+    apb_read(addr, data, err);
+    if (err) fail($sformatf("read of %s (%h) gets pslverr", what, addr));
+    if (data !== value) fail($sformatf("%s reads %h, expected %h", what, data, value));
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] value, input string what);
+    bit err;
+    apb_write(addr, value, err);
+    if (err) fail($sformatf("write of %h to %s gets pslverr", value, what));
+  endtask
+
+  task automatic expect_read_error(input logic [11:0] addr);
+    logic [31:0] data;
+    bit err;
+    apb_read(addr, data, err);
+    if (!err) fail($sformatf("read of unmapped %h gets no pslverr", addr));
+    if (data !== 32'h0) fail($sformatf("read of unmapped %h returns %h, expected 0", addr, data));
+  endtask
+
+  task automatic expect_write_error(input logic [11:0] addr, input logic [31:0] value, input string what);
+    bit err;
+    apb_write(addr, value, err);
+    if (!err) fail($sformatf("write of %h to %s gets no pslverr", value, what));
+  endtask
+
+  task automatic set_iter(input int value);
+    expect_write(ADDR_ITER, value, "ITER");
+    expect_read(ADDR_ITER, value, "ITER");
+    cur_iter = value;
+  endtask
+
+  task automatic expect_counters(input int blocks, input int rejects, input int drops, input int aborts);
+    expect_read(ADDR_BLOCKS, blocks % 65536, "BLOCKS");
+    expect_read(ADDR_HDR_REJECT, rejects % 65536, "HDR_REJECT");
+    expect_read(ADDR_BEAT_DROP, drops % 65536, "BEAT_DROP");
+    expect_read(ADDR_ABORTED, aborts % 65536, "ABORTED");
+  endtask
+
+  // APB protocol at the slave
+  always @(posedge pclk_sample) begin
+    pcycle <= pcycle + 1;
+    if (!presetn) begin
+      apb_reset_samples <= apb_reset_samples + 1;
+      if ((!power_on || apb_reset_samples >= 1) && pready !== 1'b0) fail("pready not low in APB reset");
+    end
+    else begin
+      apb_reset_samples <= 0;
+      if (!power_on && pready === 1'b1 && !(psel && penable)) fail("pready outside an access phase");
+    end
+  end
+
+  // RESETS
+  // Asserts the chosen resets now and releases them after their minimum
+  // length: 8 clk and 4 pclk rising edges, whichever ends later.
+  task automatic reset_pulse(input bit core, input bit apb);
+    reset_assert(core, apb);
+    reset_hold_minimum();
+    reset_release(core, apb);
+  endtask
+
+  task automatic reset_assert(input bit core, input bit apb);
+    if (core) begin
+      rst_n = 1'b0;
+      core_epoch++;
+      core_in_reset = 1'b1;
+      exp_q.delete();
+      blocks_out = 0;
+      cur_iter = 6;
+    end
+    if (apb) begin
+      presetn = 1'b0;
+      apb_epoch++;
+      apb_in_reset = 1'b1;
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  endtask
+
+  task automatic reset_hold_minimum();
+    fork
+      repeat (8) @(posedge clk);
+      repeat (4) @(posedge pclk);
+    join
+    #(clk_period_ns * (0.2 + 0.01 * rand_range(0, 50)));
+  endtask
+
+  task automatic reset_release(input bit core, input bit apb);
+    if (core) begin
+      rst_n = 1'b1;
+      core_in_reset = 1'b0;
+    end
+    if (apb) begin
+      presetn = 1'b1;
+      apb_in_reset = 1'b0;
+    end
+  endtask
+
+  task automatic power_on_reset();
+    #(0.3);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (12) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (4) next_pclk();
+    power_on = 1'b0;
+  endtask
+
+  // WAITS
+  task automatic wait_outputs_done(input string what);
+    while (exp_q.size() != 0 || player_busy) next_clk();
+    // no further beat may follow
+    wait_clk(40);
+    if (dec_valid !== 1'b0) fail({"dec_valid after the last expected beat of ", what});
+  endtask
+
+  task automatic check_idle_registers();
+    expect_read(ADDR_STATUS, STATUS_IDLE, "STATUS when idle");
+  endtask
+
+  // STRAIGHT PLAY
+  // Plays the whole case in file order and checks every output beat.
+  task automatic run_straight();
+    bit aborted;
+    for (int i = 0; i < n_out; i++) exp_q.push_back(i);
+    player_busy = 1'b1;
+    fork
+      play_lines(0, n_in, 1'b0, aborted);
+    join_none
+    #0;
+  endtask
+
+  task automatic finish_straight();
+    wait_outputs_done(case_name);
+    check_idle_registers();
+    expect_counters(exp_blocks, exp_hdr_reject, exp_beat_drop, exp_aborted);
+    expect_read(ADDR_ITER, cur_iter, "ITER");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    llr_gap_pct = 0;
+    ready_mode = 0;
+    run_straight();
+    finish_straight();
+    if (hdr_cycles.size() < 3) fail("workload has fewer than three blocks");
+    $display("FIGURE block_cycles %0d", hdr_cycles[2] - hdr_cycles[1]);
+  endtask
+
+  task automatic test_random_traffic(input int gap_pct, input int stall_pct);
+    llr_gap_pct = gap_pct;
+    ready_mode = 1;
+    ready_stall_pct = stall_pct;
+    run_straight();
+    finish_straight();
+  endtask
+
+  task automatic test_big_small();
+    llr_gap_pct = 0;
+    ready_mode = 2;
+    run_straight();
+    finish_straight();
+  endtask
+
+  task automatic test_malformed();
+    if (exp_hdr_reject != 1 || exp_beat_drop != 5 || exp_aborted != 1 || exp_blocks != 4)
+      fail("malformed vectors do not hold one reject, five drops, one abort and four blocks");
+    llr_gap_pct = 10;
+    ready_mode = 1;
+    ready_stall_pct = 20;
+    run_straight();
+    finish_straight();
+  endtask
+
+  // Writes each block's iteration count while the block before it decodes.
+  task automatic test_iter();
+    logic [31:0] status;
+    bit err;
+    int polls;
+    llr_gap_pct = 5;
+    ready_mode = 1;
+    ready_stall_pct = 10;
+    run_straight();
+    for (int b = 1; b < n_blocks; b++) begin
+
+      // block b-1 decoding
+      while (blocks_out < b - 1) next_clk();
+      polls = 0;
+      forever begin
+        if (blocks_out != b - 1) fail($sformatf("block %0d ended before its decoding was seen", b - 1));
+        apb_read(ADDR_STATUS, status, err);
+        if (err) fail("STATUS read gets pslverr");
+        if (status[1]) break;
+        polls++;
+        if (polls > 5000) fail($sformatf("STATUS never shows block %0d decoding", b - 1));
+      end
+
+      // refused values
+      if (b == 1) begin
+        expect_write_error(ADDR_ITER, 32'd0, "ITER");
+        expect_write_error(ADDR_ITER, 32'd9, "ITER");
+        expect_write_error(ADDR_ITER, 32'h0000_0013, "ITER");
+        expect_write_error(ADDR_ITER, 32'h8000_0004, "ITER");
+        expect_read(ADDR_ITER, 32'd6, "ITER after refused writes");
+      end
+
+      set_iter(blk_iter[b]);
+      if (blocks_out != b - 1) fail($sformatf("ITER write for block %0d landed after block %0d was output", b, b - 1));
+    end
+    finish_straight();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped [6] = '{12'h01C, 12'h020, 12'h040, 12'h100, 12'h800, 12'hFFC};
+
+    // reset values and byte lanes
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(12'h001, ID_VALUE, "ID at 0x001");
+    expect_read(12'h003, ID_VALUE, "ID at 0x003");
+    expect_read(ADDR_ITER, 32'd6, "ITER after reset");
+    check_idle_registers();
+    expect_counters(0, 0, 0, 0);
+
+    // read-only registers
+    expect_write_error(ADDR_ID, 32'hFFFF_FFFF, "ID");
+    expect_write_error(ADDR_STATUS, 32'hFFFF_FFFF, "STATUS");
+    expect_write_error(ADDR_BLOCKS, 32'h0000_1234, "BLOCKS");
+    expect_write_error(ADDR_HDR_REJECT, 32'h0000_0005, "HDR_REJECT");
+    expect_write_error(ADDR_BEAT_DROP, 32'hFFFF_FFFF, "BEAT_DROP");
+    expect_write_error(ADDR_ABORTED, 32'h0000_0001, "ABORTED");
+    expect_read(ADDR_ID, ID_VALUE, "ID after write");
+    check_idle_registers();
+    expect_counters(0, 0, 0, 0);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      expect_read_error(unmapped[i]);
+      expect_write_error(unmapped[i], 32'h0000_0003, "an unmapped address");
+    end
+    expect_read(ADDR_ITER, 32'd6, "ITER after unmapped writes");
+
+    // ITER values
+    for (int v = 1; v <= 8; v++) set_iter(v);
+    expect_write(12'h007, 32'd2, "ITER at 0x007");
+    expect_read(12'h005, 32'd2, "ITER at 0x005");
+    expect_write_error(ADDR_ITER, 32'd0, "ITER");
+    expect_write_error(ADDR_ITER, 32'd9, "ITER");
+    expect_write_error(ADDR_ITER, 32'd15, "ITER");
+    expect_write_error(ADDR_ITER, 32'h0000_0011, "ITER");
+    expect_write_error(ADDR_ITER, 32'h0001_0005, "ITER");
+    expect_write_error(ADDR_ITER, 32'hFFFF_FFFF, "ITER");
+    expect_read(ADDR_ITER, 32'd2, "ITER after refused writes");
+    set_iter(6);
+
+    // STATUS through one block: loading, decoding, outputting
+    push_on_accept = 1'b1;
+    llr_gap_pct = 0;
+    ready_force = 0;
+    begin
+      bit aborted;
+      play_lines(blk_line[0], 5, 1'b0, aborted);
+    end
+    wait_clk(4);
+    expect_read(ADDR_STATUS, 32'h1, "STATUS in a paused load");
+    begin
+      bit aborted;
+      play_lines(blk_line[0] + 5, blk_beats[0] - 5, 1'b0, aborted);
+    end
+    forever begin
+      bit err;
+      apb_read(ADDR_STATUS, data, err);
+      if (err || data[2] || (data[0] && data[1])) fail($sformatf("STATUS %h between load and output", data));
+      if (data[1]) break;
+    end
+    while (dec_valid !== 1'b1) next_clk();
+    apb_read(ADDR_STATUS, data, apb_err);
+    if (apb_err || data[2:0] != 3'b100) fail($sformatf("STATUS %h while output is stalled", data));
+    ready_force = -1;
+    ready_mode = 1;
+    ready_stall_pct = 30;
+    wait_outputs_done("block 0");
+    check_idle_registers();
+    expect_counters(1, 0, 0, 0);
+
+    // a second block back to back with the first
+    play_block(1, 1'b0);
+    play_block(2, 1'b0);
+    wait_outputs_done("blocks 1 and 2");
+    check_idle_registers();
+    expect_counters(3, 0, 0, 0);
+  endtask
+
+  // RESET TESTS
+  localparam int R_CORE = 1;
+  localparam int R_APB  = 2;
+  localparam int R_BOTH = 3;
+
+  function automatic string reset_label(input int kind);
+    case (kind)
+      R_CORE: return "rst_n";
+      R_APB: return "presetn";
+      default: return "rst_n and presetn";
+    endcase
+  endfunction
+
+  // First access after a reset ends: it must complete. With pslverr it was
+  // never executed; without it, it was executed and read data is current.
+  task automatic first_access_read_id(input string where);
+    logic [31:0] data;
+    bit err;
+    bit done;
+    apb_access(1'b0, ADDR_ID, '0, 1'b1, data, err, done);
+    if (!done) fail({"first access after ", where, " abandoned"});
+    if (!err && data !== ID_VALUE) fail($sformatf("first read of ID after %s returns %h", where, data));
+  endtask
+
+  task automatic first_access_read_iter(input string where, input int value);
+    logic [31:0] data;
+    bit err;
+    bit done;
+    apb_access(1'b0, ADDR_ITER, '0, 1'b1, data, err, done);
+    if (!done) fail({"first access after ", where, " abandoned"});
+    if (!err && data !== value) fail($sformatf("first read of ITER after %s returns %h", where, data));
+  endtask
+
+  task automatic first_access_write_iter(input string where, input int value, input int old_value);
+    logic [31:0] unused;
+    bit err;
+    bit done;
+    apb_access(1'b1, ADDR_ITER, value, 1'b1, unused, err, done);
+    if (!done) fail({"first access after ", where, " abandoned"});
+    repeat (4) next_pclk();
+    expect_read(ADDR_ITER, err ? old_value : value, {"ITER after a first-cycle write following ", where});
+  endtask
+
+  task automatic reset_now(input int kind);
+    reset_pulse(kind != R_APB, kind != R_CORE);
+  endtask
+
+  task automatic wait_player();
+    while (player_busy) next_clk();
+  endtask
+
+  // Resets in mid-traffic at four points of a block's life, each followed by
+  // an access in the first pclk cycle and by blocks that must decode.
+  task automatic reset_in_traffic(input int kind, inout int b);
+    string label;
+    int blocks_before;
+    label = reset_label(kind);
+    push_on_accept = 1'b1;
+    llr_gap_pct = 10;
+    ready_mode = 1;
+    ready_stall_pct = 20;
+
+    // warm-up block
+    play_block(b % 4, 1'b0);
+    b++;
+    wait_outputs_done("warm-up block");
+
+    for (int point = 0; point < 4; point++) begin
+      ready_force = -1;
+      case (point)
+
+        // load
+        0: begin
+          play_block_background(b % 4, 1'b0);
+          while (player_busy && player_beats < 5) next_clk();
+          #(clk_period_ns * 0.01 * rand_range(5, 95));
+        end
+
+        // decode
+        1: begin
+          play_block(b % 4, 1'b0);
+          wait_clk(rand_range(5, 300));
+          #(clk_period_ns * 0.01 * rand_range(5, 95));
+        end
+
+        // stalled output
+        2: begin
+          ready_force = 1;
+          play_block(b % 4, 1'b0);
+          while (exp_q.size() > 10) next_clk();
+          ready_force = 0;
+          wait_clk(rand_range(2, 20));
+          #(clk_period_ns * 0.01 * rand_range(5, 95));
+        end
+
+        // idle
+        default: begin
+          if (kind == R_APB) set_iter(4);
+          wait_clk(rand_range(1, 10));
+          #(clk_period_ns * 0.01 * rand_range(5, 95));
+        end
+      endcase
+
+      // reset, with the next header waiting through it
+      blocks_before = blocks_out;
+      reset_assert(kind != R_APB, kind != R_CORE);
+      if (kind != R_APB) begin
+        wait_player();
+        llr_present(blk_line[(b + 1) % 4]);
+      end
+      reset_hold_minimum();
+      reset_release(kind != R_APB, kind != R_CORE);
+      if (point == 3 && kind != R_APB) begin
+        llr_idle();
+        first_access_write_iter(label, 7, 6);
+        set_iter(6);
+      end
+      else if (point == 3) begin
+        first_access_read_iter(label, 4);
+        repeat (4) next_pclk();
+        expect_read(ADDR_ITER, 32'd4, "ITER kept through presetn");
+        expect_counters(blocks_out, 0, 0, 0);
+        next_pclk();
+        reset_pulse(1'b0, 1'b1);
+        first_access_write_iter(label, 7, 4);
+        set_iter(6);
+      end
+      else begin
+        if (kind != R_APB) begin
+          b++;
+          fork
+            play_block(b % 4, 1'b1);
+          join_none
+          player_busy = 1'b1;
+          #0;
+        end
+        first_access_read_id(label);
+        if (kind != R_APB) expect_read(ADDR_ITER, 32'd6, {"ITER after ", label});
+      end
+      ready_force = -1;
+      wait_player();
+      wait_outputs_done({"the block after ", label});
+      if (kind == R_APB && blocks_out <= blocks_before && point != 3)
+        fail("a block in flight through presetn was lost");
+      check_idle_registers();
+      expect_counters(blocks_out, 0, 0, 0);
+      b++;
+
+      // next block must decode
+      play_block(b % 4, 1'b0);
+      b++;
+      wait_outputs_done({"the second block after ", label});
+    end
+  endtask
+
+  // Resets asserted in every clk cycle of an APB access and of its return to
+  // idle. Writes and reads alternate.
+  task automatic reset_in_handshake(input int kind);
+    string label;
+    logic [31:0] data;
+    bit err;
+    bit done;
+    int span;
+    real start;
+    label = reset_label(kind);
+    ready_mode = 0;
+    ready_force = -1;
+
+    // length of one write in clk cycles
+    next_pclk();
+    start = $realtime;
+    apb_access(1'b1, ADDR_ITER, 32'd6, 1'b1, data, err, done);
+    if (!done || err) fail("reference write of ITER fails");
+    span = int'(($realtime - start) / clk_period_ns) + 12;
+
+    for (int offset = 0; offset <= span; offset++) begin
+      for (int write = 0; write < 2; write++) begin
+        bit a_done;
+        bit a_err;
+        logic [31:0] a_data;
+        logic [31:0] iter_now;
+        real delay;
+
+        // prime the read-data register with something other than ID
+        expect_read(ADDR_ITER, 32'd6, "ITER before a handshake reset");
+        next_pclk();
+        delay = clk_period_ns * (offset + 0.01 * rand_range(5, 95));
+        a_done = 1'b0;
+        fork
+          apb_access(write[0], write ? ADDR_ITER : ADDR_ID, 32'd5, 1'b1, a_data, a_err, a_done);
+          begin
+            #(delay);
+            reset_assert(kind != R_APB, kind != R_CORE);
+            reset_hold_minimum();
+            reset_release(kind != R_APB, kind != R_CORE);
+          end
+        join
+
+        // the interrupted access
+        if (kind == R_CORE && !a_done) fail($sformatf("access cut by %s never completed", label));
+        if (a_done && !write && !a_err && a_data !== ID_VALUE)
+          fail($sformatf("read of ID cut by %s returns %h", label, a_data));
+        if (a_done && kind == R_APB && a_err)
+          fail("access completed before presetn gets pslverr");
+
+        first_access_read_id(label);
+        repeat (4) next_pclk();
+        apb_read(ADDR_ITER, iter_now, err);
+        if (err) fail($sformatf("ITER read after %s gets pslverr", label));
+        if (kind != R_APB) begin
+          if (iter_now !== 32'd6) fail($sformatf("ITER %0d after %s at offset %0d", iter_now, label, offset));
+        end
+        else if (write) begin
+          if (a_done && iter_now !== 32'd5) fail("write completed before presetn was lost");
+          if (iter_now !== 32'd5 && iter_now !== 32'd6) fail($sformatf("ITER %h after presetn cut a write", iter_now));
+        end
+        else if (iter_now !== 32'd6) fail("read cut by presetn changed ITER");
+        if (iter_now !== 32'd6) set_iter(6);
+      end
+    end
+    check_idle_registers();
+    expect_counters(blocks_out, 0, 0, 0);
+  endtask
+
+  task automatic test_reset(input int kind);
+    int b;
+    b = 0;
+    reset_in_traffic(kind, b);
+    reset_in_handshake(kind);
+
+    // blocks after the last reset
+    llr_gap_pct = 10;
+    ready_mode = 1;
+    ready_stall_pct = 20;
+    play_block(b % 4, 1'b0);
+    play_block((b + 1) % 4, 1'b0);
+    wait_outputs_done("the final blocks");
+    check_idle_registers();
+    expect_counters(blocks_out, 0, 0, 0);
+  endtask
+
+  // MAIN
+  initial begin
+    real value;
+    int unsigned seed_arg;
+    string text;
+
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("period_ns=%f", value)) clk_period_ns = value;
+    seed = name_hash(test_name);
+    if ($value$plusargs("seed=%d", seed_arg)) seed = seed ^ (seed_arg * 32'h9E37_79B9);
+    rng_state = seed | 32'h1;
+    void'(rand32());
+
+    // pclk phase and a small detuning, both from the seed
+    pclk_phase_ns = 1.3 + 0.001 * real'(rand32() % 17000);
+    pclk_period_ns = 20.0 * (1.0 + 0.0005 * real'(int'(rand32() % 9) - 4));
+    if (test_name == "workload") pclk_period_ns = 20.0;
+    if ($value$plusargs("pclk_ns=%f", value)) pclk_period_ns = value;
+    clk_drive_ns = clk_period_ns * 0.1;
+    pclk_drive_ns = pclk_period_ns * 0.1;
+
+    case (test_name)
+      "workload", "small", "mid", "big_small", "iter", "saturated", "malformed": case_name = test_name;
+      default: case_name = "reset";
+    endcase
+    if ($value$plusargs("case=%s", text)) case_name = text;
+    load_case(case_name);
+    set_iteration_plan(case_name);
+    watchdog_cycles = 100000;
+    for (int b = 0; b < n_blocks; b++) watchdog_cycles += 3 * (blk_k[b] / 8 + 1 + 16 * (blk_k[b] / 8 + 200));
+    $display("test %s: case %s, %0d blocks, clk %0.3f ns, pclk %0.3f ns from %0.3f ns, seed %0d",
+             test_name, case_name, n_blocks, clk_period_ns, pclk_period_ns, pclk_phase_ns, seed);
+
+    llr_idle();
+    apb_idle();
+    fork
+      run_clk();
+      run_pclk();
+      run_ready();
+    join_none
+
+    power_on_reset();
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+
+    case (test_name)
+      "workload": test_workload();
+      "small": test_random_traffic(30, 30);
+      "mid": test_random_traffic(10, 10);
+      "big_small": test_big_small();
+      "iter": test_iter();
+      "saturated": test_random_traffic(15, 15);
+      "malformed": test_malformed();
+      "registers": test_registers();
+      "reset_core": test_reset(R_CORE);
+      "reset_apb": test_reset(R_APB);
+      "reset_both": test_reset(R_BOTH);
+      default: fail({"unknown test ", test_name});
+    endcase
+    pass();
+  end
+
+endmodule

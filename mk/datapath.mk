@@ -8,7 +8,7 @@ DATAPATH_VL_OPTS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: datapath-test datapath-lint datapath-sim datapath-verilator datapath-expect-fail
 
-datapath-test: datapath-lint datapath-sim datapath-verilator ## address generator, bank network and LLR bank unit tests, in the simulator and in Verilator
+datapath-test: datapath-lint datapath-sim datapath-verilator ## address generator, bank network, LLR bank, synchronizer and round-trip tests, in the simulator and in Verilator
 
 datapath-lint:
 	@mkdir -p $(DATAPATH_BUILD)
@@ -35,6 +35,11 @@ datapath-sim:
 	$(SIM) -f tests/unit/sync.f --top sync_tb > $(DATAPATH_BUILD)/sync.log 2>&1 || { tail -n 20 $(DATAPATH_BUILD)/sync.log; exit 1; }
 	tail -n 1 $(DATAPATH_BUILD)/sync.log
 	grep -q ' 0 failed$$' $(DATAPATH_BUILD)/sync.log
+	for win in $(DATAPATH_WINDOWS); do \
+	  $(SIM) -f tests/unit/datapath.f $(DATAPATH_MODELS) --top datapath_tb -GWIN=$$win > $(DATAPATH_BUILD)/datapath_$$win.log 2>&1; \
+	  status=$$?; tail -n 1 $(DATAPATH_BUILD)/datapath_$$win.log; \
+	  [ $$status -eq 0 ] && grep -q ' 0 failed$$' $(DATAPATH_BUILD)/datapath_$$win.log || exit 1; \
+	done
 
 datapath-verilator:
 	@mkdir -p $(DATAPATH_BUILD)
@@ -52,11 +57,15 @@ datapath-verilator:
 	$(VERILATE) $(DATAPATH_VL_OPTS) --top-module sync_tb -Mdir $(DATAPATH_BUILD)/vl_sync -f tests/unit/sync.f > $(DATAPATH_BUILD)/vl_sync.build.log 2>&1
 	$(DATAPATH_BUILD)/vl_sync/Vsync_tb > $(DATAPATH_BUILD)/vl_sync.log 2>&1 || { tail -n 20 $(DATAPATH_BUILD)/vl_sync.log; exit 1; }
 	grep ' failed$$' $(DATAPATH_BUILD)/vl_sync.log
+	$(VERILATE) $(DATAPATH_VL_OPTS) --top-module datapath_tb -Mdir $(DATAPATH_BUILD)/vl_datapath -f tests/unit/datapath.f $(DATAPATH_MODELS) > $(DATAPATH_BUILD)/vl_datapath.build.log 2>&1
+	$(DATAPATH_BUILD)/vl_datapath/Vdatapath_tb > $(DATAPATH_BUILD)/vl_datapath.log 2>&1 || { tail -n 20 $(DATAPATH_BUILD)/vl_datapath.log; exit 1; }
+	grep ' failed$$' $(DATAPATH_BUILD)/vl_datapath.log
 
 # EXPECTED FAILURES
 # Each bench must reject a broken copy of its unit: the step recursion of
 # the design review's first finding (d(0) = f1), the replay buffer read one
-# stage off (writes to a neighbor's word), P(1) without c2 in the switch
+# stage off (writes to a neighbor's word, in the generator bench and in the
+# round trip through the banks), P(1) without c2 in the switch
 # settings, no collision handling in the bank, and a synchronizer of one
 # flop. The target passes only when every copy fails its bench with a
 # counted miss.
@@ -77,6 +86,7 @@ datapath-expect-fail: ## each datapath bench fails on a broken copy of its unit
 	@mkdir -p $(DATAPATH_BUILD)
 	$(call datapath_mutant,qpp_step,rtl/qpp_agen.v,$(MUTANT_QPP_STEP),tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
 	$(call datapath_mutant,qpp_replay,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,round_trip,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/bank_net.v rtl/llr_bank.v tests/unit/datapath_tb.sv $(DATAPATH_MODELS) --top datapath_tb)
 	$(call datapath_mutant,net_settings,rtl/bank_net.v,$(MUTANT_NET_SETTINGS),tests/unit/bank_net_tb.sv --top bank_net_tb)
 	$(call datapath_mutant,bank_collide,rtl/llr_bank.v,$(MUTANT_BANK_COLLIDE),tests/unit/llr_bank_tb.sv $(DATAPATH_MODELS) --top llr_bank_tb)
 	$(call datapath_mutant,sync_depth,rtl/sync_2ff.v,$(MUTANT_SYNC_DEPTH),rtl/reset_sync.v tests/unit/sync_tb.sv --top sync_tb)

@@ -1,0 +1,4 @@
+rtl/qpp_agen.v
+rtl/bank_net.v
+rtl/llr_bank.v
+tests/unit/datapath_tb.sv

@@ -8,11 +8,12 @@ TOP_DIR      ?= $(BUILD)/tdec
 FLOW_COMMON  := $(wildcard flow/common/*.tcl)
 PAIR_VIEWS   := $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
 
-# Runs one stage with its log beside the database; a failed stage leaves no
-# database behind, so make never takes it for done.
+# Runs one stage with its log beside the database. A stage that fails its
+# checks leaves its database as NAME.failed.def, so make never takes it for
+# done.
 define run_stage
 	@mkdir -p $(dir $@)
-	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; rm -f $@; exit 1; }
+	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
 endef
 
 .PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan

@@ -359,6 +359,9 @@ proc next_in_chain {net port} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           return [list flop [$iterm getInst]]
         }
+        if {[[[$iterm getInst] getMaster] isBlock] && [string match "scan_in*" [[$iterm getMTerm] getName]]} {
+          return [list block $iterm]
+        }
         if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -391,11 +394,15 @@ foreach inst [$block getInsts] {
 item scan:flops [expr {[llength $plain] == 0 && $scan > 0 && [llength $loose] == 0}] \
   "$scan scan flops, [llength $plain] plain registers ([lrange $plain 0 2]), [llength $loose] enables off scan_en ([lrange $loose 0 2])"
 
-if {$level eq "siso_pair" && $stage eq "place"} {
+# A chain may pass through partitions, from a scan input to the scan output
+# of the same index.
+if {$stage eq "place"} {
+  set chains [expr {$level eq "siso_pair" ? $pair_scan_chains : $pair_scan_chains + 1}]
   set in_chains 0
   set broken {}
   set length 0.0
-  for {set chain 0} {$chain < $pair_scan_chains} {incr chain} {
+  set crossings 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
     set in_term [$block findBTerm "scan_in\[$chain\]"]
     set net [$in_term getNet]
     set position [[lindex [$in_term getBPins] 0] getBBox]
@@ -403,8 +410,14 @@ if {$level eq "siso_pair" && $stage eq "place"} {
     set last_y [$position yMin]
     set hops 0
     set ended 0
-    while {$net ne "NULL" && $hops <= $scan} {
+    while {$net ne "NULL" && $hops <= $scan + 100} {
       lassign [next_in_chain $net "scan_out\[$chain\]"] kind object
+      if {$kind eq "block"} {
+        set index [string map {scan_in scan_out} [[$object getMTerm] getName]]
+        set net [[[$object getInst] findITerm $index] getNet]
+        incr crossings
+        continue
+      }
       if {$kind ne "flop"} {
         set ended [expr {$kind eq "port"}]
         break
@@ -422,8 +435,8 @@ if {$level eq "siso_pair" && $stage eq "place"} {
     incr in_chains $hops
   }
   item scan:chains [expr {[llength $broken] == 0 && $in_chains == $scan}] \
-    [format "%d chains hold %d of %d scan flops, %.1f mm of chain wire by distance (broken: %s)" \
-      $pair_scan_chains $in_chains $scan [expr {$length / $dbu / 1000.0}] $broken]
+    [format "%d chains hold %d of %d scan flops and pass %d partitions, %.1f mm between flops (broken: %s)" \
+      $chains $in_chains $scan $crossings [expr {$length / $dbu / 1000.0}] $broken]
 }
 
 puts "check_floorplan $level $stage: $passed passed, $failed failed"

@@ -10,10 +10,12 @@ if {[info exists ::env(PAIR_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Cells, macros, pins and blockages; the grid, tracks and rows only clutter
-# a small picture.
+# Cells below a pixel are not drawn at this scale, so the picture shows the
+# placement density instead, with macros, pins and blockages. The grid and
+# the cell pins only clutter it.
 set options {}
 foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins"} {
   lappend options -display_option [list $control false]
 }
+lappend options -display_option [list "Heat Maps/Placement Density" true]
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(PICTURE)

@@ -16,7 +16,7 @@ set_routing_layers -signal [join $pair_routing -]
 global_placement -timing_driven -density $pair_place_density -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
-stitch_scan_chains $pair_scan_chains scan_in scan_out
+stitch_partition_chains $pair_scan_chains
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -28,6 +28,9 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 optimize_mirroring
+
+# SUPPLY PINS OF NEW CELLS
+source [file dirname [info script]]/../common/supply.tcl
 
 # REPORTS
 estimate_parasitics -placement

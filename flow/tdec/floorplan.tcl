@@ -158,8 +158,11 @@ proc pin_line {pins layer side from to edge} {
 }
 
 set band_east [expr {[lindex $pair_centres 3] - $opening / 2 + $top_macro_halo}]
-set north_pins [concat clk rst_n pclk presetn scan_en test_mode [bus_bits scan_in 9] [bus_bits scan_out 9] \
-  llr_valid llr_first llr_ready [bus_bits llr_size 13] [bus_bits llr_f1 9] [bus_bits llr_f2 10] [bus_bits llr_data 144]]
+# The scan outputs take the east end, nearest the last partition's scan
+# outputs low on its east edge.
+set north_pins [concat clk rst_n pclk presetn scan_en test_mode [bus_bits scan_in 9] \
+  llr_valid llr_first llr_ready [bus_bits llr_size 13] [bus_bits llr_f1 9] [bus_bits llr_f2 10] [bus_bits llr_data 144] \
+  [bus_bits scan_out 9]]
 pin_line $north_pins $pin_layer_vertical north $band_east [expr {$die_width - $top_margin}] $die_height
 set east_pins [concat dec_valid dec_ready dec_last [bus_bits dec_data 8] \
   psel penable pwrite pready pslverr [bus_bits paddr 12] [bus_bits pwdata 32] [bus_bits prdata 32]]

@@ -1,10 +1,5 @@
 # SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+source [file dirname [info script]]/../common/supply.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/scan_stitch.tcl
 
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
@@ -13,8 +14,41 @@ timing_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $top_routing -]
 
+# NEIGHBOUR NETS
+# Edge metrics and scan data cross only the 40 um channel between facing
+# pins. The channel holds no cells, so a repair buffer there would be
+# legalized far away and turn the hop into a detour.
+set neighbour_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set between 1
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] getName] ne $pair_name} {
+      set between 0
+    }
+  }
+  if {$between} {
+    $net setDoNotTouch 1
+    incr neighbour_nets
+  }
+}
+puts "neighbour nets: $neighbour_nets"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# The partitions' chains are already joined in the netlist, west to east.
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $pair_name} {
+    lappend partitions [$inst getName]
+  }
+}
+stitch_top_chains $pair_scan_chains clk pclk [lsort -dictionary $partitions]
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -26,6 +60,9 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 optimize_mirroring
+
+# SUPPLY PINS OF NEW CELLS
+source [file dirname [info script]]/../common/supply.tcl
 
 # REPORTS
 estimate_parasitics -placement

@@ -63,3 +63,26 @@ top-verilator: $(TOP_BUILD)/tail_vectors.txt
 	$(TOP_BUILD)/vl_llr_input/Vllr_input_tb > $(TOP_BUILD)/vl_llr_input.log 2>&1 || { tail -n 20 $(TOP_BUILD)/vl_llr_input.log; exit 1; }
 	grep ' failed$$' $(TOP_BUILD)/vl_llr_input.log
 	grep -q ' 0 failed$$' $(TOP_BUILD)/vl_llr_input.log
+
+# TOP-LEVEL SMOKE TEST
+# Each run streams one case through tdec and compares every output beat; the
+# workload run prints the interval between block starts at K = 6144, I = 6.
+SMOKE_BENCH := tests/unit/tdec_smoke_tb.sv $(TOP_ALL_RTL) $(TOP_CELLS) $(TOP_SRAM_SIM)
+SMOKE_RUNS  := small workload mid saturated iter:+iter=6,3,1,8 big_small:+stall=70 malformed:+stall=40
+
+.PHONY: top-smoke
+
+top-smoke: ## stream the test cases through the whole top in the simulator and in Verilator
+	@mkdir -p $(TOP_BUILD)
+	for run in $(SMOKE_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#$$name} | tr ':' ' '); \
+	  $(SIM) $(SMOKE_BENCH) --top tdec_smoke_tb +case=tests/cases/$$name $$args > $(TOP_BUILD)/smoke_$$name.log 2>&1 || { tail -n 20 $(TOP_BUILD)/smoke_$$name.log; exit 1; }; \
+	  grep -q ' 0 failed$$' $(TOP_BUILD)/smoke_$$name.log || exit 1; \
+	  echo "$$name: $$(grep ' failed$$' $(TOP_BUILD)/smoke_$$name.log) $$(grep FIGURE $(TOP_BUILD)/smoke_$$name.log)"; \
+	done
+	$(VERILATE) $(TOP_VL_OPTS) --top-module tdec_smoke_tb -Mdir $(TOP_BUILD)/vl_smoke $(SMOKE_BENCH) > $(TOP_BUILD)/vl_smoke.build.log 2>&1
+	for name in small workload; do \
+	  $(TOP_BUILD)/vl_smoke/Vtdec_smoke_tb +case=tests/cases/$$name > $(TOP_BUILD)/vl_smoke_$$name.log 2>&1 || { tail -n 20 $(TOP_BUILD)/vl_smoke_$$name.log; exit 1; }; \
+	  grep -q ' 0 failed$$' $(TOP_BUILD)/vl_smoke_$$name.log || exit 1; \
+	  echo "$$name (Verilator): $$(grep ' failed$$' $(TOP_BUILD)/vl_smoke_$$name.log) $$(grep FIGURE $(TOP_BUILD)/vl_smoke_$$name.log)"; \
+	done

@@ -1,0 +1,258 @@
+// Decoded output: reads the packed hard decisions and sends them 8 bits a beat.
+module dec_output (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  // block hand-over from the sequencer
+  input  wire         start,          // one cycle, with size
+  input  wire [9:0]   size,           // S of the block to send
+  output wire         busy,
+  output wire         block_done,     // one cycle, last beat taken
+
+  // hard-decision reads, port A
+  output wire         rd_en,
+  output wire [9:0]   rd_addr,
+  output wire [2:0]   rd_bank,
+  input  wire [255:0] rd_data,        // bank b at [32b+31:32b], 3 cycles after the request
+
+  // stream
+  output wire         dec_valid,
+  input  wire         dec_ready,
+  output wire [7:0]   dec_data,
+  output wire         dec_last
+);
+
+  localparam [9:0] HARD_BASE = 10'd768;
+
+  // BLOCK SIZE
+  // Own copy of S, since the next header is taken while this block is sent
+  reg  [9:0] size_q;
+  reg        busy_q;
+
+  wire [4:0] words_last = size_q[9:5] + {4'd0, size_q[4:0] != 5'd0} - 5'd1;
+  wire [5:0] bits_last  = (size_q[4:0] == 5'd0) ? 6'd32 : {1'b0, size_q[4:0]};
+
+  // READ REQUESTS
+  // One bank after the other, words 768 on, with at most four words
+  // requested and not yet taken by the packer.
+  reg        issuing;
+  reg  [2:0] bank_index;
+  reg  [4:0] word_index;
+  reg  [2:0] held;                    // words requested and not yet packed
+  reg        req_q;
+  reg  [9:0] req_addr_q;
+  reg  [2:0] req_bank_q;
+  reg  [5:0] req_bits_q;
+
+  wire issue     = issuing & (held != 3'd4);
+  wire word_last = word_index == words_last;
+  wire pop;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing    <= 1'b0;
+      bank_index <= 3'd0;
+      word_index <= 5'd0;
+      held       <= 3'd0;
+      req_q      <= 1'b0;
+    end else begin
+      req_q <= issue;
+      if (start) begin
+        issuing    <= 1'b1;
+        bank_index <= 3'd0;
+        word_index <= 5'd0;
+      end else if (issue) begin
+        if (word_last) begin
+          word_index <= 5'd0;
+          bank_index <= bank_index + 3'd1;
+          if (bank_index == 3'd7) begin
+            issuing <= 1'b0;
+          end
+        end else begin
+          word_index <= word_index + 5'd1;
+        end
+      end
+      held <= held + {2'd0, issue} - {2'd0, pop};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      req_addr_q <= HARD_BASE + {5'd0, word_index};
+      req_bank_q <= bank_index;
+      req_bits_q <= word_last ? bits_last : 6'd32;
+    end
+  end
+
+  assign rd_en   = req_q;
+  assign rd_addr = req_addr_q;
+  assign rd_bank = req_bank_q;
+
+  // RETURN TAGS
+  reg [2:0] tag_valid;
+  reg [2:0] tag_bank [0:2];
+  reg [5:0] tag_bits [0:2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= 3'd0;
+    end else begin
+      tag_valid <= {tag_valid[1:0], req_q};
+    end
+  end
+
+  always @(posedge clk) begin
+    tag_bank[0] <= req_bank_q;
+    tag_bits[0] <= req_bits_q;
+    tag_bank[1] <= tag_bank[0];
+    tag_bits[1] <= tag_bits[0];
+    tag_bank[2] <= tag_bank[1];
+    tag_bits[2] <= tag_bits[1];
+  end
+
+  // WORD QUEUE
+  // Bits past the end of a segment were never written, so they are masked.
+  wire [31:0] word_data = rd_data[32*tag_bank[2] +: 32];
+  wire [31:0] word_mask = (tag_bits[2] == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << tag_bits[2][4:0]) - 32'd1);
+  wire        capture   = tag_valid[2];
+
+  reg  [1:0]  write_ptr;
+  reg  [1:0]  read_ptr;
+  reg  [31:0] queue_data [0:3];
+  reg  [5:0]  queue_bits [0:3];
+  wire        queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always @(posedge queue_clk) begin
+    queue_data[write_ptr] <= word_data & word_mask;
+    queue_bits[write_ptr] <= tag_bits[2];
+  end
+
+  // words in the queue: requested words whose data has come back
+  reg [2:0] queued;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= 2'd0;
+      read_ptr  <= 2'd0;
+      queued    <= 3'd0;
+    end else begin
+      if (capture) begin
+        write_ptr <= write_ptr + 2'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 2'd1;
+      end
+      queued <= queued + {2'd0, capture} - {2'd0, pop};
+    end
+  end
+
+  // PACKER
+  reg  [39:0] pack;
+  reg  [5:0]  pack_count;
+  reg  [9:0]  beat_count;
+  reg         skid_valid;
+
+  wire        emit        = (pack_count >= 6'd8) & ~skid_valid;
+  wire [5:0]  count_after = pack_count - (emit ? 6'd8 : 6'd0);
+  wire [5:0]  head_bits   = queue_bits[read_ptr];
+  wire [6:0]  room_needed = {1'b0, count_after} + {1'b0, head_bits};
+  wire [39:0] head_shift  = {8'd0, queue_data[read_ptr]} << count_after;
+  wire        emit_last   = beat_count == (size_q - 10'd1);
+
+  assign pop = (queued != 3'd0) & (room_needed <= 7'd40);
+
+  // Bits above pack_count must be zero, since new words are ORed in
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack       <= 40'd0;
+      pack_count <= 6'd0;
+      beat_count <= 10'd0;
+    end else begin
+      pack       <= (emit ? {8'd0, pack[39:8]} : pack) | (pop ? head_shift : 40'd0);
+      pack_count <= count_after + (pop ? head_bits : 6'd0);
+      if (start) begin
+        beat_count <= 10'd0;
+      end else if (emit) begin
+        beat_count <= beat_count + 10'd1;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER AND SKID
+  // dec_ready only steers these few flops.
+  reg       out_valid;
+  reg [7:0] out_data;
+  reg       out_last;
+  reg [7:0] skid_data;
+  reg       skid_last;
+
+  wire out_free = ~out_valid | dec_ready;
+  wire taken    = out_valid & dec_ready & out_last;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_last   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid  <= skid_valid | emit;
+      out_last   <= skid_valid ? skid_last : (emit & emit_last);
+      skid_valid <= 1'b0;
+    end else if (emit) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : pack[7:0];
+    end
+    if (emit) begin
+      skid_data <= pack[7:0];
+      skid_last <= emit_last;
+    end
+  end
+
+  assign dec_valid = out_valid;
+  assign dec_data  = out_data;
+  assign dec_last  = out_last;
+
+  // BLOCK STATE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else if (start) begin
+      busy_q <= 1'b1;
+    end else if (taken) begin
+      busy_q <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      size_q <= size;
+    end
+  end
+
+  reg done_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= taken;
+    end
+  end
+
+  assign busy       = busy_q;
+  assign block_done = done_q;
+
+endmodule

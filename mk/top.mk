@@ -67,6 +67,7 @@ top-verilator: $(TOP_BUILD)/tail_vectors.txt
 # TOP-LEVEL SMOKE TEST
 # Each run streams one case through tdec and compares every output beat; the
 # workload run prints the interval between block starts at K = 6144, I = 6.
+# Two runs start from a random register state instead of unknowns.
 SMOKE_BENCH := tests/unit/tdec_smoke_tb.sv $(TOP_ALL_RTL) $(TOP_CELLS) $(TOP_SRAM_SIM)
 SMOKE_RUNS  := small workload mid saturated iter:+iter=6,3,1,8 big_small:+stall=70 malformed:+stall=40
 
@@ -79,6 +80,11 @@ top-smoke: ## stream the test cases through the whole top in the simulator and i
 	  $(SIM) $(SMOKE_BENCH) --top tdec_smoke_tb +case=tests/cases/$$name $$args > $(TOP_BUILD)/smoke_$$name.log 2>&1 || { tail -n 20 $(TOP_BUILD)/smoke_$$name.log; exit 1; }; \
 	  grep -q ' 0 failed$$' $(TOP_BUILD)/smoke_$$name.log || exit 1; \
 	  echo "$$name: $$(grep ' failed$$' $(TOP_BUILD)/smoke_$$name.log) $$(grep FIGURE $(TOP_BUILD)/smoke_$$name.log)"; \
+	done
+	for seed in 1 2; do \
+	  $(SIM) $(SMOKE_BENCH) --top tdec_smoke_tb --two-state=random:$$seed --two-state-module tdec +case=tests/cases/malformed > $(TOP_BUILD)/smoke_random_$$seed.log 2>&1 || { tail -n 20 $(TOP_BUILD)/smoke_random_$$seed.log; exit 1; }; \
+	  grep -q ' 0 failed$$' $(TOP_BUILD)/smoke_random_$$seed.log || exit 1; \
+	  echo "malformed from random state $$seed: $$(grep ' failed$$' $(TOP_BUILD)/smoke_random_$$seed.log)"; \
 	done
 	$(VERILATE) $(TOP_VL_OPTS) --top-module tdec_smoke_tb -Mdir $(TOP_BUILD)/vl_smoke $(SMOKE_BENCH) > $(TOP_BUILD)/vl_smoke.build.log 2>&1
 	for name in small workload; do \

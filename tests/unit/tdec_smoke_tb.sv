@@ -170,6 +170,37 @@ module tdec_smoke_tb;
     block_iter.push_back(value);
   endfunction
 
+  // SCHEDULE CHECKS
+  // The generator's first step of a half-iteration (edge G) comes three edges
+  // before the partitions capture seq_start (edge E), and its first bank read
+  // is presented after the previous half-iteration's last bank write. The
+  // checks start after the reset, since the start state may be random.
+  bit     checking = 1'b0;
+  logic   rd_valid_last = 1'b0;
+  longint rd_first_cycle = -1;
+  longint wr_last_cycle = -1;
+  int     schedule_errors = 0;
+  int     half_count = 0;
+
+  always @(posedge clk) begin
+    rd_valid_last <= checking && dut.agen_rd_valid;
+    if (checking && dut.bank_wr_en) begin
+      wr_last_cycle <= cycle;
+    end
+    if (checking && dut.agen_rd_valid && !rd_valid_last) begin
+      rd_first_cycle <= cycle;
+      half_count++;
+      if (wr_last_cycle >= cycle) begin
+        schedule_errors++;
+        $display("FAIL cycle %0d: first read not after the last write (cycle %0d)", cycle, wr_last_cycle);
+      end
+    end
+    if (checking && dut.seq_start && cycle != rd_first_cycle + 2) begin
+      schedule_errors++;
+      $display("FAIL cycle %0d: seq_start %0d cycles after the first read step", cycle, cycle - rd_first_cycle);
+    end
+  end
+
   // MAIN
   initial begin
     int block_index = 0;
@@ -221,6 +252,11 @@ module tdec_smoke_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (5) @(posedge clk);
+    checking = 1'b1;
+    if ($isunknown({llr_ready, dec_valid, dec_last, pready, pslverr, scan_out})) begin
+      mismatches++;
+      $display("FAIL control output unknown after reset");
+    end
 
     start_cycle = cycle;
     for (int n = 0; n < in_count; n++) begin
@@ -260,7 +296,8 @@ module tdec_smoke_tb;
     if (header_cycle.size() > 1) begin
       $display("FIGURE block_cycles %0d", header_cycle[header_cycle.size()-1] - header_cycle[header_cycle.size()-2]);
     end
-    $display("total %0d cycles", cycle - start_cycle);
+    $display("total %0d cycles, %0d half-iterations", cycle - start_cycle, half_count);
+    mismatches += schedule_errors;
     $display("tdec_smoke: %0d passed, %0d failed", out_index - mismatches, mismatches);
     if (mismatches != 0) begin
       $fatal(1, "tdec smoke test failed");

@@ -45,16 +45,20 @@ $(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(TOP_SDC) flow/tdec/place.tcl $(
 	@grep -E '^(worst slack|tns|Design area|stage checks)' $(basename $@).log
 
 # PICTURES
-# Drawn by the open layout viewer, which reads the stage's DEF.
+# Drawn by the open layout viewer, which reads the stage's DEF, and cut to a
+# 48-colour palette to keep them small.
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+PALETTE       := magick - -colors 48 PNG8:-
 
 pictures: runs/siso_pair_place.png runs/tdec_place.png ## Small pictures of both placed levels
 
 runs/siso_pair_place.png: $(PAIR_DIR)/place.def flow/common/picture.tcl
-	DEF=$< PICTURE=$@ RESOLUTION=4 $(LAYOUT_VIEWER) flow/common/picture.tcl > $(PAIR_DIR)/picture.log 2>&1 || { tail $(PAIR_DIR)/picture.log; exit 1; }
+	DEF=$< PICTURE=$(PAIR_DIR)/place.png RESOLUTION=4 $(LAYOUT_VIEWER) flow/common/picture.tcl > $(PAIR_DIR)/picture.log 2>&1 || { tail $(PAIR_DIR)/picture.log; exit 1; }
+	$(PALETTE) < $(PAIR_DIR)/place.png > $@
 
 runs/tdec_place.png: $(TOP_DIR)/place.def flow/common/picture.tcl
-	DEF=$< PICTURE=$@ RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+	DEF=$< PICTURE=$(TOP_DIR)/place.png RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }
+	$(PALETTE) < $(TOP_DIR)/place.png > $@
 
 # FLOORPLAN CHECK
 # Each level at both stages against the floorplan and scan targets; the

@@ -160,14 +160,20 @@ module dec_output (
   reg  [9:0]  beat_count;
   reg         skid_valid;
 
+  // The head word is placed for both outcomes of emit, which then only
+  // selects, to keep emit off the shifter's path.
   wire        emit        = (pack_count >= 6'd8) & ~skid_valid;
   wire [5:0]  count_after = pack_count - (emit ? 6'd8 : 6'd0);
   wire [5:0]  head_bits   = queue_bits[read_ptr];
-  wire [6:0]  room_needed = {1'b0, count_after} + {1'b0, head_bits};
-  wire [39:0] head_shift  = {8'd0, queue_data[read_ptr]} << count_after;
+  wire [6:0]  room_needed = {1'b0, pack_count} + {1'b0, head_bits};
+  wire [39:0] head_word   = {8'd0, queue_data[read_ptr]};
+  wire [39:0] shift_keep  = head_word << pack_count;
+  wire [39:0] shift_emit  = head_word << (pack_count - 6'd8);
+  wire [39:0] head_shift  = emit ? shift_emit : shift_keep;
+  wire        fits        = emit ? (room_needed <= 7'd48) : (room_needed <= 7'd40);
   wire        emit_last   = beat_count == (size_q - 10'd1);
 
-  assign pop = (queued != 3'd0) & (room_needed <= 7'd40);
+  assign pop = (queued != 3'd0) & fits;
 
   // Bits above pack_count must be zero, since new words are ORed in
   always @(posedge clk or negedge rst_n) begin

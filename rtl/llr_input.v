@@ -96,8 +96,9 @@ module llr_input (
         state <= EXPECT;
       end
 
-      // beat_count is the word of the next data beat
-      if (start_block) begin
+      // beat_count is the word of the next data beat. Any header resets it,
+      // which keeps the size check off this path.
+      if (accept & llr_first) begin
         beat_count <= 10'd1;
         tail_next  <= 1'b0;
       end else if (data_beat) begin
@@ -108,8 +109,9 @@ module llr_input (
   end
 
   // BLOCK PARAMETERS
+  // Taken from every header; a rejected one leaves them unused
   always @(posedge clk) begin
-    if (start_block) begin
+    if (accept & llr_first) begin
       size_q <= llr_size[12:3];
       f1_q   <= llr_f1;
       f2_q   <= llr_f2;
@@ -147,7 +149,7 @@ module llr_input (
   end
 
   always @(posedge clk) begin
-    if (write_beat) begin
+    if (accept) begin
       addr_q <= llr_first ? 10'd0 : beat_count;
     end
   end

@@ -43,6 +43,11 @@ top-sim: $(TOP_BUILD)/tail_vectors.txt
 	  grep -q ' 0 failed$$' $(TOP_BUILD)/apb_regs_$$phase.log || exit 1; \
 	  tail -n 1 $(TOP_BUILD)/apb_regs_$$phase.log; \
 	done
+	for seed in 1 2 3; do \
+	  $(SIM) $(APB_BENCH) --top apb_regs_tb --two-state=random:$$seed --two-state-module apb_regs +pclk_phase=7.3 > $(TOP_BUILD)/apb_regs_random_$$seed.log 2>&1 || { tail -n 20 $(TOP_BUILD)/apb_regs_random_$$seed.log; exit 1; }; \
+	  grep -q ' 0 failed$$' $(TOP_BUILD)/apb_regs_random_$$seed.log || exit 1; \
+	  echo "from random state $$seed: $$(tail -n 1 $(TOP_BUILD)/apb_regs_random_$$seed.log)"; \
+	done
 	$(SIM) $(TAIL_BENCH) --top tail_unit_tb +vectors=$(TOP_BUILD)/tail_vectors.txt > $(TOP_BUILD)/tail_unit.log 2>&1 || { tail -n 20 $(TOP_BUILD)/tail_unit.log; exit 1; }
 	tail -n 1 $(TOP_BUILD)/tail_unit.log
 	grep -q ' 0 failed$$' $(TOP_BUILD)/tail_unit.log

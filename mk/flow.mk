@@ -16,7 +16,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
 endef
 
-.PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan
+.PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan test-stage-checks
 
 floorplan-siso_pair: $(PAIR_DIR)/floorplan.def ## Partition outline, parity banks, pins, scan flops and grid
 
@@ -84,3 +84,9 @@ test-check-floorplan: $(PAIR_DIR)/place.def $(FLOORPLAN_CHECK) $(FAULT_CASE) ## 
 	grep -E '^(FAIL|check_floorplan)' $(PAIR_DIR)/check_faults.log; \
 	if [ $$status -ne 1 ] || [ -n "$$missed" ]; then echo "floorplan check missed faults:$$missed (exit $$status)"; exit 1; fi; \
 	echo "floorplan check failed on every injected fault"
+
+# STAGE CHECKS
+# The placement stage's own checks must each fail on a fault of its kind.
+test-stage-checks: $(PAIR_DIR)/place.def scripts/test_stage_checks.tcl tests/cases/stage_faults.sdc $(FLOW_COMMON) ## The placement checks must fail on faulted constraints, macros and supplies
+	DEF=$(PAIR_DIR)/place.def FAULT_SDC=tests/cases/stage_faults.sdc $(PNR) scripts/test_stage_checks.tcl > $(PAIR_DIR)/stage_faults.log 2>&1; \
+	status=$$?; grep -E '^(caught|MISSED|stage checks|Error)' $(PAIR_DIR)/stage_faults.log; exit $$status

@@ -10,7 +10,6 @@ set rc_script $kit_dir/setRC.tcl
 # MACROS
 set parity_macro RM_IHPSG13_1P_1024x16_c2_bm_bist
 set llr_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
-set sram_supply_pins {VDD! VDDARRAY! VSS!}
 
 # The kit folder of the flow carries some SRAMs, the PDK all of them.
 proc macro_file {name kind} {
@@ -28,13 +27,12 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set start_utilization 0.54
-set pair_aspect 3.0                  ;# height over width of the partition
+set pair_aspect 3.0                  ;# height over width, so that four in a row under the bank band give a die near 1.3 to 1
 set pair_margin_x 4.80               ;# die edge to core, partition
 set pair_margin_y 3.78
 set pair_macro_halo 8.0
 set pair_name siso_pair
-set pair_instances {u_pair0 u_pair1 u_pair2 u_pair3}
-set pair_channel 40.0
+set pair_channel 40.0                ;# between partitions, at most
 set keepout_share 0.10               ;# monitor corner, share of the die area
 set top_margin 30.24                 ;# die edge to core, top
 set bank_channel 200.0               ;# between the two bank rows

@@ -16,10 +16,6 @@ set dbu [$block getDbUnitsPerMicron]
 # SCAN FLOPS
 puts "scan: [swap_scan_flops $scan_map scan_en] registers swapped"
 
-proc snap {value pitch} {
-  return [expr {round($value / $pitch) * $pitch}]
-}
-
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -36,7 +36,7 @@ module dec_output (
   // READ REQUESTS
   // One bank after the other, words 768 on, with at most four words
   // requested and not yet taken by the packer.
-  reg        issuing;
+  reg        fetching;
   reg  [2:0] bank_index;
   reg  [4:0] word_index;
   reg  [2:0] held;                    // words requested and not yet packed
@@ -45,40 +45,40 @@ module dec_output (
   reg  [2:0] req_bank_q;
   reg  [5:0] req_bits_q;
 
-  wire issue     = issuing & (held != 3'd4);
+  wire fetch     = fetching & (held != 3'd4);
   wire word_last = word_index == words_last;
   wire pop;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issuing    <= 1'b0;
+      fetching    <= 1'b0;
       bank_index <= 3'd0;
       word_index <= 5'd0;
       held       <= 3'd0;
       req_q      <= 1'b0;
     end else begin
-      req_q <= issue;
+      req_q <= fetch;
       if (start) begin
-        issuing    <= 1'b1;
+        fetching    <= 1'b1;
         bank_index <= 3'd0;
         word_index <= 5'd0;
-      end else if (issue) begin
+      end else if (fetch) begin
         if (word_last) begin
           word_index <= 5'd0;
           bank_index <= bank_index + 3'd1;
           if (bank_index == 3'd7) begin
-            issuing <= 1'b0;
+            fetching <= 1'b0;
           end
         end else begin
           word_index <= word_index + 5'd1;
         end
       end
-      held <= held + {2'd0, issue} - {2'd0, pop};
+      held <= held + {2'd0, fetch} - {2'd0, pop};
     end
   end
 
   always @(posedge clk) begin
-    if (issue) begin
+    if (fetch) begin
       req_addr_q <= HARD_BASE + {5'd0, word_index};
       req_bank_q <= bank_index;
       req_bits_q <= word_last ? bits_last : 6'd32;

@@ -61,7 +61,6 @@ module sequencer (
   reg        seq_half_q;
   reg        seq_last_q;
   reg        done_q;
-  reg        out_start_q;
   reg  [9:0] out_size_q;
 
   wire begin_block = (state == IDLE) & pending & ~out_busy;
@@ -92,7 +91,6 @@ module sequencer (
       seq_half_q  <= 1'b0;
       seq_last_q  <= 1'b0;
       done_q      <= 1'b0;
-      out_start_q <= 1'b0;
     end else begin
       busy_seen   <= wr_busy;
       cfg_load_q  <= begin_block;
@@ -100,7 +98,6 @@ module sequencer (
       launch_pipe <= {launch_pipe[0], rd_start_q};
       seq_start_q <= launch_pipe[1];
       done_q      <= finish;
-      out_start_q <= finish;
 
       if (load_done) begin
         pending <= 1'b1;
@@ -112,7 +109,7 @@ module sequencer (
         half_final <= {iter_count, 1'b0} - 5'd1;
       end
 
-      // step index of the half-iteration being launched
+      // half-iterations launched so far
       if (begin_block) begin
         half_index <= 5'd0;
       end else if (launch) begin
@@ -185,7 +182,7 @@ module sequencer (
   assign seq_half    = seq_half_q;
   assign seq_last    = seq_last_q;
   assign seq_size    = size_q;
-  assign out_start   = out_start_q;
+  assign out_start   = done_q;
   assign out_size    = out_size_q;
   assign decoding    = state != IDLE;
 

@@ -51,7 +51,7 @@ module dec_output (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetching    <= 1'b0;
+      fetching   <= 1'b0;
       bank_index <= 3'd0;
       word_index <= 5'd0;
       held       <= 3'd0;
@@ -59,7 +59,7 @@ module dec_output (
     end else begin
       req_q <= fetch;
       if (start) begin
-        fetching    <= 1'b1;
+        fetching   <= 1'b1;
         bank_index <= 3'd0;
         word_index <= 5'd0;
       end else if (fetch) begin

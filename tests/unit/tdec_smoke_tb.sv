@@ -203,13 +203,14 @@ module tdec_smoke_tb;
 
   // MAIN
   initial begin
-    int block_index = 0;
+    int block_index;
     int fd;
     int code;
     logic [179:0] line_value;
     logic [11:0]  out_value;
     longint start_cycle;
 
+    block_index = 0;
     if (!$value$plusargs("case=%s", case_path)) begin
       case_path = "tests/cases/small";
     end

@@ -143,6 +143,13 @@ module tdec_tb;
   int player_beats = 0;
   int cur_iter = 6;
 
+  // RESET OUTCOMES
+  int cut_ok = 0;                // access cut by a reset, completed without pslverr
+  int cut_error = 0;             // completed with pslverr
+  int cut_abandoned = 0;         // abandoned by presetn
+  int first_ok = 0;              // first access after a reset, without pslverr
+  int first_error = 0;
+
   // MESSAGES
   task automatic fail(input string msg);
     if (!finished) begin
@@ -888,6 +895,12 @@ module tdec_tb;
     apb_access(1'b0, ADDR_ID, '0, 1'b1, data, err, done);
     if (!done) fail({"first access after ", where, " abandoned"});
     if (!err && data !== ID_VALUE) fail($sformatf("first read of ID after %s returns %h", where, data));
+    count_first(err);
+  endtask
+
+  task automatic count_first(input bit err);
+    if (err) first_error++;
+    else first_ok++;
   endtask
 
   task automatic first_access_read_iter(input string where, input int value);
@@ -897,6 +910,7 @@ module tdec_tb;
     apb_access(1'b0, ADDR_ITER, '0, 1'b1, data, err, done);
     if (!done) fail({"first access after ", where, " abandoned"});
     if (!err && data !== value) fail($sformatf("first read of ITER after %s returns %h", where, data));
+    count_first(err);
   endtask
 
   task automatic first_access_write_iter(input string where, input int value, input int old_value);
@@ -905,6 +919,7 @@ module tdec_tb;
     bit done;
     apb_access(1'b1, ADDR_ITER, value, 1'b1, unused, err, done);
     if (!done) fail({"first access after ", where, " abandoned"});
+    count_first(err);
     repeat (4) next_pclk();
     expect_read(ADDR_ITER, err ? old_value : value, {"ITER after a first-cycle write following ", where});
   endtask
@@ -1065,6 +1080,9 @@ module tdec_tb;
         join
 
         // the interrupted access
+        if (!a_done) cut_abandoned++;
+        else if (a_err) cut_error++;
+        else cut_ok++;
         if (kind == R_CORE && !a_done) fail($sformatf("access cut by %s never completed", label));
         if (a_done && !write && !a_err && a_data !== ID_VALUE)
           fail($sformatf("read of ID cut by %s returns %h", label, a_data));
@@ -1095,6 +1113,8 @@ module tdec_tb;
     b = 0;
     reset_in_traffic(kind, b);
     reset_in_handshake(kind);
+    $display("%s: cut accesses %0d completed, %0d with pslverr, %0d abandoned; first accesses %0d completed, %0d with pslverr",
+             reset_label(kind), cut_ok, cut_error, cut_abandoned, first_ok, first_error);
 
     // blocks after the last reset
     llr_gap_pct = 10;

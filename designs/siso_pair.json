@@ -1,0 +1,58 @@
+{
+  "top": "siso_pair",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/parity_bank.v",
+    "rtl/siso_acs.v",
+    "rtl/siso_llr.v",
+    "rtl/siso_engine.v",
+    "rtl/siso_pair.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "tdec_tb",
+    "files": [
+      "rtl/sync_2ff.v",
+      "rtl/reset_sync.v",
+      "rtl/llr_bank.v",
+      "rtl/qpp_agen.v",
+      "rtl/bank_net.v",
+      "rtl/tail_unit.v",
+      "rtl/llr_input.v",
+      "rtl/dec_output.v",
+      "rtl/sequencer.v",
+      "rtl/apb_regs.v",
+      "rtl/tdec.v",
+      "tb/tdec_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 14,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_pair0",
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=mid",
+      "+test=big_small",
+      "+test=iter",
+      "+test=saturated",
+      "+test=malformed",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tdec_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/siso_pair/config.mk", "sdc": ["constraints/siso_pair.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

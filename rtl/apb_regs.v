@@ -48,7 +48,7 @@ module apb_regs (
   sync_2ff u_apb_seen (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (presetn),
+    .d     (apb_rst_n),
     .q     (apb_up_c)
   );
 

@@ -155,35 +155,79 @@ module dec_output (
   end
 
   // PACKER
-  reg  [39:0] pack;
-  reg  [5:0]  pack_count;
+  // A byte is formed from the leftover part (fewer than 8 bits), the current
+  // word and, when those two hold fewer than 8 bits, the head of the queue.
+  // Every shift is by at most 8, so no wide shifter sits in the loop. Bits
+  // above each valid count are kept at zero, since the pieces are ORed.
+  reg  [31:0] cur_word;
+  reg  [5:0]  cur_bits;
+  reg  [6:0]  part;
+  reg  [2:0]  part_bits;
   reg  [9:0]  beat_count;
   reg         skid_valid;
 
-  // The head word is placed for both outcomes of emit, which then only
-  // selects, to keep emit off the shifter's path.
-  wire        emit        = (pack_count >= 6'd8) & ~skid_valid;
-  wire [5:0]  count_after = pack_count - (emit ? 6'd8 : 6'd0);
-  wire [5:0]  head_bits   = queue_bits[read_ptr];
-  wire [6:0]  room_needed = {1'b0, pack_count} + {1'b0, head_bits};
-  wire [39:0] head_word   = {8'd0, queue_data[read_ptr]};
-  wire [39:0] shift_keep  = head_word << pack_count;
-  wire [39:0] shift_emit  = head_word << (pack_count - 6'd8);
-  wire [39:0] head_shift  = emit ? shift_emit : shift_keep;
-  wire        fits        = emit ? (room_needed <= 7'd48) : (room_needed <= 7'd40);
-  wire        emit_last   = beat_count == (size_q - 10'd1);
+  wire [31:0] head_data  = queue_data[read_ptr];
+  wire [5:0]  head_bits  = queue_bits[read_ptr];
+  wire        head_valid = queued != 3'd0;
 
-  assign pop = (queued != 3'd0) & fits;
+  wire [6:0]  held_bits  = {1'b0, cur_bits} + {4'd0, part_bits};
+  wire [2:0]  held_low   = held_bits[2:0];
+  wire        from_cur   = held_bits >= 7'd8;
+  wire [6:0]  with_head  = {4'd0, held_low} + {1'b0, head_bits};
+  wire        from_head  = ~from_cur & head_valid & (with_head >= 7'd8);
+  wire        byte_ready = from_cur | from_head;
+  wire        emit       = byte_ready & ~skid_valid;
+  wire        gather     = ~byte_ready;
 
-  // Bits above pack_count must be zero, since new words are ORed in
+  wire [7:0]  low_bits   = {1'b0, part} | (cur_word[7:0] << part_bits);
+  wire [7:0]  head_low   = head_data[7:0] << held_low;
+  wire [7:0]  byte_value = from_cur ? low_bits : (low_bits | head_low);
+  wire        emit_last  = beat_count == (size_q - 10'd1);
+
+  // bits left after a byte taken from part and the current word
+  wire [3:0]  cur_take   = 4'd8 - {1'b0, part_bits};
+  wire [31:0] cur_rest   = cur_word >> cur_take;
+  wire [5:0]  cur_left   = cur_bits - {2'd0, cur_take};
+
+  // bits left of the head after a byte that it completes
+  wire [3:0]  head_take  = 4'd8 - {1'b0, held_low};
+  wire [31:0] head_rest  = head_data >> head_take;
+  wire [5:0]  head_left  = head_bits - {2'd0, head_take};
+
+  wire        cur_done   = emit & from_cur & (cur_left == 6'd0);
+
+  assign pop = head_valid & ((emit & from_head) | cur_done | gather);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pack       <= 40'd0;
-      pack_count <= 6'd0;
+      cur_word   <= 32'd0;
+      cur_bits   <= 6'd0;
+      part       <= 7'd0;
+      part_bits  <= 3'd0;
       beat_count <= 10'd0;
     end else begin
-      pack       <= (emit ? {8'd0, pack[39:8]} : pack) | (pop ? head_shift : 40'd0);
-      pack_count <= count_after + (pop ? head_bits : 6'd0);
+      if (emit) begin
+        part      <= 7'd0;
+        part_bits <= 3'd0;
+      end else if (gather) begin
+        part      <= low_bits[6:0];
+        part_bits <= held_low;
+      end
+
+      if (emit & from_head) begin
+        cur_word <= head_rest;
+        cur_bits <= head_left;
+      end else if (pop) begin
+        cur_word <= head_data;
+        cur_bits <= head_bits;
+      end else if (emit) begin
+        cur_word <= cur_rest;
+        cur_bits <= cur_left;
+      end else if (gather) begin
+        cur_word <= 32'd0;
+        cur_bits <= 6'd0;
+      end
+
       if (start) begin
         beat_count <= 10'd0;
       end else if (emit) begin
@@ -219,10 +263,10 @@ module dec_output (
 
   always @(posedge clk) begin
     if (out_free) begin
-      out_data <= skid_valid ? skid_data : pack[7:0];
+      out_data <= skid_valid ? skid_data : byte_value;
     end
     if (emit) begin
-      skid_data <= pack[7:0];
+      skid_data <= byte_value;
       skid_last <= emit_last;
     end
   end

@@ -35,6 +35,11 @@ set_dont_use {
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 }
 
+# Flops without a reset have their RESET_B tied high. Groups of eight share a
+# buffer behind the tie cell, since layout gives each load of a tie cell a
+# cell of its own and the kit allows a fanout of eight.
+set_tie_cells -group 8
+
 # REGISTERS
 # Registers keep their names and polarity, and constant or equal ones stay, so
 # that the netlist pairs register by register with the RTL.

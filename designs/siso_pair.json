@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tdec_tb",
     "files": [
@@ -30,7 +38,9 @@
       "tb/tdec_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 14,
     "timescale": "1ns/1ps",
     "instance": "dut.u_pair0",
@@ -45,14 +55,28 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_core +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tdec_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/siso_pair/config.mk", "sdc": ["constraints/siso_pair.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/siso_pair/config.mk",
+    "sdc": [
+      "constraints/siso_pair.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

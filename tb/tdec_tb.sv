@@ -124,6 +124,7 @@ module tdec_tb;
   int     beats_out = 0;
   int     beats_in = 0;
   longint hdr_cycles[$];
+  longint last_cycles[$];        // cycle of each dec_last beat
   int     core_epoch = 0;
   int     apb_epoch = 0;
   bit     core_in_reset = 1'b0;
@@ -507,13 +508,17 @@ module tdec_tb;
       fail($sformatf("dec_data %h, expected %h, output line %0d", dec_data, expected[7:0], line));
     beats_out++;
     last_progress = cycle;
-    if (dec_last) blocks_out++;
+    if (dec_last) begin
+      blocks_out++;
+      last_cycles.push_back(cycle);
+    end
   endtask
 
   // APB MASTER
   logic [31:0] apb_rdata;
   bit          apb_err;
   bit          apb_done;
+  int          apb_wait = 0;     // access-phase cycles before pready, last access
   logic        pending_access = 1'b0;
 
   task automatic apb_idle();
@@ -555,6 +560,7 @@ module tdec_tb;
     rdata = prdata;
     err = pslverr;
     done = 1'b1;
+    apb_wait = waited;
     last_progress = cycle;
     if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata)))
       fail($sformatf("unknown pslverr or prdata from %h", addr));
@@ -737,11 +743,14 @@ module tdec_tb;
     finish_straight();
   endtask
 
+  // The small block must load while the large one is still being output.
   task automatic test_big_small();
     llr_gap_pct = 0;
     ready_mode = 2;
     run_straight();
     finish_straight();
+    if (hdr_cycles.size() < 2 || last_cycles.size() < 2 || hdr_cycles[1] >= last_cycles[0])
+      fail("the second header was not taken during the first block's output");
   endtask
 
   task automatic test_malformed();
@@ -924,6 +933,23 @@ module tdec_tb;
     expect_read(ADDR_ITER, err ? old_value : value, {"ITER after a first-cycle write following ", where});
   endtask
 
+  // Accesses while rst_n is held low must end at once with pslverr and
+  // never take effect.
+  task automatic access_in_held_reset();
+    logic [31:0] data;
+    bit err;
+    reset_assert(1'b1, 1'b0);
+    repeat (3) next_pclk();
+    apb_write(ADDR_ITER, 32'd3, err);
+    if (!err || apb_wait > 1) fail($sformatf("write in core reset: pslverr %b after %0d wait cycles", err, apb_wait));
+    apb_read(ADDR_ID, data, err);
+    if (!err || apb_wait > 1) fail($sformatf("read in core reset: pslverr %b after %0d wait cycles", err, apb_wait));
+    reset_hold_minimum();
+    reset_release(1'b1, 1'b0);
+    repeat (4) next_pclk();
+    expect_read(ADDR_ITER, 32'd6, "ITER after a write refused in core reset");
+  endtask
+
   task automatic reset_now(input int kind);
     reset_pulse(kind != R_APB, kind != R_CORE);
   endtask
@@ -997,6 +1023,7 @@ module tdec_tb;
         llr_idle();
         first_access_write_iter(label, 7, 6);
         set_iter(6);
+        if (kind == R_CORE) access_in_held_reset();
       end
       else if (point == 3) begin
         first_access_read_iter(label, 4);

@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 17,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

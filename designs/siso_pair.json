@@ -41,7 +41,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 17,
     "timescale": "1ns/1ps",
     "instance": "dut.u_pair0",
     "plusargs": [

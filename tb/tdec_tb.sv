@@ -95,7 +95,6 @@ module tdec_tb;
   int unsigned seed;
   int unsigned rng_state;
   longint      cycle = 0;
-  longint      pcycle = 0;
   longint      last_progress = 0;
   longint      watchdog_cycles = 400000;
   bit          finished = 1'b0;
@@ -127,11 +126,11 @@ module tdec_tb;
   longint last_cycles[$];        // cycle of each dec_last beat
   int     core_epoch = 0;
   int     apb_epoch = 0;
-  bit     core_in_reset = 1'b0;
-  bit     apb_in_reset = 1'b0;
   int     core_reset_samples = 0;
   int     apb_reset_samples = 0;
   bit     power_on = 1'b1;
+  logic       hold_valid = 1'b0;   // beat offered without dec_ready at the last edge
+  logic [8:0] hold_beat;
 
   // TRAFFIC SETTINGS
   int llr_gap_pct = 0;
@@ -140,7 +139,6 @@ module tdec_tb;
   int ready_force = -1;          // 0 or 1 overrides ready_mode
   bit player_busy = 1'b0;
   bit push_on_accept = 1'b0;     // queue a block's outputs when its last beat is taken
-  int player_block = -1;
   int player_beats = 0;
   int cur_iter = 6;
 
@@ -421,7 +419,6 @@ module tdec_tb;
 
   task automatic play_block(input int b, input bit no_gap_first);
     bit aborted;
-    player_block = b;
     play_lines(blk_line[b], blk_beats[b], no_gap_first, aborted);
   endtask
 
@@ -452,9 +449,6 @@ module tdec_tb;
       end
     end
   endtask
-
-  logic       hold_valid = 1'b0;
-  logic [8:0] hold_beat;
 
   always @(posedge clk_sample) begin
     cycle <= cycle + 1;
@@ -515,11 +509,8 @@ module tdec_tb;
   endtask
 
   // APB MASTER
-  logic [31:0] apb_rdata;
-  bit          apb_err;
-  bit          apb_done;
-  int          apb_wait = 0;     // access-phase cycles before pready, last access
-  logic        pending_access = 1'b0;
+  bit apb_err;
+  int apb_wait = 0;              // access-phase cycles before pready, last access
 
   task automatic apb_idle();
     psel = 1'b0;
@@ -624,7 +615,6 @@ module tdec_tb;
 
   // APB protocol at the slave
   always @(posedge pclk_sample) begin
-    pcycle <= pcycle + 1;
     if (!presetn) begin
       apb_reset_samples <= apb_reset_samples + 1;
       if ((!power_on || apb_reset_samples >= 1) && pready !== 1'b0) fail("pready not low in APB reset");
@@ -648,7 +638,6 @@ module tdec_tb;
     if (core) begin
       rst_n = 1'b0;
       core_epoch++;
-      core_in_reset = 1'b1;
       exp_q.delete();
       blocks_out = 0;
       cur_iter = 6;
@@ -656,7 +645,6 @@ module tdec_tb;
     if (apb) begin
       presetn = 1'b0;
       apb_epoch++;
-      apb_in_reset = 1'b1;
       psel = 1'b0;
       penable = 1'b0;
     end
@@ -673,11 +661,9 @@ module tdec_tb;
   task automatic reset_release(input bit core, input bit apb);
     if (core) begin
       rst_n = 1'b1;
-      core_in_reset = 1'b0;
     end
     if (apb) begin
       presetn = 1'b1;
-      apb_in_reset = 1'b0;
     end
   endtask
 
@@ -948,10 +934,6 @@ module tdec_tb;
     reset_release(1'b1, 1'b0);
     repeat (4) next_pclk();
     expect_read(ADDR_ITER, 32'd6, "ITER after a write refused in core reset");
-  endtask
-
-  task automatic reset_now(input int kind);
-    reset_pulse(kind != R_APB, kind != R_CORE);
   endtask
 
   task automatic wait_player();

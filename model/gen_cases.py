@@ -118,7 +118,7 @@ class Case:
         with open(base + ".out.hex", "w") as f:
             f.write("\n".join(self.out_lines + [END_OUT]) + "\n")
         with open(base + ".txt", "w") as f:
-            f.write(f"case {self.name} (written by model/gen_cases.py, seed {self.seed}, W 20)\n\n")
+            f.write(f"case {self.name} (written by model/gen_cases.py, seed {self.seed}, W {tm.WIN})\n\n")
             f.write("\n".join(self.summary) + "\n\n")
             for key, value in self.counters.items():
                 f.write(f"expect    {key}={value}\n")

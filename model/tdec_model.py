@@ -6,6 +6,7 @@ NUM_ENGINES = 8
 NUM_STATES = 8
 METRIC_BITS = 11
 NEG = -256
+WIN = 16
 LLR_MIN, LLR_MAX = -32, 31
 EXT_MIN, EXT_MAX = -128, 127
 
@@ -373,7 +374,7 @@ def output_order(S, W):
     return order
 
 
-def engines_half(ls, la, lp, alpha_in, beta_in, W=20, metric_bits=METRIC_BITS, check=True, stats=None):
+def engines_half(ls, la, lp, alpha_in, beta_in, W=WIN, metric_bits=METRIC_BITS, check=True, stats=None):
     # one half-iteration of E engines in lock step; arrays (E, S), metrics (E, 8)
     ls = np.asarray(ls, dtype=np.int64)
     la = np.asarray(la, dtype=np.int64)
@@ -454,7 +455,7 @@ def _backward_windows(met, m, e, A, lp, starts, ends, W, beta_used=None):
     return m, e
 
 
-def siso_half(ls, la, lp, alpha_in, beta_in, W=20, metric_bits=METRIC_BITS, check=True):
+def siso_half(ls, la, lp, alpha_in, beta_in, W=WIN, metric_bits=METRIC_BITS, check=True):
     S = len(ls)
     assert len(la) == S and len(lp) == S and len(alpha_in) == 8 and len(beta_in) == 8
     le, hard, alpha_out, beta_out = engines_half(
@@ -470,7 +471,7 @@ def siso_half(ls, la, lp, alpha_in, beta_in, W=20, metric_bits=METRIC_BITS, chec
 
 # BLOCK DECODER
 
-def decode_block(llr, K, f1, f2, I, W=20, metric_bits=METRIC_BITS, check=True, stats=None, history=None):
+def decode_block(llr, K, f1, f2, I, W=WIN, metric_bits=METRIC_BITS, check=True, stats=None, history=None):
     # llr: the block's S+1 beats (ints), or (ls, p1, p2, tail) with p2 in
     # interleaved order and tail as for tail_metrics
     assert is_legal(K) and 1 <= I <= 8

@@ -1,6 +1,6 @@
 // QPP read and write address generators with the write-side replay buffer.
 module qpp_agen #(
-  parameter WIN = 20
+  parameter WIN = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

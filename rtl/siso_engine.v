@@ -1,6 +1,6 @@
 // Sliding-window max-log-MAP SISO engine with dummy backward recursion and edge metric exchange.
 module siso_engine #(
-  parameter WIN = 20
+  parameter WIN = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,6 +1,6 @@
 // Hardened partition: two SISO engines with their parity banks, registered at every port.
 module siso_pair #(
-  parameter WIN = 20
+  parameter WIN = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

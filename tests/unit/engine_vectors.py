@@ -114,7 +114,7 @@ def build(seed, win):
 
 def main():
     target = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases", "engine_pair.hex")
-    win = int(sys.argv[2]) if len(sys.argv) > 2 else 20
+    win = int(sys.argv[2]) if len(sys.argv) > 2 else 16
     lines, summary = build(seed=20260, win=win)
     with open(target, "w") as f:
         f.write("\n".join(lines) + "\n")

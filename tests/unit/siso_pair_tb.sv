@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module siso_pair_tb #(
-  parameter int WIN = 20
+  parameter int WIN = 16
 );
 
   localparam int VECTOR_MAX = 65536;

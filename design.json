@@ -74,11 +74,12 @@
   "model": "model/tdec_model.py",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "siso_pair"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/tdec/config.mk",
+    "config": "flow/common/settings.tcl",
     "sdc": [
       "constraints/tdec.func.sdc"
     ]

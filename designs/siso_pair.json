@@ -66,7 +66,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/siso_pair/config.mk",
+    "config": "flow/common/settings.tcl",
     "sdc": [
       "constraints/siso_pair.func.sdc"
     ]

@@ -9,3 +9,45 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/siso_pair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/siso_pair.shift.sdc"]
+
+[files]
+synth = "build/siso_pair/synth.v"
+
+# PORT BUDGETS
+# Partition budgets of the plan; the early-arrival ports come first, since the
+# first entry that matches a port binds.
+[[timing.port]]
+name = ["west_alpha_in", "east_beta_in", "scan_in"]
+input_ns = [-0.3, 6.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.3]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement; the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the pin set carries test_mode to every partition; this partition has no reset synchronizer or test logic of its own, its reset arrives synchronized from the top"
+
+[[allow]]
+what = "unread_input"
+names = ["seq_last"]
+reason = "the engines give the extrinsic and the hard decision on every step and the top's write side chooses between them, so the partition does not need the last-half flag"

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/../common/views.tcl
+source [file dirname [info script]]/settings.tcl
+set_thread_count $pair_threads
 source [file dirname [info script]]/../common/scan_swap.tcl
 
 set netlist [env_or NETLIST build/siso_pair/synth.v]

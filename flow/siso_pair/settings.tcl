@@ -1,0 +1,2 @@
+# RUN
+set pair_threads 6

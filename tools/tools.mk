@@ -10,3 +10,6 @@ PNR       := laypnr -exit -no_splash -threads 8
 
 # EQUIVALENCE
 EQUIV     := eqcheck
+
+# Equivalence of a placed or routed partition netlist with its RTL
+EQUIV_NETLIST := tools/equiv_netlist.sh

@@ -33,7 +33,7 @@ engine-test: engine-lint engine-test-windows ## siso_pair unit test against the 
 ENGINE_WINS := 20 24
 
 .PHONY: engine-test-windows
-engine-test-windows: ## siso_pair unit test at W = 16 and 24, in the simulator
+engine-test-windows: ## siso_pair unit test at W = 20 and 24, in the simulator
 	@mkdir -p $(ENGINE_BUILD)
 	set -e; for win in $(ENGINE_WINS); do \
 	  $(ENGINE_ENV) $(PYTHON) tests/unit/engine_vectors.py $(ENGINE_BUILD)/engine_pair_w$$win.hex $$win; \

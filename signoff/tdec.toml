@@ -74,3 +74,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches on the scan hops between neighbouring partitions, open while clk is low, so that a partition clocked earlier than its west neighbour can't capture a shifted bit twice"

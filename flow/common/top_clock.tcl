@@ -1,0 +1,208 @@
+# CLOCK ARRIVALS
+# Midpoint of the early and late arrival of a rising clock edge at a pin,
+# in ns, or "" where no clock reaches it.
+proc clock_arrival {pin corner {clock clk}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Clock pins of the edge-triggered registers of a clock, macros and clock
+# gates left out.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc summary {values} {
+  if {[llength $values] == 0} {
+    return [list 0 0 0 0]
+  }
+  set sum [tcl::mathop::+ {*}$values]
+  return [list [llength $values] [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Registers of clk and pclk, partition clock pins and bank clock pins at
+# one corner; returns the mean register arrival of clk.
+proc report_clock_arrivals {corner pairs banks} {
+  set mean_clk 0
+  foreach clock {clk pclk} {
+    set arrivals {}
+    foreach pin [register_clock_pins $clock] {
+      set time [clock_arrival $pin $corner $clock]
+      if {$time ne ""} {
+        lappend arrivals $time
+      }
+    }
+    lassign [summary $arrivals] count mean low high
+    puts [format "clock %s %s: %d registers, insertion mean %.3f min %.3f max %.3f, spread %.3f ns" \
+      $clock $corner $count $mean $low $high [expr {$high - $low}]]
+    if {$clock eq "clk"} {
+      set mean_clk $mean
+    }
+  }
+  set pair_times {}
+  foreach pair $pairs {
+    set time [clock_arrival [get_pins $pair/clk] $corner]
+    lappend pair_times [expr {$time eq "" ? 0.0 : $time}]
+  }
+  lassign [summary $pair_times] count mean low high
+  puts [format "partition clock pins %s: %s ns, spread %.3f ns" $corner [join [lmap time $pair_times {format %.3f $time}] " "] [expr {$high - $low}]]
+  foreach bank $banks {
+    set times {}
+    foreach pin {A_CLK B_CLK} {
+      set time [clock_arrival [get_pins $bank/$pin] $corner]
+      lappend times [expr {$time eq "" ? 0.0 : $time}]
+    }
+    puts [format "sram %s %s: %s ns, %.3f ns before the mean register" $bank $corner [join [lmap time $times {format %.3f $time}] " "] \
+      [expr {$mean_clk - [lindex $times 0]}]]
+  }
+  return $mean_clk
+}
+
+# CLOCK NETWORK
+# Output pins of the buffers and inverters between a clock port and its
+# sinks, ahead of the clock gates.
+proc tree_driver_pins {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend found $output
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc loads_of {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# EARLY SRAM CLOCKS
+# Each bank's two clock pins hang on a buffer of their own, fed from the
+# tap of the built tree whose arrival, through that buffer, comes nearest
+# to lead ns before the bank's wrapper registers. Taps are tried from the
+# nearest estimate on, each timed.
+proc hang_sram_clocks {bank pins lead corner} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $bank]
+  set register_times {}
+  foreach pin [register_clock_pins clk] {
+    if {[string match "[lindex [split $bank .] 0].*" [get_full_name $pin]]} {
+      set time [clock_arrival $pin $corner]
+      if {$time ne ""} {
+        lappend register_times $time
+      }
+    }
+  }
+  lassign [summary $register_times] count mean
+  set target [expr {$mean - $lead}]
+
+  # pins to the buffer
+  set sum_x 0
+  set sum_y 0
+  set iterms {}
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    lappend iterms $iterm
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
+  set name "sram_clock_[string map {. _} $bank]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setPlacementStatus PLACED
+
+  # taps by estimate: arrival plus about 0.3 ps a micron and the buffer at
+  # the slow corner, about half that at the fast one
+  set scale [expr {$corner eq "fast" ? 0.5 : 1.0}]
+  set candidates {}
+  # Only strong drivers take the extra load without moving the registers
+  # below them.
+  foreach driver [tree_driver_pins clk] {
+    set tap [$driver getNet]
+    set driver_cell [[[$driver getInst] getMaster] getName]
+    if {[loads_of $tap] >= 8 || [string match sram_clock_* [[$driver getInst] getName]] ||
+        ![regexp {_(8|16)$} $driver_cell]} {
+      continue
+    }
+    set time [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $corner]
+    if {$time eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$time + $scale * (0.0003 * $distance + 0.15)}]
+    lappend candidates [list [expr {abs($estimate - $target)}] $tap $x $y]
+  }
+  set best_error ""
+  set best_tap ""
+  set input [$buffer findITerm A]
+  # The buffer stands beside the tap's driver and takes the long wire
+  # itself, so that the tap's other sinks keep their time.
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    lassign $candidate score tap x y
+    $buffer setLocation $x $y
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap
+    estimate_parasitics -placement
+    set error [expr {[clock_arrival [get_pins $bank/[lindex $pins 0]] $corner] - $target}]
+    if {$best_error eq "" || abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_tap $tap
+      set best_place [list $x $y]
+    }
+    if {abs($error) < 0.05} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect $best_tap
+  $buffer setLocation {*}$best_place
+  return [list $target $best_error [$best_tap getName]]
+}

@@ -1,0 +1,123 @@
+source [file dirname [info script]]/../common/top_views.tcl
+source [file dirname [info script]]/../common/top_clock.tcl
+source [file dirname [info script]]/../common/checks.tcl
+
+set results [env_or RESULTS build/tdec]
+set sdc [env_or SDC constraints/tdec.func.sdc]
+set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
+set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
+set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corner.lib]
+set_thread_count [env_or THREADS 4]
+
+read_top_views $pair_lef $pair_lib $pair_fast_lib
+read_def $results/scan.def
+read_constraints $sdc
+timing_setup
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $top_routing -]
+set block [ord::get_db_block]
+puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]"
+
+set pairs [partitions]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $llr_macro} {
+    lappend banks [$inst getName]
+  }
+}
+set banks [lsort -dictionary $banks]
+
+# SRAM CLOCK PINS
+# Taken off the clock before the tree is built, and hung on an earlier tap
+# after it.
+set sram_clock_pins {A_CLK B_CLK}
+foreach bank $banks {
+  foreach pin $sram_clock_pins {
+    [[$block findInst $bank] findITerm $pin] disconnect
+  }
+}
+
+# CLOCK TREES
+# The partitions' clock pins are sinks with the insertion delay of their
+# timing view, so the tree reaches them that much earlier than the top's
+# registers.
+clock_tree_synthesis -max_skew 0.15 -sink_clustering_size 8
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals slow $pairs {}
+
+# EARLY SRAM CLOCKS
+# The lead is set at the fast corner, where the banks' input hold binds;
+# at the slow corner it comes out about twice as long, which the address
+# and write paths can spare.
+set sram_lead 0.45
+foreach bank $banks {
+  lassign [hang_sram_clocks $bank $sram_clock_pins $sram_lead fast] target error tap
+  puts [format "sram %s: clock aimed at %.3f ns, off by %+.3f ns, from %s" $bank $target $error $tap]
+}
+report_clock_arrivals slow $pairs {}
+
+# CONSTRAINTS AGAIN
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_arrivals $corner $pairs $banks
+}
+
+# TIMING REPAIR
+# Setup at the slow corner, then hold at both; the hold cells that end on
+# a bank's pins are counted apart.
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+set hold_cells 0
+set sram_hold_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_hold [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+    continue
+  }
+  incr hold_cells
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $llr_macro} {
+      incr sram_hold_cells
+      break
+    }
+  }
+}
+puts "hold cells: $hold_cells added after the tree, $sram_hold_cells of them at bank pins"
+
+# DETAILED PLACEMENT
+source [file dirname [info script]]/../common/supply.tcl
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_arrivals $corner $pairs $banks
+}
+report_clock_skew
+foreach corner {slow fast} {
+  puts "worst slack $corner setup [format %.3f [sta::worst_slack -max -scene $corner]] hold [format %.3f [sta::worst_slack -min -scene $corner]]"
+}
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $results/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $results/cts_timing.rpt
+report_design_area
+
+write_def $results/cts.def
+
+# CHECKS
+finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}]]

@@ -6,7 +6,10 @@ TOP_NETLIST  ?= $(BUILD)/tdec/synth.v
 TOP_SDC      ?= constraints/tdec.func.sdc
 TOP_DIR      ?= $(BUILD)/tdec
 FLOW_COMMON  := $(wildcard flow/common/*.tcl)
+PAIR_SETTINGS := flow/siso_pair/settings.tcl
+PAIR_COMMON  := $(addprefix flow/common/,settings.tcl views.tcl checks.tcl supply.tcl scan_swap.tcl scan_stitch.tcl)
 PAIR_VIEWS   := $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
+PAIR_FAST_LIB := $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 
 # Runs one stage with its log beside the database. A stage that fails its
 # checks leaves its database as NAME.failed.def, so make never takes it for
@@ -16,7 +19,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
 endef
 
-.PHONY: floorplan-siso_pair place-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan test-stage-checks
+.PHONY: floorplan-siso_pair place-siso_pair cts-siso_pair route-siso_pair finish-siso_pair views-siso_pair gds-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan test-stage-checks
 
 floorplan-siso_pair: $(PAIR_DIR)/floorplan.def ## Partition outline, parity banks, pins, scan flops and grid
 
@@ -26,15 +29,64 @@ floorplan-tdec: $(TOP_DIR)/floorplan.def ## Top outline, keep-out, banks, partit
 
 place-tdec: $(TOP_DIR)/place.def ## Top placement with its timing, constraint, macro and supply checks
 
-$(PAIR_DIR)/floorplan.def: $(PAIR_NETLIST) flow/siso_pair/floorplan.tcl flow/siso_pair/pdn.tcl $(FLOW_COMMON)
+$(PAIR_DIR)/floorplan.def: $(PAIR_NETLIST) flow/siso_pair/floorplan.tcl flow/siso_pair/pdn.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,NETLIST=$(PAIR_NETLIST) RESULTS=$(PAIR_DIR),flow/siso_pair/floorplan.tcl)
 	@grep -E '^(outline|scan):' $(basename $@).log
 
-$(PAIR_DIR)/place.def: $(PAIR_DIR)/floorplan.def $(PAIR_SDC) flow/siso_pair/place.tcl $(FLOW_COMMON)
+$(PAIR_DIR)/place.def: $(PAIR_DIR)/floorplan.def $(PAIR_SDC) flow/siso_pair/place.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/place.tcl)
 	@grep -E '^(worst slack|tns|Design area|stage checks)' $(basename $@).log
 
-$(PAIR_VIEWS): $(PAIR_DIR)/place.def
+
+cts-siso_pair: $(PAIR_DIR)/cts.def ## Partition clock tree, timing repair at both corners, tree figures for the top
+
+$(PAIR_DIR)/cts.def: $(PAIR_DIR)/place.def $(PAIR_SDC) flow/siso_pair/cts.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/cts.tcl)
+	@grep -E '^(slack|clock:|Design area|stage checks)' $(basename $@).log
+
+route-siso_pair: $(PAIR_DIR)/route.def ## Partition global route with repair, antennas, detailed route
+
+$(PAIR_DIR)/route.def: $(PAIR_DIR)/cts.def $(PAIR_SDC) flow/siso_pair/route.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/route.tcl)
+	@grep -E '^(slack|diodes:|router violations|antenna violations|Design area|stage checks)' $(basename $@).log
+
+finish-siso_pair: $(PAIR_DIR)/final.def ## Partition fill, final DEF and netlist, abstract, parasitics and final timing
+
+$(PAIR_DIR)/final.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/finish.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/finish.tcl)
+	@grep -E '^(slack|tns|cells:|Design area|stage checks)' $(basename $@).log
+
+$(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef: $(PAIR_DIR)/final.def
+
+# Timing views for the top, each corner in a session of its own
+views-siso_pair: $(PAIR_VIEWS) $(PAIR_FAST_LIB) ## Partition abstract and Liberty views at the slow and fast corners
+
+$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl
+	$(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/view_slow.log 2>&1 || { tail -20 $(PAIR_DIR)/view_slow.log; exit 1; }
+$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: export SDC := $(PAIR_SDC)
+$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: export RESULTS := $(PAIR_DIR)
+$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: export CORNER := slow
+
+$(PAIR_FAST_LIB): $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl
+	$(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/view_fast.log 2>&1 || { tail -20 $(PAIR_DIR)/view_fast.log; exit 1; }
+$(PAIR_FAST_LIB): export SDC := $(PAIR_SDC)
+$(PAIR_FAST_LIB): export RESULTS := $(PAIR_DIR)
+$(PAIR_FAST_LIB): export CORNER := fast
+
+# GDS
+# The layout viewer streams the final DEF and puts in the cells' and the
+# parity banks' own layouts; pins land on the kit's pin datatype.
+KIT_FLOW  := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PAIR_LEFS := $(KIT_FLOW)/lef/sg13g2_tech.lef $(KIT_FLOW)/lef/sg13g2_stdcell.lef $(KIT_FLOW)/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
+PAIR_CELL_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x16_c2_bm_bist.gds
+
+gds-siso_pair: $(PAIR_DIR)/siso_pair.gds ## Partition GDS
+
+$(PAIR_DIR)/siso_pair.gds: $(PAIR_DIR)/final.def flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd def_file=$< -rd out=$@ -rd top=siso_pair \
+	  -rd lefs="$(PAIR_LEFS)" -rd gds="$(PAIR_CELL_GDS)" -rd map=$(KIT_FLOW)/sg13g2.map > $(PAIR_DIR)/gds.log 2>&1 || { tail -20 $(PAIR_DIR)/gds.log; exit 1; }
+	@tail -1 $(PAIR_DIR)/gds.log
 
 $(TOP_DIR)/floorplan.def: $(TOP_NETLIST) $(PAIR_VIEWS) flow/tdec/floorplan.tcl flow/tdec/pdn.tcl $(FLOW_COMMON)
 	$(call run_stage,NETLIST=$(TOP_NETLIST) RESULTS=$(TOP_DIR) PAIR_LEF=$(word 1,$(PAIR_VIEWS)) PAIR_LIB=$(word 2,$(PAIR_VIEWS)),flow/tdec/floorplan.tcl)

@@ -20,6 +20,8 @@ sdc = ["constraints/siso_pair.shift.sdc"]
 
 [files]
 synth = "build/siso_pair/synth.v"
+def = "build/siso_pair/final.def"
+gds = "build/siso_pair/siso_pair.gds"
 
 # PORT BUDGETS
 # Partition budgets of the plan; the early-arrival ports come first, since the

@@ -4,16 +4,21 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $kit_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/lef/sg13g2_stdcell.lef
 set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
 set cell_lib $kit_dir/lib/sg13g2_stdcell_$slow_corner.lib
+set fast_cell_lib $kit_dir/lib/sg13g2_stdcell_$fast_corner.lib
+set rc_rules $kit_dir/rcx_patterns.rules
 set rc_script $kit_dir/setRC.tcl
 
 # MACROS
 set parity_macro RM_IHPSG13_1P_1024x16_c2_bm_bist
 set llr_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
 
-# The kit folder of the flow carries some SRAMs, the PDK all of them.
-proc macro_file {name kind} {
-  set base [expr {$kind eq "lef" ? "$name.lef" : "${name}_$::slow_corner.lib"}]
+# The kit folder of the flow carries some SRAMs, the PDK all of them. The
+# SRAMs' fast view is at -55 C, the nearest to the cells' fast corner.
+set macro_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+proc macro_file {name kind {corner slow}} {
+  set base [expr {$kind eq "lef" ? "$name.lef" : "${name}_[dict get $::macro_corners $corner].lib"}]
   foreach dir [list $::kit_dir $::sram_dir] {
     if {[file exists $dir/$kind/$base]} {
       return $dir/$kind/$base

@@ -21,6 +21,22 @@ proc read_views {macros {blocks {}}} {
   }
 }
 
+# Slow and fast corners in one session, for repairs that must see both.
+proc read_corner_views {macros} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach macro $macros {
+    read_lef [macro_file $macro lef]
+  }
+  read_liberty -corner slow $::cell_lib
+  read_liberty -corner fast $::fast_cell_lib
+  foreach macro $macros {
+    read_liberty -corner slow [macro_file $macro lib slow]
+    read_liberty -corner fast [macro_file $macro lib fast]
+  }
+}
+
 # SDC read with a count of queries that found nothing.
 proc read_constraints {sdc} {
   utl::teeStringBegin

@@ -9,7 +9,7 @@ set sdc [env_or SDC constraints/siso_pair.func.sdc]
 
 read_views [list $parity_macro]
 read_def $results/floorplan.def
-read_constraints $sdc
+read_pair_constraints $sdc
 timing_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $pair_routing -]
@@ -20,7 +20,14 @@ global_placement -timing_driven -density $pair_place_density -pad_left 1 -pad_ri
 # SCAN CHAINS
 stitch_partition_chains $pair_scan_chains
 
+# PORT BUFFERS
+# Every port that switches gets a cell of its own at the pin, so the port
+# registers stay where the logic wants them.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
+# The scan enable, held by case analysis only in sign-off's modes, gets its
+# buffer tree here with the rest.
 estimate_parasitics -placement
 repair_design
 
@@ -43,8 +50,6 @@ report_design_area
 
 # OUTPUTS
 write_def $results/place.def
-write_abstract_lef $results/$pair_name.lef
-write_timing_model -library_name ${pair_name}_$slow_corner $results/${pair_name}_$slow_corner.lib
 
 # CHECKS
 finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}]]

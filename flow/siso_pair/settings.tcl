@@ -1,2 +1,45 @@
 # RUN
 set pair_threads 6
+
+# CONSTRAINTS
+# The layout is timed with the functional constraints, the scan enable and
+# test mode left free, so that repairs also see the shift paths (scan hops
+# and the enable) at the functional period and pad their hold.
+proc read_pair_constraints {sdc} {
+  read_constraints $sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# CLOCK TREE
+set clock_cluster_size 8             ;# the kit's fanout limit binds the tree too
+set clock_max_skew 0.15
+
+# REPAIR
+# Hold into the parity banks at the fast corner needs about 0.1 ns in hand.
+set hold_margin 0.1
+set setup_margin 0.1
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# REPORTS
+# Worst slack of each check at each corner, over the path groups
+proc report_corner_slacks {} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      with_output_to_variable text {report_checks -scenes $corner -path_delay $delay -format slack_only}
+      set worst ""
+      foreach line [split $text \n] {
+        if {[llength $line] == 2 && [string is double -strict [lindex $line 1]]} {
+          set slack [lindex $line 1]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      puts "slack $corner $check [expr {$worst eq "" ? "none" : $worst}]"
+    }
+  }
+}

@@ -1,0 +1,50 @@
+source [file dirname [info script]]/../common/views.tcl
+source [file dirname [info script]]/settings.tcl
+set_thread_count $pair_threads
+source [file dirname [info script]]/../common/checks.tcl
+
+set results [env_or RESULTS build/siso_pair]
+set sdc [env_or SDC constraints/siso_pair.func.sdc]
+
+read_corner_views [list $parity_macro]
+read_def $results/route.def
+set ::clock_tree_built 1
+read_pair_constraints $sdc
+timing_setup
+set_extraction_rules_file $rc_rules
+
+# FILL
+# Fill cells alone: the kit's decap cells break Metal1 spacing (M1.b).
+filler_placement $fill_cells
+source [file dirname [info script]]/../common/supply.tcl
+check_placement -verbose
+
+# FINAL DATABASE AND NETLIST
+write_def $results/final.def
+write_verilog $results/final.v
+write_abstract_lef $results/$pair_name.lef
+
+# PARASITICS
+# The kit ships one extraction model, so both corners' files carry the same
+# extraction; the corners differ in their Liberty.
+extract_parasitics -ext_model_file $rc_rules
+foreach corner {slow fast} {
+  write_spef $results/${pair_name}_$corner.spef
+}
+
+# FINAL TIMING
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/${pair_name}_$corner.spef
+}
+report_corner_slacks
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $results/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $results/final_hold.rpt
+report_design_area
+puts "cells: [llength [[ord::get_db_block] getInsts]] instances"
+
+# CHECKS
+finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}]]

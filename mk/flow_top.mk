@@ -14,11 +14,23 @@ define top_stage
 	$(1) $(TOP_PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
 endef
 
-.PHONY: scan-tdec cts-tdec
+.PHONY: scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec finish-tdec gds-tdec picture-tdec
 
 scan-tdec: $(TOP_DIR)/scan.def ## Top lock-up latches between partitions and scan enable tree
 
 cts-tdec: $(TOP_DIR)/cts.def ## Top clock trees, timing repair at both corners
+
+antenna-tdec: $(TOP_DIR)/antenna.def ## Diodes at the partition pins
+
+groute-tdec: $(TOP_DIR)/groute.def ## Top global route alone, to judge congestion and timing
+
+route-tdec: $(TOP_DIR)/route.def ## Top global and detailed route
+
+finish-tdec: $(TOP_DIR)/final.def ## Top fill and final DEF
+
+gds-tdec: $(TOP_DIR)/final.gds ## Top GDS with the partition, banks and kit cells merged in
+
+picture-tdec: runs/tdec_route.png ## Small picture of the routed top
 
 $(TOP_DIR)/scan.def: $(TOP_DIR)/place.def flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/scan.tcl)
@@ -27,3 +39,38 @@ $(TOP_DIR)/scan.def: $(TOP_DIR)/place.def flow/tdec/scan.tcl flow/common/top_sca
 $(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_SDC) flow/tdec/cts.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/cts.tcl)
 	@grep -E '^(clock|partition|sram|hold cells|worst|tns|Design area|stage checks)' $(basename $@).log
+
+$(TOP_DIR)/antenna.def: $(TOP_DIR)/cts.def flow/tdec/antenna.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/antenna.tcl)
+	@grep -E '^(antenna|worst|Design area|stage checks)' $(basename $@).log
+
+$(TOP_DIR)/groute.def: $(TOP_DIR)/antenna.def flow/tdec/route.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) GLOBAL_ONLY=1 $(TOP_VIEWS_ENV),flow/tdec/route.tcl)
+	@grep -E '^(global route|tns)|GRT-9010|GRT-9011|GRT-0012' $(basename $@).log
+
+$(TOP_DIR)/route.def: $(TOP_DIR)/antenna.def flow/tdec/route.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/route.tcl)
+	@grep -E '^(global route|routed|tns|Design area|stage checks)|GRT-9010|GRT-0012|DRT-0199|violations' $(basename $@).log
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/route.def flow/tdec/finish.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/finish.tcl)
+	@grep -E '^(final|stage checks)' $(basename $@).log
+
+# GDS MERGE
+# By the open layout viewer: the DEF read with absolute LEF paths, then the
+# layouts of the kit's cells, the banks and the partition.
+KIT_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LLR_MACRO    := RM_IHPSG13_2P_1024x32_c2_bm_bist
+PAIR_GDS     ?= $(PAIR_DIR)/siso_pair.gds
+TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LLR_MACRO).lef $(abspath $(word 1,$(PAIR_VIEWS)))
+TOP_LAYOUTS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LLR_MACRO).gds $(abspath $(PAIR_GDS))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PAIR_GDS) flow/tdec/gds.py
+	klayout -zz -r flow/tdec/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def_file=$(abspath $<) \
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd top=tdec -rd out=$(abspath $@) > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep -E '^gds' $(TOP_DIR)/gds.log
+
+runs/tdec_route.png: $(TOP_DIR)/final.def flow/common/top_picture.tcl
+	DEF=$< PICTURE=$(TOP_DIR)/route.png RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail $(TOP_DIR)/picture_route.log; exit 1; }
+	$(PALETTE) < $(TOP_DIR)/route.png > $@

@@ -10,6 +10,7 @@
     "rtl/siso_llr.v",
     "rtl/siso_engine.v",
     "rtl/siso_pair.v",
+    "rtl/net_settings.v",
     "rtl/qpp_agen.v",
     "rtl/bank_net.v",
     "rtl/tail_unit.v",

@@ -27,6 +27,7 @@
       "rtl/sync_2ff.v",
       "rtl/reset_sync.v",
       "rtl/llr_bank.v",
+      "rtl/net_settings.v",
       "rtl/qpp_agen.v",
       "rtl/bank_net.v",
       "rtl/tail_unit.v",

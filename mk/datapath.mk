@@ -2,7 +2,7 @@
 DATAPATH_BUILD   := $(BUILD)/datapath
 DATAPATH_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DATAPATH_MODELS  := -DFUNCTIONAL $(DATAPATH_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(DATAPATH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-DATAPATH_RTL     := rtl/qpp_agen.v rtl/bank_net.v rtl/llr_bank.v rtl/sync_2ff.v rtl/reset_sync.v
+DATAPATH_RTL     := rtl/net_settings.v rtl/qpp_agen.v rtl/bank_net.v rtl/llr_bank.v rtl/sync_2ff.v rtl/reset_sync.v
 DATAPATH_WINDOWS := 16 20 24
 DATAPATH_VL_OPTS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
@@ -84,9 +84,9 @@ endef
 
 datapath-expect-fail: ## each datapath bench fails on a broken copy of its unit
 	@mkdir -p $(DATAPATH_BUILD)
-	$(call datapath_mutant,qpp_step,rtl/qpp_agen.v,$(MUTANT_QPP_STEP),tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
-	$(call datapath_mutant,qpp_replay,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
-	$(call datapath_mutant,round_trip,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/bank_net.v rtl/llr_bank.v tests/unit/datapath_tb.sv $(DATAPATH_MODELS) --top datapath_tb)
-	$(call datapath_mutant,net_settings,rtl/bank_net.v,$(MUTANT_NET_SETTINGS),tests/unit/bank_net_tb.sv --top bank_net_tb)
+	$(call datapath_mutant,qpp_step,rtl/qpp_agen.v,$(MUTANT_QPP_STEP),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,qpp_replay,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,round_trip,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v rtl/bank_net.v rtl/llr_bank.v tests/unit/datapath_tb.sv $(DATAPATH_MODELS) --top datapath_tb)
+	$(call datapath_mutant,net_settings,rtl/net_settings.v,$(MUTANT_NET_SETTINGS),rtl/bank_net.v tests/unit/bank_net_tb.sv --top bank_net_tb)
 	$(call datapath_mutant,bank_collide,rtl/llr_bank.v,$(MUTANT_BANK_COLLIDE),tests/unit/llr_bank_tb.sv $(DATAPATH_MODELS) --top llr_bank_tb)
 	$(call datapath_mutant,sync_depth,rtl/sync_2ff.v,$(MUTANT_SYNC_DEPTH),rtl/reset_sync.v tests/unit/sync_tb.sv --top sync_tb)

@@ -21,6 +21,7 @@ module qpp_agen #(
   output wire [2:0]  wr_q,
   output wire [2:0]  wr_c1,
   output wire [2:0]  wr_c2,
+  output wire [6:0]  wr_set,
   output wire        wr_en,
   output wire [9:0]  wr_addr,
   output wire [31:0] wr_mask,
@@ -233,6 +234,7 @@ module qpp_agen #(
   reg  [9:0]  head_word_q;
   reg  [2:0]  head_bank_q;
   reg  [2:0]  head_c1_q;
+  reg  [6:0]  head_set_q;
   reg         next_valid_q;
   reg  [9:0]  next_pos_q;
   reg  [9:0]  next_base_q;
@@ -267,6 +269,24 @@ module qpp_agen #(
   wire [12:0] replay_out   = replay[next_stage_q];
   wire [2:0]  c1_offset    = c1_step_q * {1'b0, next_pos_q[1:0]};
   wire [2:0]  next_c1      = (half_q ? f1_low_q : 3'd1) + c1_offset;
+  wire [6:0]  first_set;
+  wire [6:0]  next_set;
+
+  // Write network settings are registered with the head, so that the
+  // network's select lines come straight from flops.
+  net_settings u_first_settings (
+    .q        (bank_q),
+    .c1       (c1_q),
+    .c2       (c2_now),
+    .settings (first_set)
+  );
+
+  net_settings u_next_settings (
+    .q        (replay_out[12:10]),
+    .c1       (next_c1),
+    .c2       (c2_now),
+    .settings (next_set)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,6 +295,7 @@ module qpp_agen #(
       head_word_q  <= 10'd0;
       head_bank_q  <= 3'd0;
       head_c1_q    <= 3'd1;
+      head_set_q   <= 7'd0;
       next_valid_q <= 1'b0;
       next_pos_q   <= 10'd0;
       next_base_q  <= 10'd0;
@@ -288,6 +309,7 @@ module qpp_agen #(
       head_word_q  <= word_q;
       head_bank_q  <= bank_q;
       head_c1_q    <= c1_q;
+      head_set_q   <= first_set;
       next_valid_q <= follow_first[20];
       next_pos_q   <= follow_first[19:10];
       next_base_q  <= follow_first[9:0];
@@ -298,6 +320,7 @@ module qpp_agen #(
       head_word_q  <= replay_out[9:0];
       head_bank_q  <= replay_out[12:10];
       head_c1_q    <= next_c1;
+      head_set_q   <= next_set;
       next_valid_q <= follow_next[20];
       next_pos_q   <= follow_next[19:10];
       next_base_q  <= follow_next[9:0];
@@ -310,6 +333,7 @@ module qpp_agen #(
   assign wr_q    = head_bank_q;
   assign wr_c1   = head_c1_q;
   assign wr_c2   = c2_now;
+  assign wr_set  = head_set_q;
   assign wr_busy = busy_q;
 
   // BANK WRITE

@@ -11,6 +11,16 @@ module bank_net_tb;
   reg  [2:0]   wr_q = 3'd0;
   reg  [2:0]   wr_c1 = 3'd1;
   reg  [2:0]   wr_c2 = 3'd0;
+  wire [6:0]   wr_set;
+
+  // The write settings come from a register of the write generator in the
+  // top; here they follow the bench's (q, c1, c2) through the same logic.
+  net_settings u_wr_settings (
+    .q        (wr_q),
+    .c1       (wr_c1),
+    .c2       (wr_c2),
+    .settings (wr_set)
+  );
   reg  [71:0]  wr_eng_data = 72'd0;
   wire [71:0]  wr_bank_data;
 
@@ -21,9 +31,7 @@ module bank_net_tb;
     .rd_c2        (rd_c2),
     .rd_bank_data (rd_bank_data),
     .rd_eng_data  (rd_eng_data),
-    .wr_q         (wr_q),
-    .wr_c1        (wr_c1),
-    .wr_c2        (wr_c2),
+    .wr_set       (wr_set),
     .wr_eng_data  (wr_eng_data),
     .wr_bank_data (wr_bank_data)
   );

@@ -1,3 +1,4 @@
+rtl/net_settings.v
 rtl/qpp_agen.v
 rtl/bank_net.v
 rtl/llr_bank.v

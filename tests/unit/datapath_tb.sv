@@ -23,6 +23,7 @@ module datapath_tb;
   wire [2:0]   agen_wr_q;
   wire [2:0]   agen_wr_c1;
   wire [2:0]   agen_wr_c2;
+  wire [6:0]   agen_wr_set;
   wire         agen_wr_en;
   wire [9:0]   agen_wr_addr;
   wire [31:0]  agen_wr_mask;
@@ -53,6 +54,7 @@ module datapath_tb;
     .wr_q      (agen_wr_q),
     .wr_c1     (agen_wr_c1),
     .wr_c2     (agen_wr_c2),
+    .wr_set    (agen_wr_set),
     .wr_en     (agen_wr_en),
     .wr_addr   (agen_wr_addr),
     .wr_mask   (agen_wr_mask),
@@ -67,9 +69,7 @@ module datapath_tb;
     .rd_c2        (agen_rd_c2),
     .rd_bank_data (net_rd_bank_data),
     .rd_eng_data  (eng_rd_data),
-    .wr_q         (agen_wr_q),
-    .wr_c1        (agen_wr_c1),
-    .wr_c2        (agen_wr_c2),
+    .wr_set       (agen_wr_set),
     .wr_eng_data  (eng_wr_data),
     .wr_bank_data (net_wr_bank_data)
   );

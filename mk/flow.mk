@@ -54,7 +54,7 @@ finish-siso_pair: $(PAIR_DIR)/final.def ## Partition fill, final DEF and netlist
 
 $(PAIR_DIR)/final.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/finish.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/finish.tcl)
-	@grep -E '^(slack|tns|cells:|Design area|stage checks)' $(basename $@).log
+	@grep -E '^(slack|tns|cells:|clock:|Design area|stage checks)' $(basename $@).log
 
 $(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef: $(PAIR_DIR)/final.def
 
@@ -102,11 +102,15 @@ $(TOP_DIR)/place.def: $(TOP_DIR)/floorplan.def $(TOP_SDC) flow/tdec/place.tcl $(
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 PALETTE       := magick - -colors 48 PNG8:-
 
-pictures: runs/siso_pair_place.png runs/tdec_place.png ## Small pictures of both placed levels
+pictures: runs/siso_pair_place.png runs/tdec_place.png runs/siso_pair_route.png ## Small pictures of both placed levels and the routed partition
 
 runs/siso_pair_place.png: $(PAIR_DIR)/place.def flow/common/picture.tcl
 	DEF=$< PICTURE=$(PAIR_DIR)/place.png RESOLUTION=4 $(LAYOUT_VIEWER) flow/common/picture.tcl > $(PAIR_DIR)/picture.log 2>&1 || { tail $(PAIR_DIR)/picture.log; exit 1; }
 	$(PALETTE) < $(PAIR_DIR)/place.png > $@
+
+runs/siso_pair_route.png: $(PAIR_DIR)/final.def flow/common/picture.tcl
+	DEF=$< PICTURE=$(PAIR_DIR)/route.png RESOLUTION=3 ROUTED=1 $(LAYOUT_VIEWER) flow/common/picture.tcl > $(PAIR_DIR)/picture.log 2>&1 || { tail $(PAIR_DIR)/picture.log; exit 1; }
+	$(PALETTE) < $(PAIR_DIR)/route.png > $@
 
 runs/tdec_place.png: $(TOP_DIR)/place.def flow/common/picture.tcl
 	DEF=$< PICTURE=$(TOP_DIR)/place.png RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail $(TOP_DIR)/picture.log; exit 1; }

@@ -10,12 +10,15 @@ if {[info exists ::env(PAIR_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Cells below a pixel are not drawn at this scale, so the picture shows the
-# placement density instead, with macros, pins and blockages. The grid and
-# the cell pins only clutter it.
+# Cells below a pixel are not drawn at this scale, so a placed level is
+# shown by its placement density, with macros, pins and blockages, and a
+# routed one by its signal wires over the cells, coloured by layer. The grid and the cell
+# pins only clutter either.
 set options {}
 foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins"} {
   lappend options -display_option [list $control false]
 }
-lappend options -display_option [list "Heat Maps/Placement Density" true]
+if {![info exists ::env(ROUTED)]} {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(PICTURE)

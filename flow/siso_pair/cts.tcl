@@ -53,19 +53,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_design_area
 
 # TREE FIGURES FOR THE TOP
-# Mean, earliest and latest clock arrival at the registers, and skew, for
-# each corner; the top balances its tree against these.
-set report [open $results/clock.txt w]
-puts $report "corner mean_ns earliest_ns latest_ns spread_ns"
-foreach {corner} {slow fast} {
-  set arrivals [dict values [dict get [::clock_arrival::sinks clk] $corner]]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  puts $report [format "%s %.3f %.3f %.3f %.3f" $corner $mean $low $high [expr {$high - $low}]]
-}
-close $report
-puts "clock: [join [split [string trim [read [open $results/clock.txt]]] \n] {; }]"
+write_clock_figures $results/clock.txt "after the tree, on estimated wires"
 
 # OUTPUTS
 write_def $results/cts.def

@@ -44,7 +44,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $results/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $results/final_hold.rpt
 report_design_area
-puts "cells: [llength [[ord::get_db_block] getInsts]] instances"
+write_clock_figures $results/clock.txt "final, on extracted wires"
+set counts [dict create cells 0 fill 0 buffers 0 clock 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    dict incr counts fill
+    continue
+  }
+  dict incr counts cells
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    dict incr counts clock
+  }
+}
+puts "cells: [dict get $counts cells] placed, [dict get $counts fill] fill"
 
 # CHECKS
 finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}]]

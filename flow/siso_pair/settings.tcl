@@ -43,3 +43,20 @@ proc report_corner_slacks {} {
     }
   }
 }
+
+# Mean, earliest and latest clock arrival at the registers, and their
+# spread, for each corner; the top balances its tree against these.
+proc write_clock_figures {file stage} {
+  set report [open $file w]
+  puts $report "# clock arrival at the partition's registers, $stage"
+  puts $report "corner mean_ns earliest_ns latest_ns spread_ns"
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set arrivals [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts $report [format "%s %.3f %.3f %.3f %.3f" $corner $mean $low $high [expr {$high - $low}]]
+    puts [format "clock: %s mean %.3f ns, %.3f to %.3f ns, spread %.3f ns" $corner $mean $low $high [expr {$high - $low}]]
+  }
+  close $report
+}

@@ -4,7 +4,7 @@
 TOP_CPUS      ?= 10-13
 TOP_THREADS   ?= 4
 TOP_PNR       := THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) $(PNR)
-PAIR_FAST_LIB := $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
+PAIR_FAST_LIB ?= $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(word 1,$(PAIR_VIEWS)) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
 TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl
 
@@ -14,7 +14,9 @@ define top_stage
 	$(1) $(TOP_PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
 endef
 
-.PHONY: scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec finish-tdec gds-tdec picture-tdec
+.PHONY: pair-view-tdec scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec finish-tdec gds-tdec picture-tdec
+
+pair-view-tdec: $(TOP_DIR)/siso_pair_typ_1p20V_25C.lib ## Partition timing view at the typical corner, for the top's sign-off
 
 scan-tdec: $(TOP_DIR)/scan.def ## Top lock-up latches between partitions and scan enable tree
 
@@ -66,7 +68,9 @@ PAIR_GDS     ?= $(PAIR_DIR)/siso_pair.gds
 TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LLR_MACRO).lef $(abspath $(word 1,$(PAIR_VIEWS)))
 TOP_LAYOUTS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LLR_MACRO).gds $(abspath $(PAIR_GDS))
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PAIR_GDS) flow/tdec/gds.py
+# The partition's GDS is taken as it stands, never rebuilt from here.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/tdec/gds.py
+	@test -f $(PAIR_GDS) || { echo "no partition GDS at $(PAIR_GDS)"; exit 1; }
 	klayout -zz -r flow/tdec/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def_file=$(abspath $<) \
 	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd top=tdec -rd out=$(abspath $@) > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep -E '^gds' $(TOP_DIR)/gds.log
@@ -74,3 +78,6 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PAIR_GDS) flow/tdec/gds.py
 runs/tdec_route.png: $(TOP_DIR)/final.def flow/common/top_picture.tcl
 	DEF=$< PICTURE=$(TOP_DIR)/route.png RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail $(TOP_DIR)/picture_route.log; exit 1; }
 	$(PALETTE) < $(TOP_DIR)/route.png > $@
+
+$(TOP_DIR)/siso_pair_typ_1p20V_25C.lib: $(PAIR_DIR)/final.def flow/tdec/pair_view.tcl
+	$(call top_stage,RESULTS=$(TOP_DIR) PAIR_DIR=$(PAIR_DIR) PAIR_SDC=$(PAIR_SDC),flow/tdec/pair_view.tcl)

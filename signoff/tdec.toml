@@ -10,6 +10,9 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 [[macro]]
 name = "siso_pair"
+lef = "build/siso_pair/siso_pair.lef"
+gds = "build/siso_pair/siso_pair.gds"
+lib = { slow = "build/siso_pair/siso_pair_slow_1p08V_125C.lib", typical = "build/tdec/siso_pair_typ_1p20V_25C.lib", fast = "build/siso_pair/siso_pair_fast_1p32V_m40C.lib" }
 
 [[mode]]
 name = "func"
@@ -21,6 +24,8 @@ sdc = ["constraints/tdec.shift.sdc"]
 
 [files]
 synth = "build/tdec/synth.v"
+def = "build/tdec/final.def"
+gds = "build/tdec/final.gds"
 
 [[crossing]]
 scheme = "reset"
@@ -79,3 +84,52 @@ reason = "scan flops, chains and lockup latches are added after placement; the R
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches on the scan hops between neighbouring partitions, open while clk is low, so that a partition clocked earlier than its west neighbour can't capture a shifted bit twice"
+
+# POWER
+# Feed points where the chip grid lands on the TopMetal2 straps: every
+# second strap of each net, 400 um apart along it, none over the keep-out.
+[power]
+sources.VDD = [
+  ["TopMetal2", 1400.0, 90.24], ["TopMetal2", 1800.0, 90.24], ["TopMetal2", 2200.0, 90.24], ["TopMetal2", 2600.0, 90.24], ["TopMetal2", 3000.0, 90.24], ["TopMetal2", 3400.0, 90.24], ["TopMetal2", 3800.0, 90.24],
+  ["TopMetal2", 1400.0, 250.24], ["TopMetal2", 1800.0, 250.24], ["TopMetal2", 2200.0, 250.24], ["TopMetal2", 2600.0, 250.24], ["TopMetal2", 3000.0, 250.24], ["TopMetal2", 3400.0, 250.24], ["TopMetal2", 3800.0, 250.24],
+  ["TopMetal2", 1400.0, 410.24], ["TopMetal2", 1800.0, 410.24], ["TopMetal2", 2200.0, 410.24], ["TopMetal2", 2600.0, 410.24], ["TopMetal2", 3000.0, 410.24], ["TopMetal2", 3400.0, 410.24], ["TopMetal2", 3800.0, 410.24],
+  ["TopMetal2", 1400.0, 570.24], ["TopMetal2", 1800.0, 570.24], ["TopMetal2", 2200.0, 570.24], ["TopMetal2", 2600.0, 570.24], ["TopMetal2", 3000.0, 570.24], ["TopMetal2", 3400.0, 570.24], ["TopMetal2", 3800.0, 570.24],
+  ["TopMetal2", 1400.0, 730.24], ["TopMetal2", 1800.0, 730.24], ["TopMetal2", 2200.0, 730.24], ["TopMetal2", 2600.0, 730.24], ["TopMetal2", 3000.0, 730.24], ["TopMetal2", 3400.0, 730.24], ["TopMetal2", 3800.0, 730.24],
+  ["TopMetal2", 1400.0, 890.24], ["TopMetal2", 1800.0, 890.24], ["TopMetal2", 2200.0, 890.24], ["TopMetal2", 2600.0, 890.24], ["TopMetal2", 3000.0, 890.24], ["TopMetal2", 3400.0, 890.24], ["TopMetal2", 3800.0, 890.24],
+  ["TopMetal2", 1400.0, 1050.24], ["TopMetal2", 1800.0, 1050.24], ["TopMetal2", 2200.0, 1050.24], ["TopMetal2", 2600.0, 1050.24], ["TopMetal2", 3000.0, 1050.24], ["TopMetal2", 3400.0, 1050.24], ["TopMetal2", 3800.0, 1050.24],
+  ["TopMetal2", 200.0, 1210.24], ["TopMetal2", 600.0, 1210.24], ["TopMetal2", 1000.0, 1210.24], ["TopMetal2", 1400.0, 1210.24], ["TopMetal2", 1800.0, 1210.24], ["TopMetal2", 2200.0, 1210.24], ["TopMetal2", 2600.0, 1210.24], ["TopMetal2", 3000.0, 1210.24], ["TopMetal2", 3400.0, 1210.24], ["TopMetal2", 3800.0, 1210.24],
+  ["TopMetal2", 200.0, 1370.24], ["TopMetal2", 600.0, 1370.24], ["TopMetal2", 1000.0, 1370.24], ["TopMetal2", 1400.0, 1370.24], ["TopMetal2", 1800.0, 1370.24], ["TopMetal2", 2200.0, 1370.24], ["TopMetal2", 2600.0, 1370.24], ["TopMetal2", 3000.0, 1370.24], ["TopMetal2", 3400.0, 1370.24], ["TopMetal2", 3800.0, 1370.24],
+  ["TopMetal2", 200.0, 1530.24], ["TopMetal2", 600.0, 1530.24], ["TopMetal2", 1000.0, 1530.24], ["TopMetal2", 1400.0, 1530.24], ["TopMetal2", 1800.0, 1530.24], ["TopMetal2", 2200.0, 1530.24], ["TopMetal2", 2600.0, 1530.24], ["TopMetal2", 3000.0, 1530.24], ["TopMetal2", 3400.0, 1530.24], ["TopMetal2", 3800.0, 1530.24],
+  ["TopMetal2", 200.0, 1690.24], ["TopMetal2", 600.0, 1690.24], ["TopMetal2", 1000.0, 1690.24], ["TopMetal2", 1400.0, 1690.24], ["TopMetal2", 1800.0, 1690.24], ["TopMetal2", 2200.0, 1690.24], ["TopMetal2", 2600.0, 1690.24], ["TopMetal2", 3000.0, 1690.24], ["TopMetal2", 3400.0, 1690.24], ["TopMetal2", 3800.0, 1690.24],
+  ["TopMetal2", 200.0, 1850.24], ["TopMetal2", 600.0, 1850.24], ["TopMetal2", 1000.0, 1850.24], ["TopMetal2", 1400.0, 1850.24], ["TopMetal2", 1800.0, 1850.24], ["TopMetal2", 2200.0, 1850.24], ["TopMetal2", 2600.0, 1850.24], ["TopMetal2", 3000.0, 1850.24], ["TopMetal2", 3400.0, 1850.24], ["TopMetal2", 3800.0, 1850.24],
+  ["TopMetal2", 200.0, 2010.24], ["TopMetal2", 600.0, 2010.24], ["TopMetal2", 1000.0, 2010.24], ["TopMetal2", 1400.0, 2010.24], ["TopMetal2", 1800.0, 2010.24], ["TopMetal2", 2200.0, 2010.24], ["TopMetal2", 2600.0, 2010.24], ["TopMetal2", 3000.0, 2010.24], ["TopMetal2", 3400.0, 2010.24], ["TopMetal2", 3800.0, 2010.24],
+  ["TopMetal2", 200.0, 2170.24], ["TopMetal2", 600.0, 2170.24], ["TopMetal2", 1000.0, 2170.24], ["TopMetal2", 1400.0, 2170.24], ["TopMetal2", 1800.0, 2170.24], ["TopMetal2", 2200.0, 2170.24], ["TopMetal2", 2600.0, 2170.24], ["TopMetal2", 3000.0, 2170.24], ["TopMetal2", 3400.0, 2170.24], ["TopMetal2", 3800.0, 2170.24],
+  ["TopMetal2", 200.0, 2330.24], ["TopMetal2", 600.0, 2330.24], ["TopMetal2", 1000.0, 2330.24], ["TopMetal2", 1400.0, 2330.24], ["TopMetal2", 1800.0, 2330.24], ["TopMetal2", 2200.0, 2330.24], ["TopMetal2", 2600.0, 2330.24], ["TopMetal2", 3000.0, 2330.24], ["TopMetal2", 3400.0, 2330.24], ["TopMetal2", 3800.0, 2330.24],
+  ["TopMetal2", 200.0, 2490.24], ["TopMetal2", 600.0, 2490.24], ["TopMetal2", 1000.0, 2490.24], ["TopMetal2", 1400.0, 2490.24], ["TopMetal2", 1800.0, 2490.24], ["TopMetal2", 2200.0, 2490.24], ["TopMetal2", 2600.0, 2490.24], ["TopMetal2", 3000.0, 2490.24], ["TopMetal2", 3400.0, 2490.24], ["TopMetal2", 3800.0, 2490.24],
+  ["TopMetal2", 200.0, 2650.24], ["TopMetal2", 600.0, 2650.24], ["TopMetal2", 1000.0, 2650.24], ["TopMetal2", 1400.0, 2650.24], ["TopMetal2", 1800.0, 2650.24], ["TopMetal2", 2200.0, 2650.24], ["TopMetal2", 2600.0, 2650.24], ["TopMetal2", 3000.0, 2650.24], ["TopMetal2", 3400.0, 2650.24], ["TopMetal2", 3800.0, 2650.24],
+  ["TopMetal2", 200.0, 2810.24], ["TopMetal2", 600.0, 2810.24], ["TopMetal2", 1000.0, 2810.24], ["TopMetal2", 1400.0, 2810.24], ["TopMetal2", 1800.0, 2810.24], ["TopMetal2", 2200.0, 2810.24], ["TopMetal2", 2600.0, 2810.24], ["TopMetal2", 3000.0, 2810.24], ["TopMetal2", 3400.0, 2810.24], ["TopMetal2", 3800.0, 2810.24],
+  ["TopMetal2", 200.0, 2970.24], ["TopMetal2", 600.0, 2970.24], ["TopMetal2", 1000.0, 2970.24], ["TopMetal2", 1400.0, 2970.24], ["TopMetal2", 1800.0, 2970.24], ["TopMetal2", 2200.0, 2970.24], ["TopMetal2", 2600.0, 2970.24], ["TopMetal2", 3000.0, 2970.24], ["TopMetal2", 3400.0, 2970.24], ["TopMetal2", 3800.0, 2970.24],
+  ["TopMetal2", 200.0, 3130.24], ["TopMetal2", 600.0, 3130.24], ["TopMetal2", 1000.0, 3130.24], ["TopMetal2", 1400.0, 3130.24], ["TopMetal2", 1800.0, 3130.24], ["TopMetal2", 2200.0, 3130.24], ["TopMetal2", 2600.0, 3130.24], ["TopMetal2", 3000.0, 3130.24], ["TopMetal2", 3400.0, 3130.24], ["TopMetal2", 3800.0, 3130.24]
+]
+sources.VSS = [
+  ["TopMetal2", 1400.0, 130.24], ["TopMetal2", 1800.0, 130.24], ["TopMetal2", 2200.0, 130.24], ["TopMetal2", 2600.0, 130.24], ["TopMetal2", 3000.0, 130.24], ["TopMetal2", 3400.0, 130.24], ["TopMetal2", 3800.0, 130.24],
+  ["TopMetal2", 1400.0, 290.24], ["TopMetal2", 1800.0, 290.24], ["TopMetal2", 2200.0, 290.24], ["TopMetal2", 2600.0, 290.24], ["TopMetal2", 3000.0, 290.24], ["TopMetal2", 3400.0, 290.24], ["TopMetal2", 3800.0, 290.24],
+  ["TopMetal2", 1400.0, 450.24], ["TopMetal2", 1800.0, 450.24], ["TopMetal2", 2200.0, 450.24], ["TopMetal2", 2600.0, 450.24], ["TopMetal2", 3000.0, 450.24], ["TopMetal2", 3400.0, 450.24], ["TopMetal2", 3800.0, 450.24],
+  ["TopMetal2", 1400.0, 610.24], ["TopMetal2", 1800.0, 610.24], ["TopMetal2", 2200.0, 610.24], ["TopMetal2", 2600.0, 610.24], ["TopMetal2", 3000.0, 610.24], ["TopMetal2", 3400.0, 610.24], ["TopMetal2", 3800.0, 610.24],
+  ["TopMetal2", 1400.0, 770.24], ["TopMetal2", 1800.0, 770.24], ["TopMetal2", 2200.0, 770.24], ["TopMetal2", 2600.0, 770.24], ["TopMetal2", 3000.0, 770.24], ["TopMetal2", 3400.0, 770.24], ["TopMetal2", 3800.0, 770.24],
+  ["TopMetal2", 1400.0, 930.24], ["TopMetal2", 1800.0, 930.24], ["TopMetal2", 2200.0, 930.24], ["TopMetal2", 2600.0, 930.24], ["TopMetal2", 3000.0, 930.24], ["TopMetal2", 3400.0, 930.24], ["TopMetal2", 3800.0, 930.24],
+  ["TopMetal2", 1400.0, 1090.24], ["TopMetal2", 1800.0, 1090.24], ["TopMetal2", 2200.0, 1090.24], ["TopMetal2", 2600.0, 1090.24], ["TopMetal2", 3000.0, 1090.24], ["TopMetal2", 3400.0, 1090.24], ["TopMetal2", 3800.0, 1090.24],
+  ["TopMetal2", 200.0, 1250.24], ["TopMetal2", 600.0, 1250.24], ["TopMetal2", 1000.0, 1250.24], ["TopMetal2", 1400.0, 1250.24], ["TopMetal2", 1800.0, 1250.24], ["TopMetal2", 2200.0, 1250.24], ["TopMetal2", 2600.0, 1250.24], ["TopMetal2", 3000.0, 1250.24], ["TopMetal2", 3400.0, 1250.24], ["TopMetal2", 3800.0, 1250.24],
+  ["TopMetal2", 200.0, 1410.24], ["TopMetal2", 600.0, 1410.24], ["TopMetal2", 1000.0, 1410.24], ["TopMetal2", 1400.0, 1410.24], ["TopMetal2", 1800.0, 1410.24], ["TopMetal2", 2200.0, 1410.24], ["TopMetal2", 2600.0, 1410.24], ["TopMetal2", 3000.0, 1410.24], ["TopMetal2", 3400.0, 1410.24], ["TopMetal2", 3800.0, 1410.24],
+  ["TopMetal2", 200.0, 1570.24], ["TopMetal2", 600.0, 1570.24], ["TopMetal2", 1000.0, 1570.24], ["TopMetal2", 1400.0, 1570.24], ["TopMetal2", 1800.0, 1570.24], ["TopMetal2", 2200.0, 1570.24], ["TopMetal2", 2600.0, 1570.24], ["TopMetal2", 3000.0, 1570.24], ["TopMetal2", 3400.0, 1570.24], ["TopMetal2", 3800.0, 1570.24],
+  ["TopMetal2", 200.0, 1730.24], ["TopMetal2", 600.0, 1730.24], ["TopMetal2", 1000.0, 1730.24], ["TopMetal2", 1400.0, 1730.24], ["TopMetal2", 1800.0, 1730.24], ["TopMetal2", 2200.0, 1730.24], ["TopMetal2", 2600.0, 1730.24], ["TopMetal2", 3000.0, 1730.24], ["TopMetal2", 3400.0, 1730.24], ["TopMetal2", 3800.0, 1730.24],
+  ["TopMetal2", 200.0, 1890.24], ["TopMetal2", 600.0, 1890.24], ["TopMetal2", 1000.0, 1890.24], ["TopMetal2", 1400.0, 1890.24], ["TopMetal2", 1800.0, 1890.24], ["TopMetal2", 2200.0, 1890.24], ["TopMetal2", 2600.0, 1890.24], ["TopMetal2", 3000.0, 1890.24], ["TopMetal2", 3400.0, 1890.24], ["TopMetal2", 3800.0, 1890.24],
+  ["TopMetal2", 200.0, 2050.24], ["TopMetal2", 600.0, 2050.24], ["TopMetal2", 1000.0, 2050.24], ["TopMetal2", 1400.0, 2050.24], ["TopMetal2", 1800.0, 2050.24], ["TopMetal2", 2200.0, 2050.24], ["TopMetal2", 2600.0, 2050.24], ["TopMetal2", 3000.0, 2050.24], ["TopMetal2", 3400.0, 2050.24], ["TopMetal2", 3800.0, 2050.24],
+  ["TopMetal2", 200.0, 2210.24], ["TopMetal2", 600.0, 2210.24], ["TopMetal2", 1000.0, 2210.24], ["TopMetal2", 1400.0, 2210.24], ["TopMetal2", 1800.0, 2210.24], ["TopMetal2", 2200.0, 2210.24], ["TopMetal2", 2600.0, 2210.24], ["TopMetal2", 3000.0, 2210.24], ["TopMetal2", 3400.0, 2210.24], ["TopMetal2", 3800.0, 2210.24],
+  ["TopMetal2", 200.0, 2370.24], ["TopMetal2", 600.0, 2370.24], ["TopMetal2", 1000.0, 2370.24], ["TopMetal2", 1400.0, 2370.24], ["TopMetal2", 1800.0, 2370.24], ["TopMetal2", 2200.0, 2370.24], ["TopMetal2", 2600.0, 2370.24], ["TopMetal2", 3000.0, 2370.24], ["TopMetal2", 3400.0, 2370.24], ["TopMetal2", 3800.0, 2370.24],
+  ["TopMetal2", 200.0, 2530.24], ["TopMetal2", 600.0, 2530.24], ["TopMetal2", 1000.0, 2530.24], ["TopMetal2", 1400.0, 2530.24], ["TopMetal2", 1800.0, 2530.24], ["TopMetal2", 2200.0, 2530.24], ["TopMetal2", 2600.0, 2530.24], ["TopMetal2", 3000.0, 2530.24], ["TopMetal2", 3400.0, 2530.24], ["TopMetal2", 3800.0, 2530.24],
+  ["TopMetal2", 200.0, 2690.24], ["TopMetal2", 600.0, 2690.24], ["TopMetal2", 1000.0, 2690.24], ["TopMetal2", 1400.0, 2690.24], ["TopMetal2", 1800.0, 2690.24], ["TopMetal2", 2200.0, 2690.24], ["TopMetal2", 2600.0, 2690.24], ["TopMetal2", 3000.0, 2690.24], ["TopMetal2", 3400.0, 2690.24], ["TopMetal2", 3800.0, 2690.24],
+  ["TopMetal2", 200.0, 2850.24], ["TopMetal2", 600.0, 2850.24], ["TopMetal2", 1000.0, 2850.24], ["TopMetal2", 1400.0, 2850.24], ["TopMetal2", 1800.0, 2850.24], ["TopMetal2", 2200.0, 2850.24], ["TopMetal2", 2600.0, 2850.24], ["TopMetal2", 3000.0, 2850.24], ["TopMetal2", 3400.0, 2850.24], ["TopMetal2", 3800.0, 2850.24],
+  ["TopMetal2", 200.0, 3010.24], ["TopMetal2", 600.0, 3010.24], ["TopMetal2", 1000.0, 3010.24], ["TopMetal2", 1400.0, 3010.24], ["TopMetal2", 1800.0, 3010.24], ["TopMetal2", 2200.0, 3010.24], ["TopMetal2", 2600.0, 3010.24], ["TopMetal2", 3000.0, 3010.24], ["TopMetal2", 3400.0, 3010.24], ["TopMetal2", 3800.0, 3010.24],
+  ["TopMetal2", 200.0, 3170.24], ["TopMetal2", 600.0, 3170.24], ["TopMetal2", 1000.0, 3170.24], ["TopMetal2", 1400.0, 3170.24], ["TopMetal2", 1800.0, 3170.24], ["TopMetal2", 2200.0, 3170.24], ["TopMetal2", 2600.0, 3170.24], ["TopMetal2", 3000.0, 3170.24], ["TopMetal2", 3400.0, 3170.24], ["TopMetal2", 3800.0, 3170.24]
+]

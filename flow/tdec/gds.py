@@ -1,3 +1,4 @@
+import os
 import pya
 
 # Run as: klayout -zz -r gds.py -rd tech=LYT -rd def_file=DEF -rd lefs="A B"
@@ -9,6 +10,9 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+# The layer map is named relative to the technology file.
+if not os.path.isabs(options.lefdef_config.map_file):
+    options.lefdef_config.map_file = os.path.join(os.path.dirname(tech), options.lefdef_config.map_file)
 layout = pya.Layout()
 layout.read(def_file, options)
 

@@ -50,8 +50,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 stitch_top_chains $pair_scan_chains clk pclk [lsort -dictionary $partitions]
 
-# DESIGN REPAIR
+# PORT BUFFERS
+# Each switching port meets a buffer first. The clocks start at their
+# trees' roots and the scan enable at its own tree; constant ports are
+# left out.
 estimate_parasitics -placement
+buffer_ports
+
+# DESIGN REPAIR
 repair_design
 
 # DETAILED PLACEMENT

@@ -49,6 +49,14 @@ if {$global_only} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# HOLD ON EXTRACTED WIRES
+# Hold repaired after the tree on estimated wires stays within a few ps of
+# zero at some port paths once extracted, so it is repaired again on the
+# routed design with a margin, and the touched nets routed again.
+set_extraction_rules_file $kit_dir/IHP_rcx_patterns.rules
+repair_routed_timing -hold_margin 0.05 -setup_margin 0.05 -extract_args [list -ext_model_file $kit_dir/IHP_rcx_patterns.rules]
+source [file dirname [info script]]/../common/supply.tcl
 check_antennas -report_file $results/antenna.rpt
 
 write_def $results/route.def
@@ -56,7 +64,6 @@ write_def $results/route.def
 # REPORTS
 # Extracted wires; the global route's estimate reads hold up to 1.3 ns
 # worse once the detailed routes stand.
-set_extraction_rules_file $kit_dir/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 foreach corner {slow fast} {
   puts "routed $corner setup [format %.3f [sta::worst_slack -max -scene $corner]] hold [format %.3f [sta::worst_slack -min -scene $corner]]"

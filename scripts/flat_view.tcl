@@ -1,0 +1,72 @@
+source [file dirname [info script]]/../flow/common/settings.tcl
+
+set_thread_count 2
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set unread {}
+
+# CORNER LIBRARIES
+# The kit ships its fast SRAM views at -55 C only, the nearest to -40 C.
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+read_liberty $kit_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+foreach macro [list $parity_macro $llr_macro] {
+  read_liberty $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
+}
+
+# NETLISTS
+# Top and partition netlists of one stage, linked into one hierarchy.
+foreach name {PAIR_NETLIST TOP_NETLIST} {
+  if {![file readable $::env($name)]} {
+    lappend unread "$name '$::env($name)'"
+  } else {
+    read_verilog $::env($name)
+  }
+}
+if {[llength $unread] > 0} {
+  puts "FAIL flat $mode $corner inputs: cannot read [join $unread {, }]"
+  exit 1
+}
+link_design tdec
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $pair_name} {
+    lappend partitions [get_full_name $cell]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+
+# PARASITICS
+# The top's file first, then the partition's for each placement.
+set parasitics 1
+if {![file readable $::env(TOP_SPEF)] || ![file readable $::env(PAIR_SPEF)]} {
+  set parasitics 0
+  lappend unread "parasitics ('$::env(TOP_SPEF)', '$::env(PAIR_SPEF)')"
+} else {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path $partition $::env(PAIR_SPEF)
+  }
+}
+
+# CONSTRAINTS
+# Port budgets count from the mean clock arrival once the tree is built,
+# which the routed data always has.
+set ::clock_tree_built $parasitics
+read_sdc $::env(SDC)
+if {$parasitics} {
+  set_propagated_clock [all_clocks]
+}
+
+if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} {
+  source $::env(FAULTS)
+}
+
+# Drivers without parasitics, from the timer's own count
+if {$parasitics} {
+  with_output_to_variable annotation report_parasitic_annotation
+  set missing 0
+  foreach {line count} [regexp -all -inline -line {^Found ([0-9]+) (?:partially )?unannotated drivers} $annotation] {
+    incr missing $count
+  }
+}

@@ -206,3 +206,45 @@ proc hang_sram_clocks {bank pins lead corner} {
   $buffer setLocation {*}$best_place
   return [list $target $best_error [$best_tap getName]]
 }
+
+# PARTITION CLOCK PINS
+# A pin that the tree reaches early gets a buffer of its own in front,
+# sized by trial, until it lies within tolerance of the latest pin. The
+# buffer stands beside the pin, north of the partition.
+proc balance_partition_clocks {pairs corner tolerance} {
+  set block [ord::get_db_block]
+  set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set latest 0
+  foreach pair $pairs {
+    set latest [expr {max($latest, [clock_arrival [get_pins $pair/clk] $corner])}]
+  }
+  foreach pair $pairs {
+    for {set stage 0} {$stage < 3} {incr stage} {
+      set pin [get_pins $pair/clk]
+      set short [expr {$latest - [clock_arrival $pin $corner]}]
+      if {$short <= $tolerance} {
+        break
+      }
+      lassign [[[$block findInst $pair] findITerm clk] getAvgXY] ok x y
+      set dbu [$block getDbUnitsPerMicron]
+      set name "pair_clock_delay_${pair}_$stage"
+      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 8.0}]] \
+        -buffer_name $name -net_name ${name}_net]
+      set inst [$block findInst [get_full_name $buffer]]
+      set best ""
+      set best_error ""
+      foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set error [expr {$latest - [clock_arrival $pin $corner]}]
+        if {$best_error eq "" || abs($error) < abs($best_error)} {
+          set best $cell
+          set best_error $error
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+      puts [format "partition %s: clock pin %.3f ns early, %s in front leaves %+.3f ns" $pair $short $best $best_error]
+    }
+  }
+}

@@ -19,6 +19,19 @@ set block [ord::get_db_block]
 puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]"
 
 set pairs [partitions]
+
+# The partition's mean clock insertion at each corner, as its flow wrote it
+set pair_insertion {}
+set clock_file [file join [file dirname $pair_lef] clock.txt]
+if {[file exists $clock_file]} {
+  set source [open $clock_file]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^(slow|fast)\s+([0-9.]+)} $line -> corner mean]} {
+      dict set pair_insertion $corner $mean
+    }
+  }
+  close $source
+}
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $llr_macro} {
@@ -44,6 +57,12 @@ foreach bank $banks {
 clock_tree_synthesis -max_skew 0.15 -sink_clustering_size 8
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_arrivals slow $pairs {}
+
+# PARTITION CLOCK PINS
+# Neighbours exchange data over the 40 um channels, so their clock pins
+# are held within 0.1 ns of each other; the tree is evened out to 0.03 ns.
+balance_partition_clocks $pairs slow 0.03
 report_clock_arrivals slow $pairs {}
 
 # EARLY SRAM CLOCKS
@@ -106,7 +125,16 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  report_clock_arrivals $corner $pairs $banks
+  set top_mean [report_clock_arrivals $corner $pairs $banks]
+  if {[dict exists $pair_insertion $corner]} {
+    set pin_mean 0.0
+    foreach pair $pairs {
+      set pin_mean [expr {$pin_mean + [clock_arrival [get_pins $pair/clk] $corner] / [llength $pairs]}]
+    }
+    puts [format "port registers %s: partition %.3f ns (pins %.3f, insertion %.3f), top %.3f ns, apart %.3f ns" $corner \
+      [expr {$pin_mean + [dict get $pair_insertion $corner]}] $pin_mean [dict get $pair_insertion $corner] $top_mean \
+      [expr {abs($pin_mean + [dict get $pair_insertion $corner] - $top_mean)}]]
+  }
 }
 report_clock_skew
 foreach corner {slow fast} {

@@ -12,7 +12,7 @@ proc item {ok text} {
 # INPUTS
 item [expr {[llength $unread] == 0}] "inputs: [expr {[llength $unread] ? "missing [join $unread {, }]" : "both netlists, [llength $partitions] partitions, SPEF of each"}]"
 if {$parasitics} {
-  item [expr {$missing == 0}] "parasitics: $missing drivers without or with partial parasitics"
+  item [expr {[llength $missing] == 0}] "parasitics: [llength $missing] loaded drivers without or with partial parasitics ([lrange $missing 0 4])"
 }
 
 # WHOLE DESIGN
@@ -23,15 +23,16 @@ item [expr {$wns >= 0.0}] [format "setup: WNS %.3f ns, TNS %.3f ns" $wns $tns]
 item [expr {$hold >= 0.0}] [format "hold: worst %.3f ns" $hold]
 
 # NEIGHBOUR HOPS
-# Edge metrics and scan data launched in one partition and captured in the
-# next; each partition's own run sees only its budget. Functional mode must
-# time the metrics and shift mode the scan hops.
+# Edge metrics launched in one partition and captured in the next, and scan
+# data on every partition edge, through the lock-up latches between them;
+# each partition's own run sees only its budget. Functional mode must time
+# the metrics and shift mode the scan hops.
 set hops {metrics {} scan {}}
 foreach partition $partitions {
-  set index [string range $partition end end]
+  set index [lsearch $partitions $partition]
+  dict lappend hops scan {*}[get_pins $partition/scan_in*] {*}[get_pins $partition/scan_out*]
   if {$index > 0} {
     dict lappend hops metrics {*}[get_pins $partition/west_alpha_in*]
-    dict lappend hops scan {*}[get_pins $partition/scan_in*]
   }
   if {$index < [llength $partitions] - 1} {
     dict lappend hops metrics {*}[get_pins $partition/east_beta_in*]

@@ -62,11 +62,30 @@ if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} {
   source $::env(FAULTS)
 }
 
-# Drivers without parasitics, from the timer's own count
+# Drivers without parasitics, from the timer's own list. Outputs that drive
+# nothing (unused SRAM data bits, a leftover repair cell) have no wire.
 if {$parasitics} {
-  with_output_to_variable annotation report_parasitic_annotation
-  set missing 0
-  foreach {line count} [regexp -all -inline -line {^Found ([0-9]+) (?:partially )?unannotated drivers} $annotation] {
-    incr missing $count
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $driver] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+          incr loads
+        }
+      }
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} {
+      lappend missing $name
+    }
   }
 }

@@ -12,13 +12,20 @@ proc item {ok text} {
 
 item [expr {[llength $unread] == 0}] "inputs: [expr {[llength $unread] ? "missing [join $unread {, }]" : "both netlists, [llength $partitions] partitions, SPEF of each"}]"
 if {$parasitics} {
-  item [expr {$missing == 0}] "parasitics: $missing drivers without or with partial parasitics"
+  item [expr {[llength $missing] == 0}] "parasitics: [llength $missing] loaded drivers without or with partial parasitics ([lrange $missing 0 4])"
 }
 
 # PORT REGISTERS
-# Registers on either side of every partition data port, in the partition
-# and at the top or in the neighbour. Clock, reset and test pins are no data
-# ports.
+# Flops on either side of every partition data port, in the partition and
+# at the top or in the neighbour. Clock, reset and test pins are no data
+# ports, and the lock-up latches on scan hops are no flops.
+set flops {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_macro]} {
+    dict set flops [get_full_name $cell] $pin
+  }
+}
 set clock_pins {}
 foreach partition $partitions {
   foreach pin [get_pins $partition/*] {
@@ -30,12 +37,9 @@ foreach partition $partitions {
       if {[get_property $end is_port]} {
         continue
       }
-      set cell [get_cells -of_objects $end]
-      if {![get_property [get_lib_cells -of_objects $cell] is_sequential] || [get_property $cell is_macro]} {
-        continue
-      }
-      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
-        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      set name [get_full_name [get_cells -of_objects $end]]
+      if {[dict exists $flops $name]} {
+        dict set clock_pins $name [dict get $flops $name]
       }
     }
   }

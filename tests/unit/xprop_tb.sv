@@ -138,7 +138,8 @@ module xprop_tb;
   // A stream that stalls for good ends the run.
   initial begin
     #1ms;
-    $error("run stopped after 1 ms: %0d output beats, %0d unknown samples", out_beats, unknowns);
+    $display("xprop: stopped after 1 ms, %0d output beats, %0d with an unknown control output", out_beats, unknowns);
+    $error("block not decoded within 1 ms");
     $finish;
   end
 

@@ -1,0 +1,189 @@
+# OWN CHECKS
+# Targets that the sign-off command leaves to the project, run on the newest
+# stage of both levels (final by default). They read the layout's outputs and
+# never rebuild them. Each check prints PASS or FAIL lines with its figures
+# and fails on a miss or on an input it cannot read.
+OWN_DIR     := $(BUILD)/own
+OWN_CPUS    ?= 8-9
+OWN_PNR     := taskset -c $(OWN_CPUS) $(PNR)
+OWN_SIM     := taskset -c $(OWN_CPUS) $(SIM)
+OWN_STAGE   ?= final
+OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift
+
+OWN_PAIR_DEF  := $(PAIR_DIR)/$(OWN_STAGE).def
+OWN_TOP_DEF   := $(TOP_DIR)/$(OWN_STAGE).def
+OWN_PAIR_LEF  := $(PAIR_DIR)/siso_pair.lef
+OWN_PAIR_LIB  := $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
+OWN_PAIR_V    := $(OWN_DIR)/siso_pair_$(OWN_STAGE).v
+OWN_TOP_V     := $(OWN_DIR)/tdec_$(OWN_STAGE).v
+OWN_TOP_SPEF  := $(OWN_DIR)/tdec_$(OWN_STAGE).spef
+
+# Simulation models: the kit's cells and SRAMs, timing checks off
+OWN_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+OWN_SRAMS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+OWN_PARITY    := $(OWN_SRAMS)/RM_IHPSG13_1P_1024x16_c2_bm_bist.v $(OWN_SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+OWN_BANKS     := $(OWN_SRAMS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(OWN_SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+OWN_RTL_SIM   := -DFUNCTIONAL --timescale 1ns/1ps tests/unit/engine_cells.v $(OWN_PARITY) $(OWN_BANKS)
+OWN_GATE_SIM  := -nospecify -DFUNCTIONAL --timescale 1ns/1ps $(OWN_CELLS)/sg13g2_stdcell.v $(OWN_CELLS)/sg13g2_udp.v $(OWN_PARITY)
+
+# Runs one check into its log and shows its verdict lines. A run without
+# any verdict, or with one FAIL, fails.
+define own_verdict
+	@status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|FIGURE)' $(1) || echo "FAIL no verdict, see $(1)"; \
+	[ $$status -eq 0 ] && grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1)
+endef
+
+# A bench passes when the simulator exits 0; its summary line is the figure.
+define own_bench
+	@status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR)' $(1) | head -20; \
+	summary=$$(grep -E '$(3)' $(1) | tail -n 1); \
+	if [ $$status -eq 0 ] && [ -n "$$summary" ]; then echo "PASS $$summary"; else echo "FAIL $${summary:-no summary, see $(1)} (exit $$status)"; exit 1; fi
+endef
+
+.PHONY: own-checks own-checks-negative own-views $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
+
+# VIEWS OF THE STAGE
+# Netlists written from the stage's DEF without physical-only cells, and the
+# top's parasitics extracted from its final DEF, since its flow writes none.
+own-views:
+	@mkdir -p $(OWN_DIR)
+	@test -f $(OWN_PAIR_DEF) -a -f $(OWN_TOP_DEF) || { echo "FAIL views: $(OWN_PAIR_DEF) or $(OWN_TOP_DEF) missing"; exit 1; }
+	DEF=$(OWN_PAIR_DEF) NETLIST=$(OWN_PAIR_V) $(OWN_PNR) scripts/def_netlist.tcl > $(OWN_DIR)/views.log 2>&1
+	DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) NETLIST=$(OWN_TOP_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
+	DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF=$(OWN_TOP_SPEF) $(OWN_PNR) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
+
+# FLAT TIMING
+# Both levels in one hierarchy with each level's parasitics, one session for
+# each mode and corner.
+# The top's own file of a corner is taken where its flow has written one.
+own_top_spef = $(firstword $(wildcard $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF))
+OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_top_spef,$(2)) \
+               PAIR_SPEF=$(PAIR_DIR)/siso_pair_$(2).spef MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc
+
+flat-timing: own-views ## Setup and hold of both levels flat, both modes and corners, with hops between partitions
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory own-flat MODE=$$mode CORNER=$$corner || status=1; \
+	done; done; exit $$status
+
+.PHONY: own-flat
+own-flat:
+	$(call own_verdict,$(OWN_DIR)/flat_$(MODE)_$(CORNER).log,$(call OWN_FLAT_ENV,$(MODE),$(CORNER)) $(OWN_PNR) scripts/flat_timing.tcl)
+
+flat-timing-negative: own-views ## Must fail: u_pair1 clocked late, hold between neighbours
+	$(call own_verdict,$(OWN_DIR)/flat_negative.log,FAULTS=tests/cases/late_partition_clock.tcl $(call OWN_FLAT_ENV,func,fast) $(OWN_PNR) scripts/flat_timing.tcl)
+
+# PORT SKEW
+port-skew: own-views ## Clock skew at partition port registers of both levels and at the four partition clock pins
+	@status=0; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory own-skew CORNER=$$corner || status=1; \
+	done; exit $$status
+
+.PHONY: own-skew
+own-skew:
+	$(call own_verdict,$(OWN_DIR)/skew_$(CORNER).log,$(call OWN_FLAT_ENV,func,$(CORNER)) $(OWN_PNR) scripts/port_skew.tcl)
+
+port-skew-negative: own-views ## Must fail: u_pair1 clocked late
+	$(call own_verdict,$(OWN_DIR)/skew_negative.log,FAULTS=tests/cases/late_partition_clock.tcl $(call OWN_FLAT_ENV,func,fast) $(OWN_PNR) scripts/port_skew.tcl)
+
+# LAYOUT
+channels: ## Channels between the partitions of the top's stage DEF
+	@mkdir -p $(OWN_DIR)
+	$(call own_verdict,$(OWN_DIR)/channels.log,DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) $(OWN_PNR) scripts/channels.tcl)
+
+channels-negative: ## Must fail: one partition moved 30 um east
+	@mkdir -p $(OWN_DIR)
+	$(call own_verdict,$(OWN_DIR)/channels_negative.log,FAULTS=tests/cases/wide_channel.tcl DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) $(OWN_PNR) scripts/channels.tcl)
+
+utilization: ## Partition starting utilization, and the same core in its stage DEF
+	@mkdir -p $(OWN_DIR)
+	$(call own_verdict,$(OWN_DIR)/utilization.log,FLOORPLAN_DEF=$(PAIR_DIR)/floorplan.def DEF=$(OWN_PAIR_DEF) $(OWN_PNR) scripts/utilization.tcl)
+
+utilization-negative: ## Must fail: one parity bank taken out
+	@mkdir -p $(OWN_DIR)
+	$(call own_verdict,$(OWN_DIR)/utilization_negative.log,FAULTS=tests/cases/low_utilization.tcl FLOORPLAN_DEF=$(PAIR_DIR)/floorplan.def DEF=$(OWN_PAIR_DEF) $(OWN_PNR) scripts/utilization.tcl)
+
+keepout: ## Nothing of the routed top in the south-west keep-out
+	@mkdir -p $(OWN_DIR)
+	$(call own_verdict,$(OWN_DIR)/keepout.log,DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) $(OWN_PNR) scripts/keepout.tcl)
+
+keepout-negative: ## Must fail: a cell, a wire and a stripe in the keep-out
+	@mkdir -p $(OWN_DIR)
+	$(call own_verdict,$(OWN_DIR)/keepout_negative.log,FAULTS=tests/cases/keepout_intruder.tcl DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) $(OWN_PNR) scripts/keepout.tcl)
+
+# READ ROUND TRIP AND UNKNOWNS
+# Both run the RTL; a negative case runs a patched copy of it.
+OWN_RTL := $(sort $(wildcard rtl/*.v))
+
+define own_patched_rtl
+	@rm -rf $(1) && mkdir -p $(1) && cp $(OWN_RTL) $(1)/
+	sed -i -f $(2) $(1)/$(3)
+	@! cmp -s rtl/$(3) $(1)/$(3) || { echo "FAIL $(2) changed nothing"; exit 1; }
+endef
+
+round-trip: ## Cycles from the read generator's register to every engine's branch metric input
+	@mkdir -p $(OWN_DIR)
+	$(call own_bench,$(OWN_DIR)/round_trip.log,$(OWN_SIM) --top round_trip_tb tests/unit/round_trip_tb.sv $(OWN_RTL) $(OWN_RTL_SIM),^round trip:)
+
+round-trip-negative: ## Must fail: two more registers ahead of engine 0
+	$(call own_patched_rtl,$(OWN_DIR)/round_trip_rtl,tests/cases/round_trip_slow.sed,siso_pair.v)
+	$(call own_bench,$(OWN_DIR)/round_trip_negative.log,$(OWN_SIM) --top round_trip_tb tests/unit/round_trip_tb.sv $(OWN_DIR)/round_trip_rtl/*.v $(OWN_RTL_SIM),^round trip:)
+
+xprop: ## Four-state run of the top RTL: no unknown control output after reset
+	@mkdir -p $(OWN_DIR)
+	$(call own_bench,$(OWN_DIR)/xprop.log,$(OWN_SIM) --top xprop_tb tests/unit/xprop_tb.sv $(OWN_RTL) $(OWN_RTL_SIM),^xprop:)
+
+xprop-negative: ## Must fail: the LLR input's busy flag without reset
+	$(call own_patched_rtl,$(OWN_DIR)/xprop_rtl,tests/cases/xprop_unreset.sed,llr_input.v)
+	$(call own_bench,$(OWN_DIR)/xprop_negative.log,$(OWN_SIM) --top xprop_tb tests/unit/xprop_tb.sv $(OWN_DIR)/xprop_rtl/*.v $(OWN_RTL_SIM),^xprop:)
+
+# SCAN SHIFT
+# Every chain of the stitched partition alone, then of the top with its
+# four partitions; the flop counts come from the netlists.
+OWN_SCAN_FLOPS = $$(grep -c '^ *sg13g2_sdf' $(1))
+
+scan-shift: own-views ## Shift a pattern through every chain of both stitched netlists
+	$(call own_bench,$(OWN_DIR)/scan_siso_pair.log,$(OWN_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_PAIR_V) $(OWN_GATE_SIM) +flops=$(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)),^scan shift:)
+	$(call own_bench,$(OWN_DIR)/scan_tdec.log,$(OWN_SIM) -DSCAN_TOP --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_TOP_V) $(OWN_PAIR_V) $(OWN_GATE_SIM) $(OWN_BANKS) +flops=$$(( $(call OWN_SCAN_FLOPS,$(OWN_TOP_V)) + 4 * $(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)) )),^scan shift:)
+
+scan-shift-negative: own-views ## Must fail: one partition chain cut
+	sed -f tests/cases/scan_broken_chain.sed $(OWN_PAIR_V) > $(OWN_DIR)/siso_pair_broken.v
+	$(call own_bench,$(OWN_DIR)/scan_negative.log,$(OWN_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_DIR)/siso_pair_broken.v $(OWN_GATE_SIM) +flops=$(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)),^scan shift:)
+
+# SUMMARIES
+own-checks: ## Every own check on the newest stage, with a summary
+	@mkdir -p $(OWN_DIR); failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.summary 2>&1 || failed="$$failed $$check"; \
+	done; \
+	echo "OWN CHECKS on the $(OWN_STAGE) stage"; \
+	for check in $(OWN_CHECKS); do \
+	  verdict=PASS; case " $$failed " in *" $$check "*) verdict=FAIL;; esac; \
+	  printf '%-12s %s\n' $$check $$verdict; \
+	  grep -E '^(FAIL|FIGURE|PASS (round trip|xprop|scan shift))' $(OWN_DIR)/$$check.summary | sed 's/^/    /'; \
+	done; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+# Each negative case must fail on the item that its fault aims at.
+OWN_EXPECT_flat-timing := FAIL flat func fast hold metrics hops
+OWN_EXPECT_port-skew   := FAIL port skew fast clock pins
+OWN_EXPECT_channels    := FAIL channels u_pair2-u_pair3
+OWN_EXPECT_utilization := FAIL utilization start
+OWN_EXPECT_keepout     := FAIL keepout wires and vias
+OWN_EXPECT_round-trip  := FAIL round trip
+OWN_EXPECT_xprop       := FAIL xprop
+OWN_EXPECT_scan-shift  := FAIL chain
+
+own-checks-negative: ## Every negative case must fail its check, on the item it aims at
+	@mkdir -p $(OWN_DIR); missed=""; \
+	$(foreach check,$(OWN_CHECKS),\
+	  log=$(OWN_DIR)/$(check)-negative.summary; \
+	  if ! $(MAKE) --no-print-directory $(check)-negative > $$log 2>&1 && grep -q '^$(OWN_EXPECT_$(check))' $$log; then \
+	    printf '%-12s fails as it must: %s\n' $(check) "$$(grep -m1 '^$(OWN_EXPECT_$(check))' $$log)"; \
+	  else \
+	    missed="$$missed $(check)"; printf '%-12s negative case not caught, see %s\n' $(check) $$log; \
+	  fi;) \
+	[ -z "$$missed" ] || { echo "negative cases not caught:$$missed"; exit 1; }

@@ -5,7 +5,8 @@ TOP_CPUS      ?= 10-13
 TOP_THREADS   ?= 4
 TOP_PNR       := THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) $(PNR)
 PAIR_FAST_LIB ?= $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
-TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(word 1,$(PAIR_VIEWS)) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
+TOP_PAIR_LEF  := $(TOP_DIR)/siso_pair.lef
+TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
 TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl
 
 # As run_stage, on the pinned cores.
@@ -34,7 +35,12 @@ gds-tdec: $(TOP_DIR)/final.gds ## Top GDS with the partition, banks and kit cell
 
 picture-tdec: runs/tdec_route.png ## Small picture of the routed top
 
-$(TOP_DIR)/scan.def: $(TOP_DIR)/place.def flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
+# The partition's abstract without the slivers of its own wiring inside
+# its pins, for the top's stages and sign-off.
+$(TOP_PAIR_LEF): $(word 1,$(PAIR_VIEWS)) flow/tdec/pair_lef.tcl
+	tclsh flow/tdec/pair_lef.tcl $< $@
+
+$(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_LEF) flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/scan.tcl)
 	@grep -E '^(scan|scan enable|worst slack|tns|Design area|stage checks)' $(basename $@).log
 
@@ -65,7 +71,7 @@ KIT_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LLR_MACRO    := RM_IHPSG13_2P_1024x32_c2_bm_bist
 PAIR_GDS     ?= $(PAIR_DIR)/siso_pair.gds
-TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LLR_MACRO).lef $(abspath $(word 1,$(PAIR_VIEWS)))
+TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LLR_MACRO).lef $(abspath $(TOP_PAIR_LEF))
 TOP_LAYOUTS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LLR_MACRO).gds $(abspath $(PAIR_GDS))
 
 # The partition's GDS is taken as it stands, never rebuilt from here.
@@ -76,7 +82,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/tdec/gds.py
 	@grep -E '^gds' $(TOP_DIR)/gds.log
 
 runs/tdec_route.png: $(TOP_DIR)/final.def flow/common/top_picture.tcl
-	DEF=$< PICTURE=$(TOP_DIR)/route.png RESOLUTION=8 PAIR_LEF=$(word 1,$(PAIR_VIEWS)) $(LAYOUT_VIEWER) flow/common/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail $(TOP_DIR)/picture_route.log; exit 1; }
+	DEF=$< PICTURE=$(TOP_DIR)/route.png RESOLUTION=8 PAIR_LEF=$(TOP_PAIR_LEF) $(LAYOUT_VIEWER) flow/common/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail $(TOP_DIR)/picture_route.log; exit 1; }
 	$(PALETTE) < $(TOP_DIR)/route.png > $@
 
 $(TOP_DIR)/siso_pair_typ_1p20V_25C.lib: $(PAIR_DIR)/final.def flow/tdec/pair_view.tcl

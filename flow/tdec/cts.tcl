@@ -50,6 +50,18 @@ foreach bank $banks {
   }
 }
 
+# CHANNELS
+# The lock-up latches stand in the channels, 2 mm high, and no row outside
+# comes near most of them. The channels' blockages turn soft, so that the
+# tree's leaf buffers can stand beside them.
+set channel_width [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] - [$box xMin] < $channel_width} {
+    $blockage setSoft
+  }
+}
+
 # CLOCK TREES
 # The partitions' clock pins are sinks with the insertion delay of their
 # timing view, so the tree reaches them that much earlier than the top's
@@ -94,7 +106,9 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+# The margin covers what extraction adds at the port paths, so that the
+# routed design needs no second repair.
+repair_timing -hold -hold_margin 0.12
 set hold_cells 0
 set sram_hold_cells 0
 foreach inst [$block getInsts] {

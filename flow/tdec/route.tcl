@@ -21,12 +21,13 @@ set block [ord::get_db_block]
 puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]"
 
 # GLOBAL ROUTE
-# Metal2 and Metal3 are held back for pin access under the cells and the
-# banks; the upper layers carry the long runs to the partitions.
+# Metal2 and Metal3 are held back a little for pin access under the cells.
+# The partitions' north pin fields are the tightest place, so the upper
+# layers, which carry the runs to them, are given in full.
 set_routing_layers -signal [join $top_routing -] -clock Metal3-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 global_route -congestion_report_file $results/congestion.rpt -verbose
 
 # TIMING AT GLOBAL ROUTE
@@ -50,12 +51,72 @@ if {$global_only} {
 # DETAILED ROUTE
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# HOLD ON EXTRACTED WIRES
-# Hold repaired after the tree on estimated wires stays within a few ps of
-# zero at some port paths once extracted, so it is repaired again on the
-# routed design with a margin, and the touched nets routed again.
+# RIP-UP AND REROUTE
+# The partition's abstract keeps a sliver of its own wiring inside some of
+# its Metal4 pins, and an approach that lands beside it breaks spacing. The
+# nets at such markers, with their neighbours at that pin field, lose their
+# wires and are routed again.
+proc marker_nets {report} {
+  set names {}
+  set source [open $report]
+  foreach line [split [read $source] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $source
+  return $names
+}
+
+proc field_nets {net_names span} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $::pair_name} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || $other_net in $nets} {
+          continue
+        }
+        lassign [$other getAvgXY] ok other_x other_y
+        if {abs($other_x - $x) <= $span && abs($other_y - $y) <= $span} {
+          lappend nets $other_net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set span [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+for {set round 1} {$round <= 3} {incr round} {
+  set names [marker_nets $results/route_drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  set nets [field_nets $names $span]
+  puts "reroute $round: [llength $names] nets at markers, [llength $nets] nets routed again"
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set_extraction_rules_file $kit_dir/IHP_rcx_patterns.rules
-repair_routed_timing -hold_margin 0.05 -setup_margin 0.05 -extract_args [list -ext_model_file $kit_dir/IHP_rcx_patterns.rules]
+
 source [file dirname [info script]]/../common/supply.tcl
 check_antennas -report_file $results/antenna.rpt
 
@@ -74,4 +135,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_design_area
 
 # CHECKS
-finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}]]
+set route_failures {}
+set markers [llength [marker_nets $results/route_drc.rpt]]
+if {$markers > 0} {
+  lappend route_failures "routing: detailed route left markers on $markers nets"
+}
+finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}] $route_failures]

@@ -14,8 +14,8 @@ OWN_PAIR_DEF  := $(PAIR_DIR)/$(OWN_STAGE).def
 OWN_TOP_DEF   := $(TOP_DIR)/$(OWN_STAGE).def
 OWN_PAIR_LEF  := $(PAIR_DIR)/siso_pair.lef
 OWN_PAIR_LIB  := $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
-OWN_PAIR_V    := $(OWN_DIR)/siso_pair_$(OWN_STAGE).v
-OWN_TOP_V     := $(OWN_DIR)/tdec_$(OWN_STAGE).v
+OWN_PAIR_V    := $(firstword $(wildcard $(PAIR_DIR)/$(OWN_STAGE).v) $(OWN_DIR)/siso_pair_$(OWN_STAGE).v)
+OWN_TOP_V     := $(firstword $(wildcard $(TOP_DIR)/$(OWN_STAGE).v) $(OWN_DIR)/tdec_$(OWN_STAGE).v)
 OWN_TOP_SPEF  := $(OWN_DIR)/tdec_$(OWN_STAGE).spef
 
 # Simulation models: the kit's cells and SRAMs, timing checks off
@@ -45,14 +45,17 @@ endef
 .PHONY: own-checks own-checks-negative own-views $(OWN_CHECKS) $(addsuffix -negative,$(OWN_CHECKS))
 
 # VIEWS OF THE STAGE
-# Netlists written from the stage's DEF without physical-only cells, and the
-# top's parasitics extracted from its final DEF, since its flow writes none.
+# The stage's own netlists where the flow writes them, else netlists written
+# here from its DEF without physical-only cells; and the top's parasitics
+# extracted from its DEF, since its flow writes none.
 own-views:
 	@mkdir -p $(OWN_DIR)
 	@test -f $(OWN_PAIR_DEF) -a -f $(OWN_TOP_DEF) || { echo "FAIL views: $(OWN_PAIR_DEF) or $(OWN_TOP_DEF) missing"; exit 1; }
-	DEF=$(OWN_PAIR_DEF) NETLIST=$(OWN_PAIR_V) $(OWN_PNR) scripts/def_netlist.tcl > $(OWN_DIR)/views.log 2>&1
-	DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) NETLIST=$(OWN_TOP_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
-	DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF=$(OWN_TOP_SPEF) $(OWN_PNR) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
+	@: > $(OWN_DIR)/views.log
+	@test -f $(PAIR_DIR)/$(OWN_STAGE).v || DEF=$(OWN_PAIR_DEF) NETLIST=$(OWN_PAIR_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
+	@test -f $(TOP_DIR)/$(OWN_STAGE).v || DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) NETLIST=$(OWN_TOP_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
+	@DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF=$(OWN_TOP_SPEF) $(OWN_PNR) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
+	@echo "views: $(OWN_TOP_V) with $(OWN_PAIR_V), parasitics $(OWN_TOP_SPEF) and $(PAIR_DIR)/siso_pair_CORNER.spef"
 
 # FLAT TIMING
 # Both levels in one hierarchy with each level's parasitics, one session for
@@ -120,7 +123,7 @@ OWN_RTL := $(sort $(wildcard rtl/*.v))
 
 define own_patched_rtl
 	@rm -rf $(1) && mkdir -p $(1) && cp $(OWN_RTL) $(1)/
-	sed -i -f $(2) $(1)/$(3)
+	@sed -i -f $(2) $(1)/$(3)
 	@! cmp -s rtl/$(3) $(1)/$(3) || { echo "FAIL $(2) changed nothing"; exit 1; }
 endef
 
@@ -150,7 +153,7 @@ scan-shift: own-views ## Shift a pattern through every chain of both stitched ne
 	$(call own_bench,$(OWN_DIR)/scan_tdec.log,$(OWN_SIM) -DSCAN_TOP --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_TOP_V) $(OWN_PAIR_V) $(OWN_GATE_SIM) $(OWN_BANKS) +flops=$$(( $(call OWN_SCAN_FLOPS,$(OWN_TOP_V)) + 4 * $(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)) )),^scan shift:)
 
 scan-shift-negative: own-views ## Must fail: one partition chain cut
-	sed -f tests/cases/scan_broken_chain.sed $(OWN_PAIR_V) > $(OWN_DIR)/siso_pair_broken.v
+	@sed -f tests/cases/scan_broken_chain.sed $(OWN_PAIR_V) > $(OWN_DIR)/siso_pair_broken.v
 	$(call own_bench,$(OWN_DIR)/scan_negative.log,$(OWN_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_DIR)/siso_pair_broken.v $(OWN_GATE_SIM) +flops=$(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)),^scan shift:)
 
 # SUMMARIES
@@ -168,7 +171,7 @@ own-checks: ## Every own check on the newest stage, with a summary
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
 
 # Each negative case must fail on the item that its fault aims at.
-OWN_EXPECT_flat-timing := FAIL flat func fast hold metrics hops
+OWN_EXPECT_flat-timing := FAIL flat func fast hold metrics u_pair0-u_pair1
 OWN_EXPECT_port-skew   := FAIL port skew fast clock pins
 OWN_EXPECT_channels    := FAIL channels u_pair2-u_pair3
 OWN_EXPECT_utilization := FAIL utilization start

@@ -24,31 +24,34 @@ item [expr {$hold >= 0.0}] [format "hold: worst %.3f ns" $hold]
 
 # NEIGHBOUR HOPS
 # Edge metrics launched in one partition and captured in the next, and scan
-# data on every partition edge, through the lock-up latches between them;
-# each partition's own run sees only its budget. Functional mode must time
-# the metrics and shift mode the scan hops.
-set hops {metrics {} scan {}}
-foreach partition $partitions {
-  set index [lsearch $partitions $partition]
-  dict lappend hops scan {*}[get_pins $partition/scan_in*] {*}[get_pins $partition/scan_out*]
-  if {$index > 0} {
-    dict lappend hops metrics {*}[get_pins $partition/west_alpha_in*]
-  }
-  if {$index < [llength $partitions] - 1} {
-    dict lappend hops metrics {*}[get_pins $partition/east_beta_in*]
-  }
-}
-set needed [expr {$mode eq "func" ? "metrics" : "scan"}]
-dict for {kind pins} $hops {
+# data across each boundary through its lock-up latches; each partition's
+# own run sees only its budget. Functional mode must time the metrics and
+# shift mode the scan hops.
+proc worst_hold {pins} {
   set ends [find_timing_paths -path_delay min -through $pins -group_path_count 1]
   if {[llength $ends] == 0} {
-    item [expr {$kind ne $needed}] "hold $kind hops: no path timed"
-    continue
+    return {}
   }
   set end [lindex $ends 0]
-  set slack [get_property $end slack]
-  item [expr {$slack >= 0.0}] [format "hold $kind hops: worst %.3f ns, %s to %s" $slack \
-    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+set needed [expr {$mode eq "func" ? "metrics" : "scan"}]
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+  set west [lindex $partitions [expr {$index - 1}]]
+  set east [lindex $partitions $index]
+  set hops [list \
+    metrics [concat [get_pins $east/west_alpha_in*] [get_pins $west/east_beta_in*]] \
+    scan [concat [get_pins $west/scan_out*] [get_pins $east/scan_in*]]]
+  foreach {kind pins} $hops {
+    set found [worst_hold $pins]
+    if {[llength $found] == 0} {
+      item [expr {$kind ne $needed}] "hold $kind $west-$east: no path timed"
+      continue
+    }
+    lassign $found slack from to
+    item [expr {$slack >= 0.0}] [format "hold $kind %s-%s: worst %.3f ns, %s to %s" $west $east $slack $from $to]
+  }
 }
 
 puts [format "FIGURE flat_%s_%s wns %.3f tns %.3f hold %.3f" $mode $corner $wns $tns $hold]

@@ -105,6 +105,8 @@ foreach {kind found} [list instances $cells "wires and vias" $wires "grid shapes
   }
 }
 
+puts "FIGURE keepout intruders [expr {[llength $cells] + [llength $wires] + [llength $grid] + [llength $pins]}] box $size"
+
 # A design without routing would pass the wire item unseen.
 set ok [expr {$routed > 0}]
 puts "[expr {$ok ? "PASS" : "FAIL"}] keepout routing: $routed routed nets read from [file tail $::env(DEF)]"

@@ -10,7 +10,7 @@ proc item {ok text} {
   }
 }
 
-item [expr {[llength $unread] == 0}] "inputs: [expr {[llength $unread] ? "missing [join $unread {, }]" : "[llength $partitions] partitions, parasitics [file tail $::env(TOP_SPEF)] and [file tail $::env(PAIR_SPEF)]"}]"
+item [expr {[llength $unread] == 0 && [llength $partitions] == 4}] "inputs: [expr {[llength $unread] ? "missing [join $unread {, }]" : "[llength $partitions] partitions, parasitics [file tail $::env(TOP_SPEF)] and [file tail $::env(PAIR_SPEF)]"}]"
 if {$parasitics} {
   item [expr {[llength $missing] == 0}] "parasitics: [llength $missing] loaded drivers without or with partial parasitics ([lrange $missing 0 4])"
 }

@@ -4,20 +4,23 @@ Design review
 
 We checked the plan by working concrete cases through it step by step (area
 and pin counts against the floorplan, budgets across boundaries and corners,
-the clock and power plans, and the design's own hazards), and every row below
-is a case that failed and was fixed before design work.
+the clock and power plans, and the design's own hazards). Every row below is a
+case that failed and was fixed before design work. The last column names the
+tests and runs that now cover each fix. Every test and bench run named there
+passes at commit e0837a0 (W = 16), and rows or parts marked planned have no
+covering run yet.
 
 Findings on the plan
 ====================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 27 27
+   :widths: 5 30 8 30 27
 
    * - id
      - failing case
      - severity
-     - fix
+     - fix as built
      - covered by
    * - R1
      - The interleaver step was taken as f1 + 2*f2*t. For K = 40 (f1 = 3,
@@ -25,11 +28,11 @@ Findings on the plan
        19, 12, so every interleaved access from step 1 on goes to the wrong
        position.
      - serious
-     - Step d(t) = f1 + f2*(2t+1), starting at f1 + f2 and growing by 2*f2.
-       c1 is a 3-bit counter of its own.
-     - ``tests/unit/qpp_agen_tb.sv`` (every legal K against pi(t) and the bank
-       permutation), ``make model-test``, bench runs ``+test=small``,
-       ``mid`` and ``workload``, bit-exact
+     - Step d(t) = f1 + f2*(2t+1), starting at f1 + f2 and growing by 2*f2,
+       both kept as (bank, word) pairs. c1 is a 3-bit counter of its own.
+     - ``make model-test``, tests/unit/qpp_agen_tb.sv (every legal K against
+       pi(t) and the bank permutation, at W = 16, 20 and 24), bench runs
+       ``small``, ``mid`` and ``workload``, bit-exact
    * - R2
      - APB crossing with one reset alone. ``rst_n`` after a completed access
        clears the core's acknowledge while the ``pclk`` request stays set, so
@@ -38,46 +41,59 @@ Findings on the plan
        an access just after reset completes at once with old data.
      - serious
      - Both ends of the handshake react to either reset, each brought into the
-       other domain. An access in flight or during a reset ends with
-       ``pslverr`` and is never executed later. Read data is captured in
-       ``pclk``. Minimum reset lengths cover the other domain's synchronizer.
-     - bench reset runs: each reset alone and both, in mid-traffic, asserted
-       in every cycle of the handshake, and an access in the first cycle after
-       each reset
+       other domain. An access in flight at a core reset, or started while
+       the ``pclk`` side sees one, ends with ``pslverr``, and nothing left
+       from before either reset is executed later. Read data is returned
+       from ``pclk`` registers. Minimum reset lengths cover the other
+       domain's synchronizer.
+     - tests/unit/apb_regs_tb.sv (each reset alone and both, asserted in every
+       ``clk`` cycle of a write, and an access at each of the first six
+       ``pclk`` edges after each reset at four phases), bench runs
+       ``reset_core``, ``reset_apb``, ``reset_both`` and ``reset_core`` with
+       seed 2
    * - R3
      - A partition of 0.63 x 1.8 mm at 54% leaves 0.45 mm2 for cells, but the
        6,400 scan flops alone take 0.41 mm2. The content needs about 1.3 mm2,
        and the partition row no longer fits a 3.7 mm die.
      - serious
-     - Partitions about 0.67 x 2.0 mm, die about 4.0 x 3.1 mm, both fixed from
-       the first synthesis.
-     - trial placement of ``siso_pair`` at 54% from the synthesized area, and
-       the top floorplan with the real partition outline (planned)
+     - Outline derived from the first synthesis at W = 16. Partition
+       719.04 x 2139.48 um at 53.84% starting utilization, die
+       4238.40 x 3231.90 um.
+     - runs/trial_netlist.rst (trial placement of both levels with the real
+       outline). The floorplan check passes every partition item. At the top
+       it fails ``macros:banks``, which counts the upper bank row as a lower
+       one because it stands one row below the core's top edge. This is open
    * - R4
      - The engines give a window's results from the highest offset down, but
        the write generator only counted up. At W = 20 the extrinsic of
        position 19 was written to the word of position 0.
      - minor
-     - The write side replays the read side's (word, permutation) pairs last
-       in first out per window, at a fixed latency.
-     - ``tests/unit/qpp_agen_tb.sv`` (write order),
-       ``tests/unit/bank_net_tb.sv`` (inverse routing), ``+test=workload``
-       and ``mid``, bit-exact
+     - A 128-stage shift register keeps every read step's (bank, word), and a
+       head register takes them back in the engines' order, timed by pair
+       0's ``wr_valid``. The longest wait is 4W + 10 cycles, inside the 127
+       that the register holds.
+     - tests/unit/qpp_agen_tb.sv (write order),
+       tests/unit/bank_net_tb.sv (all 64 permutations in both directions),
+       tests/unit/datapath_tb.sv (read round trip and write-after-read
+       through the banks), bench runs ``workload`` and ``mid``, bit-exact
    * - R5
      - LOAD wrote only the systematic field, so the first half-iteration of a
        block read the previous block's extrinsics, or unknown values after
        power-up.
      - minor
      - LOAD writes bits [13:0] with the extrinsic at 0.
-     - ``+test=workload`` (back-to-back blocks with different data) and
-       ``small``, bit-exact. Gate-level runs from a random start (planned)
+     - tests/unit/llr_input_tb.sv (every beat of a legal block writes every
+       bank and parity bank), bench runs ``workload`` (back-to-back blocks
+       with different data) and ``small``, bit-exact. Gate-level runs from a
+       random start (planned)
    * - R6
      - OUTPUT of a 6,144-bit block stalled by ``dec_ready`` overlaps LOAD of a
        40-bit block. With one shared K register, ``dec_last`` comes at beat 4
        and the words are fetched with S = 5.
      - minor
-     - OUTPUT keeps its own K and S, taken when decoding ends.
-     - ``+test=big_small`` with long ``dec_ready`` stalls
+     - OUTPUT keeps its own S, taken when decoding ends.
+     - bench run ``big_small`` (the small block loads during the large
+       block's stalled output)
    * - R7
      - With 10-bit modulo metrics and every input saturated, a compare
        difference reaches 512 and wraps.
@@ -85,13 +101,16 @@ Findings on the plan
      - 11-bit metrics. The bound (768, and 832 just after the start state) is
        derived in the design plan.
      - ``make model-test`` (compare and spread asserts, a 10-bit variant
-       must overflow), ``tests/unit/siso_pair_tb.sv``, ``+test=saturated``
+       must overflow), tests/unit/siso_pair_tb.sv (against the model, with
+       the output edges E+3W+8 and E+S+3W+7), tests/unit/tail_unit_tb.sv,
+       bench run ``saturated``
    * - R8
      - The drain limit was given as 187 cycles, but
        (12,288 - 769) / 12 - 768 = 191.
      - minor
-     - Corrected to 191.
-     - none needed. Throughput is measured in ``+test=workload``
+     - Corrected to 191. As built D = 3W + 14, 62 at W = 16.
+     - bench run ``workload``: 10,737 cycles per 6,144-bit block at I = 6
+       (57.2 Mbps)
    * - R9
      - The iteration count written from 6 to 3 during half-iteration 8, or
        written as 0, makes the sequencer overrun or skip the hard-decision
@@ -99,7 +118,8 @@ Findings on the plan
      - minor
      - I is latched per block when decoding starts. Values outside 1 to 8
        are refused with ``pslverr``.
-     - ``+test=iter`` (count changed between and during blocks, 0 and 9
+     - bench run ``iter`` (count changed between and during blocks, 0 and 9
+       refused), tests/unit/apb_regs_tb.sv (0, 9, 0x13 and high bits
        refused)
    * - R10
      - Both ports of an LLR bank can get one address in one cycle: in scan
@@ -107,54 +127,61 @@ Findings on the plan
        about 700 collisions per half-iteration). The read data is then
        undefined.
      - minor
-     - The wrapper disables both ports while ``scan_en`` is 1 and returns the
-       written data on a collision. Illegal K is rejected by range and step.
-     - ``+test=malformed`` (f1 = f2 = 0 and an illegal K, no hang, next block
-       correct), scan shift simulation through every chain (planned)
+     - The wrapper disables both ports while ``scan_en`` is 1. On a
+       collision it leaves port A disabled and serves the read from port B
+       in write-through mode, which returns (old & ~mask) | (data & mask).
+       Illegal K is rejected by range and step.
+     - tests/unit/llr_bank_tb.sv (collisions and ``scan_en``), bench run
+       ``malformed`` (f1 = f2 = 0 and an illegal K, no hang, next block
+       correct). Scan shift simulation through every chain (planned)
    * - R11
      - The top grid had no vertical layer. Metal5 and TopMetal2 are both
        horizontal, so nothing crossed the top's Metal1 rails.
      - minor
      - Vertical TopMetal1 straps over the top's own cells and SRAMs, outside
        the partitions.
-     - grid and IR checks of the first top layout (planned)
+     - grid and IR checks of the top layout (planned)
    * - R12
-     - Edge metrics and scan data hop between neighbor partitions over 40 um.
+     - Edge metrics and scan data hop between neighbour partitions over 40 um.
        With up to 0.6 ns of skew between partitions hold fails by up to about
        0.5 ns, and each partition's own run cannot see it.
      - minor
      - Early-arrival budget of 0.3 ns on those partition inputs, padded inside
-       the partition. Partition clock pins within 0.1 ns of each other.
-       Lock-up latches on scan hops.
+       the partition. Partition clock pins within 0.1 ns of each other (the
+       top's clock stage aims at 0.03 ns). Lock-up latches on the 24
+       scan hops between partitions.
      - flat timing, hold at the fast corner in both modes (planned)
    * - R13
      - The SRAM input hold at the fast corner is 0.3 to 0.65 ns, against 0.12
        to 0.17 ns from a register beside the macro, which would take about
        1,000 delay cells. The kit's fast SRAM view is at -55 C.
      - minor
-     - SRAM clocks about 0.5 ns early. Any remaining hold cells count in the
-       top's area. The -55 C view is used as the nearest the kit ships.
+     - SRAM clocks hung on earlier taps, aimed about 0.45 ns ahead of their
+       wrapper registers at the fast corner. Hold cells at bank pins are counted
+       apart and count in the top's area. The -55 C view is used as the
+       nearest the kit ships.
      - hold at the fast corner after the clock tree, with the hold cell count
        recorded in the run (planned)
 
 Checked and found sound: one common word for all eight banks in interleaved
 order, the bank permutation for all 188 sizes, a three-stage butterfly for all
 64 permutations and their inverses, no read meeting a write on one word in a
-correct schedule, header widths, packed hard-decision words, 10,849 cycles per
-6,144-bit block, the six-cycle read round trip, the SRAM read path, the pin
-sides, the outline ratio and the keep-out share.
+correct schedule, header widths, packed hard-decision words, the cycle count
+per 6,144-bit block (10,849 planned at W = 20, 10,737 measured at W = 16), the
+six-cycle read round trip (tests/unit/round_trip_tb.sv), the SRAM read path,
+the pin sides, the outline ratio and the keep-out share.
 
 Later findings
 ==============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 27 27
+   :widths: 5 30 8 30 27
 
    * - id
      - failing case
      - severity
-     - fix
+     - fix as built
      - covered by
    * - L1
      - Each reset acted asynchronously on the other clock domain's running
@@ -164,7 +191,20 @@ Later findings
        writes ITER could leave the register partly written (0, for example).
      - serious
      - Assertion and release of each reset are both synchronized into the
-       other domain. The crossing is a four-phase level handshake with holding
-       registers that no reset clears, and ``pready`` and ``pslverr`` are
-       registered in ``pclk``.
-     - bench reset runs, ``apb_regs`` unit test
+       other domain. The ``pclk`` side sees the core reset through a two-flop
+       synchronizer on the synchronized core reset, and the ``clk`` side sees
+       the APB reset through one on the ``pclk`` side's synchronized reset.
+       The crossing is a four-phase level handshake with holding registers
+       that no reset clears, and ``pready`` and ``pslverr`` are ``pclk``
+       registers.
+     - tests/unit/apb_regs_tb.sv, bench runs ``reset_core``, ``reset_apb``,
+       ``reset_both`` and ``reset_core`` with seed 2
+   * - L2
+     - At the first top placement with W = 16 the write network missed
+       timing by 0.658 ns. Its switch settings came from the replay head
+       through 3-bit adders in the same cycle in which the write data cross
+       the die, and fan out to 72 multiplexers in each of three stages.
+     - serious
+     - The settings are computed when the head is loaded and registered with
+       it, by the settings logic that the read direction also uses.
+     - runs/trial_netlist.rst (top placed at +0.749 ns after the fix)

@@ -126,7 +126,7 @@ clock. In ``shift`` mode every port has 10 ns. Ports are driven by
      - 1
      - pclk
      - 9.0 ns
-     - APB3 control
+     - APB3 control. ``penable`` is not used (see APB access)
    * - ``pwdata``
      - in
      - 32
@@ -155,7 +155,7 @@ clock. In ``shift`` mode every port has 10 ns. Ports are driven by
      - in
      - 1
      -
-     - static
+     - 5.0 ns
      - bypasses the reset synchronizers, 0 in operation
    * - ``scan_in``
      - in
@@ -222,8 +222,8 @@ in steps of 8, 528 to 1,024 in steps of 16, 1,056 to 2,048 in steps of 32, or
 pi(i) = (f1*i + f2*i*i) mod K.
 
 ``llr_ready`` is 1 except in two cases. It is 0 while the core is in reset,
-from ``rst_n`` falling until the synchronized release two or three ``clk``
-edges after ``rst_n`` rises. It is also 0 from the transfer of a block's tail
+from ``rst_n`` falling until the first ``clk`` edge after the synchronized
+release, that is the third or fourth edge after ``rst_n`` rises. It is also 0 from the transfer of a block's tail
 beat until that block's decoding has ended, because the banks then hold that
 block. The cycle in which it returns to 1 after decoding is not part of the
 interface. While the previous block's output runs, the next block loads at up
@@ -309,7 +309,7 @@ They live in the ``clk`` domain and are reset by ``rst_n`` alone.
    * - 0x008
      - STATUS
      - RO
-     - 0
+     - 0x8
      - [0] loading, [1] decoding, [2] outputting, [3] header expected
    * - 0x00C
      - BLOCKS
@@ -332,18 +332,35 @@ They live in the ``clk`` domain and are reset by ``rst_n`` alone.
      - 0
      - [15:0] blocks cut short by ``llr_first``, wraps
 
-Unused bits read 0. A read of any other address, and a write to a read-only or
-unmapped address, completes with ``pslverr`` = 1 and ``prdata`` = 0 and
-changes nothing.
+Unused bits read 0. The address is decoded on ``paddr[11:2]`` in full, so
+the map has no aliases. A read of any other address, and a write to a
+read-only or unmapped address, completes with ``pslverr`` = 1 and
+``prdata`` = 0 and changes nothing. A write completes with ``prdata`` = 0.
 
-The iteration count is latched for each block when its decoding starts. Each
-counter steps when its event is accepted on the stream: BLOCKS on the beat
-with ``dec_last``, HDR_REJECT on the rejected header, BEAT_DROP on each
-dropped beat and ABORTED on the ``llr_first`` beat that cuts a block short.
-STATUS[0] is 1 from the header to the tail beat, STATUS[1] during the
-half-iterations, STATUS[2] from the end of decoding to the ``dec_last``
-transfer, and STATUS[3] while the input waits for a header with no block being
-loaded and no rejected header pending. STATUS[0] and STATUS[2] can both be 1.
+The iteration count is latched for each block when its decoding starts. The
+counters are 16 bits wide and wrap. Each counter shows its event one ``clk``
+edge after the edge that transfers the event on the stream: BLOCKS after the
+beat with ``dec_last``, HDR_REJECT after the rejected header, BEAT_DROP after
+each dropped beat and ABORTED after the ``llr_first`` beat that cuts a block
+short.
+
+The STATUS bits are:
+
+* STATUS[0], loading, is 1 from the transfer of a legal header to the
+  transfer of the block's tail beat. A header that aborts a block keeps it at
+  1 if its K is legal and clears it if not.
+* STATUS[1], decoding, is 1 while the sequencer runs a block, from the set-up
+  of its first half-iteration to the end of its last write-back. A loaded
+  block that waits for the previous block's output shows 0 until that output
+  ends.
+* STATUS[2], outputting, is 1 from the cycle after decoding ends to the
+  ``dec_last`` transfer.
+* STATUS[3], header expected, is 1 after reset and from each tail beat until
+  the next header. It is 0 while a block loads and while the beats after a
+  rejected header are consumed.
+
+STATUS[0] and STATUS[2] can both be 1. STATUS[1] is never 1 together with
+STATUS[0] or STATUS[2].
 
 APB access
 ==========
@@ -351,26 +368,32 @@ APB access
 The APB side follows APB3 with wait states. Each access crosses into the
 ``clk`` domain by a four-phase level handshake:
 
-1. When an access starts, the ``pclk`` side captures ``paddr``, ``pwrite`` and
-   ``pwdata`` into holding registers and raises a request.
+1. The ``pclk`` side takes an access at the first edge at which ``psel`` is 1
+   while no access is pending and ``pready`` is low, which is the edge that
+   ends the setup phase. ``penable`` is not used. The access's ``paddr``,
+   ``pwrite`` and ``pwdata`` go into holding registers that no reset clears,
+   and the request is raised, or raised as soon as the previous access's
+   acknowledge has dropped.
 2. The ``clk`` side sees the request through a two-flop synchronizer, executes
    the access in one ``clk`` cycle (a register write, or a capture of the read
    data and the error flag) and raises an acknowledge.
-3. The ``pclk`` side sees the acknowledge through a two-flop synchronizer and
-   completes the access from its own registers. ``pready`` is 1 for exactly
-   one cycle, with ``pslverr`` and ``prdata``. It then drops the request.
-4. The ``clk`` side drops the acknowledge when the request has gone. A new
-   request is raised only after the ``pclk`` side has seen the acknowledge
-   drop.
+3. The ``pclk`` side sees the acknowledge through a two-flop synchronizer.
+   At the next edge it drops the request and raises ``pready`` with
+   ``pslverr`` and ``prdata``, all three from ``pclk`` registers. ``pready``
+   is 1 for exactly one cycle.
+4. The ``clk`` side drops the acknowledge when the request has gone.
 
-The ``pclk`` side takes an access at the edge that ends its setup phase. If
-it is still in reset at that edge, it takes the access at the first edge after
-it leaves reset, since APB holds the address and data until the access
-completes. The number of wait states depends on the phase between the clocks.
-At the nominal periods an access completes within 16 ``pclk`` cycles of its
-setup phase, which covers two synchronizers each way for the access and the
-return of the previous access's handshake. An access that completes with
-``pslverr`` = 0 has been executed exactly once.
+Because the access is taken on ``psel``, a setup phase that falls into the
+APB reset is still taken, at the first edge after the ``pclk`` side leaves
+reset, since APB holds the address and data until the access completes. The
+number of wait states depends on the phase between the clocks. At the nominal
+periods an access completes within 16 ``pclk`` cycles of its setup phase,
+which covers two synchronizers each way for the access and the return of the
+previous access's handshake. An access that completes with ``pslverr`` = 0
+has been executed once. The exception is an access whose ``psel`` stays 1
+through an APB reset: it is taken again after the reset and may already have
+been executed before it. A repeated ITER write leaves the same value, and
+reads have no side effects.
 
 Resets
 ======
@@ -378,8 +401,11 @@ Resets
 Each reset is asserted asynchronously in its own domain and released through a
 two-flop reset synchronizer (bypassed when ``test_mode`` = 1). Each reset also
 reaches the other domain through a two-flop synchronizer that delays its
-assertion as well as its release, so neither reset ever acts asynchronously on
-logic that the other clock is running.
+assertion as well as its release. The ``pclk`` side's copy of the core reset
+is taken from the ``clk`` side's synchronized reset, and the ``clk`` side's
+copy of the APB reset from the ``pclk`` side's synchronized reset, so each
+crossing starts at a register of the sending clock. Neither reset ever acts
+asynchronously on logic that the other clock is running.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +423,8 @@ logic that the other clock is running.
    * - ``presetn``
      - the ``pclk`` side of the handshake (``pready`` = 0, request dropped).
        The ``clk`` side drops its acknowledge and ignores requests from two or
-       three ``clk`` edges after ``presetn`` falls until two or three after it
-       rises
+       three ``clk`` edges after ``presetn`` falls until two ``pclk`` edges
+       plus two or three ``clk`` edges after it rises
      - every register, the streams and the block in progress
 
 Minimum lengths, so that each reset is seen by the other domain's
@@ -421,6 +447,9 @@ synchronizer and the handshake has settled before release:
 Outcomes around resets
 ----------------------
 
+The edge counts below are for the nominal periods (``clk`` 10 ns, ``pclk``
+20 ns).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -428,12 +457,15 @@ Outcomes around resets
    * - case
      - outcome
    * - access pending when ``rst_n`` falls
-     - completes with ``pslverr`` = 1 once the ``pclk`` side sees the core
-       reset (two or three ``pclk`` edges), or with ``pslverr`` = 0 if it had
-       been executed before the reset. Either way the registers hold their
-       reset values after the reset
+     - ``pready`` and ``pslverr`` = 1 are raised at the third or fourth
+       ``pclk`` edge after ``rst_n`` falls (two for the synchronizer, one to
+       register them), and the access completes at the next edge. It
+       completes with ``pslverr`` = 0 instead if its acknowledge reached the
+       ``pclk`` side first. Either way the registers hold their reset values
+       after the reset
    * - access starting while the ``pclk`` side sees the core in reset
-     - completes without wait states with ``pslverr`` = 1 and is never
+     - ``pready`` and ``pslverr`` = 1 are raised at the edge that ends the
+       setup phase, so the access completes without wait states. It is never
        executed
    * - access whose setup phase ends at the first or second ``pclk`` edge
        after ``rst_n`` rises
@@ -445,7 +477,9 @@ Outcomes around resets
    * - write pending when ``presetn`` falls
      - takes effect entirely if its request reached the ``clk`` side before
        that side saw the APB reset, otherwise never. No register is ever
-       written in part. The master sees no completion
+       written in part. The master sees no completion of it. If ``psel``
+       stays 1 through the reset, the access is taken again as a new one
+       (see APB access)
    * - access starting in the first cycles after ``presetn`` rises
      - held with ``pready`` = 0 until both sides have left reset, then
        executed normally
@@ -470,15 +504,17 @@ Shared resources and ordering
      - outcome
    * - LLR bank word, port A read and port B write in one cycle
      - never in a correct schedule. Possible with a malformed f1, f2
-     - the read returns the word being written, with the write's bits where
-       the mask is set and the old bits elsewhere
+     - port A stays disabled and port B serves the read in write-through
+       mode. The read returns (old & ~mask) | (data & mask), the write's bits
+       where the mask is set and the old bits elsewhere
    * - LLR and parity banks in scan shift
      - scan patterns on the wrapper registers
      - every SRAM port is disabled while ``scan_en`` = 1, so nothing is read
        or written
    * - parity bank port
      - parity load and engine read
-     - never meet, because loading and decoding never overlap
+     - never meet, because loading and decoding never overlap. If they did,
+       the single port would write and return the word being written
    * - LLR banks during OUTPUT and the next LOAD
      - OUTPUT reads words 768 to 791 on port A, LOAD writes words 0 to S-1 on
        port B
@@ -530,7 +566,8 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - test controls
+     - test controls. ``test_mode`` is not used inside the partition, whose
+       reset arrives synchronized from the top
    * - ``scan_in``
      - in
      - 8
@@ -582,7 +619,8 @@ Ports
    * - ``seq_last``
      - in
      - 1
-     - last half-iteration, hard decisions instead of extrinsics
+     - last half-iteration. Not used inside the partition, which gives both
+       ``wr_ext*`` and ``wr_hard*`` in every half-iteration
    * - ``seq_size``
      - in
      - 10
@@ -609,18 +647,21 @@ into a register first and every output port comes straight from a register.
 Inputs may arrive 6.0 ns after the clock edge, and outputs leave within
 3.7 ns. ``west_alpha_in``, ``east_beta_in`` and ``scan_in`` may also change
 0.3 ns before the partition's clock edge, and the partition pads those hold
-paths itself. ``rd_*``, ``wr_*``, ``ld_*`` and ``seq_*`` pins are on the north
-edge, ``west_*`` and ``scan_in`` on the west edge, ``east_*`` and
-``scan_out`` on the east edge. One pin set serves all four placements in
-orientation R0.
+paths itself. The ``rd_*``, ``wr_*``, ``ld_*`` and ``seq_*`` pins, ``clk``,
+``rst_n``, ``scan_en`` and ``test_mode`` are on the north edge, ``west_*`` and
+``scan_in`` on the west edge, ``east_*`` and ``scan_out`` on the east edge.
+West and east pins of the same bit share one height, and ``scan_in[k]`` and
+``scan_out[k]`` lie in band k of eight from the north. One pin set serves all
+four placements in orientation R0.
 
 Cycle timing
 ------------
 
 E is the edge at which the partition's input register captures
-``seq_start`` = 1. ``seq_block``, ``seq_half``, ``seq_last`` and ``seq_size``
-are captured with it, and the top holds them stable for the whole
-half-iteration.
+``seq_start`` = 1. ``seq_block``, ``seq_half`` and ``seq_size`` are captured
+with it, and the top holds them and ``seq_last`` stable for the whole
+half-iteration. W is the engines' window length, 16 as built (parameter
+``WIN``).
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +687,9 @@ half-iteration.
        consecutive edges)
    * - E+3+t
      - step t, with its parity, reaches the branch metric inputs
-   * - at most E+S+3W+24
+   * - E+3W+8
+     - the first ``wr_valid`` leaves the output register
+   * - E+S+3W+7
      - the last ``wr_valid`` leaves the output register
 
 The stored metrics are those computed in the previous half-iteration of the
@@ -655,13 +698,13 @@ The top drives ``u_pair0``'s ``west_alpha_in`` with the start state {0,
 NEG x7} and ``u_pair3``'s ``east_beta_in`` with the tail metrics of decoder
 ``seq_half``, both stable from before E+1 to the end of the half-iteration.
 
-``wr_valid`` is 1 with ``wr_ext*`` and ``wr_hard*`` for each of the S steps,
-in window order and, within a window, from its highest offset down to its
-lowest (window 0 gives offsets min(W,S)-1 down to 0, then window 1 follows).
-The output cycles depend only on S and W, and both engines of all four pairs
-give their outputs in the same cycles. The top writes ``wr_ext*`` back when
-``seq_last`` = 0 and ``wr_hard*`` when ``seq_last`` = 1.
+``wr_valid`` is 1 with ``wr_ext*`` and ``wr_hard*`` on S consecutive edges,
+one per step, in window order and, within a window, from its highest offset
+down to its lowest (window 0 gives offsets min(W,S)-1 down to 0, then window 1
+follows). The output cycles depend only on S and W, and both engines of all
+four pairs give their outputs in the same cycles. The top writes ``wr_ext*`` back when ``seq_last`` = 0 and ``wr_hard*`` when
+``seq_last`` = 1.
 
-A parity load is captured in the input register and written into word
-``ld_addr`` of both parity banks on the next edge. Loads share the bank port
-with reads, so the top never loads while decoding.
+A parity load is captured in the input register at edge L. The parity banks'
+port registers take it at L+1 and the SRAMs write word ``ld_addr`` at L+2.
+Loads share the bank port with reads, so the top never loads while decoding.

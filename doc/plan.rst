@@ -95,10 +95,17 @@ Memories
 
 Port A of an LLR bank reads and port B writes with a bit mask, so an extrinsic
 write leaves the systematic field alone. Every SRAM is behind a wrapper that
-ties ``A_DLY``/``B_DLY`` to 1, holds the BIST pins off and registers the read
-data at the macro in the next cycle. The macro has no collision logic. The
-wrapper therefore returns the data being written when a read meets a write on
-one address, and holds both ports disabled while ``scan_en`` is 1.
+registers the address and write data, ties ``A_DLY``/``B_DLY`` to 1, holds the
+BIST pins off and registers the read data in the cycle after the macro's edge.
+A request reaches the macro two edges after it is presented, and its read data
+is back in the third cycle. Both ports are disabled while ``scan_en`` is 1.
+
+The macro has no collision logic. When a read meets a write on one word, the
+wrapper leaves port A disabled and serves the read from port B in
+write-through mode, so the read returns (old & ~mask) | (data & mask). The
+select between the two ports sits after the read registers. The parity bank
+is single-ported, and a read with a write there also returns the word being
+written.
 
 Parallel access
 ---------------
@@ -120,15 +127,34 @@ of them and its inverse. The generator keeps pi(t) and its step
 d(t) = pi(t+1) - pi(t) = f1 + f2*(2t+1) as (bank, word) pairs. It starts from
 d(0) = f1 + f2 and adds 2*f2 each step, so each step needs one word adder with
 a conditional subtract of S and a 3-bit bank adder. c1 is its own 3-bit
-counter, starting at f1 mod 8 and adding 2*f2 mod 8 each step.
+counter, starting at f1 mod 8 and adding 2*f2 mod 8 each step. When a block
+starts, d(0) and 2*f2 are split into (bank, word) pairs by a division by S
+that takes one quotient bit a cycle, and an interleaved half-iteration waits
+for that set-up to finish. Natural order runs the same recursion with a step
+of one word and P(j) = j.
 
 The engines emit results in reverse order within each window. The write
-generator keeps every read step's (word, permutation) in a 128-entry replay
-buffer indexed by step mod 128 and takes them back last in first out per
-window, timed by pair 0's ``wr_valid``. An extrinsic is written to port B at
-the word and bank it was read from, with mask 0x3FC0. A hard decision of
-segment offset w goes to word 768 + (w >> 5), bit w & 31, masked to that bit.
-LOAD writes {8'b0, Ls} with mask 0x3FFF, which clears the extrinsic.
+generator keeps every read step's (bank, word) in a 128-stage shift register
+that moves every cycle, so an entry can be taken back until 127 cycles after
+its read. A head register, loaded one write ahead, follows the engines' order
+(window by window, each from its highest offset down) and is taken whenever
+pair 0's ``wr_valid`` is 1. The longest wait is that of each window's lowest
+offset, whose result leaves 4W + 10 cycles after its read (74 at W = 16 and
+106 at W = 24). c1 is not stored, because it depends only on t mod 4, and is
+recomputed from the position when the head is loaded.
+
+The write network's seven switch settings are computed from (q, c1, c2) when
+the head is loaded and are registered with it, so the network's select lines
+come from flops. Computing them in the write cycle, in series with the write
+data crossing the die, missed timing at placement by 0.658 ns
+(runs/trial_netlist.rst). The same settings logic serves the read direction,
+where the settings follow the read through three registers to meet the data
+at the network.
+
+An extrinsic is written to port B at the word and bank it was read from, with
+mask 0x3FC0. A hard decision of segment offset w goes to word 768 + (w >> 5),
+bit w & 31, masked to that bit. LOAD writes {8'b0, Ls} with mask 0x3FFF, which
+clears the extrinsic.
 
 Throughput
 ==========
@@ -139,47 +165,57 @@ load of S+1 beats, a block in steady state takes::
 
     cycles = (S + 1) + 2I (S + D)
 
-D is three windows of engine schedule (see below) plus the pipeline around
-it: the three cycles by which the read generator leads the partition, the
-engine's own latency, the three-cycle write path and one cycle between the
-last write and the next read. We plan D = 3W + 12. Phase changes, and the
-output's read latency where OUTPUT outlasts the next LOAD, add a few cycles
-per block to the formula.
+The sequencer starts half-iterations S + 3W + 14 cycles apart, so
+D = 3W + 14. It is made of the read generator's three-cycle lead on the
+partition, the partition's 3W + 7 cycles from E to its last output beyond the
+S steps (see the partition timing in the interface specification), the
+three-cycle write path, and one edge from the last SRAM write to the next
+generator start.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
-   * - K = 6,144, I = 6, W = 20
+   * - K = 6,144, I = 6, W = 16
      - value
    * - S
      - 768
-   * - D = 3W + 12
-     - 72
-   * - cycles per block, 769 + 12 x 840
-     - 10,849
-   * - throughput at 100 MHz
-     - 56.6 Mbps
+   * - D = 3W + 14
+     - 62
+   * - cycles per block by the formula, 769 + 12 x 830
+     - 10,729
+   * - cycles per block, measured
+     - 10,737
+   * - throughput at 100 MHz, measured
+     - 57.2 Mbps
    * - cycles allowed by the 50 Mbps limit, 6,144 / 50 Mbps
      - 12,288
    * - largest D within the limit, (12,288 - 769) / 12 - 768, rounded down
      - 191
 
-The partition guarantees its last output by edge E + S + 3W + 24 (see the
-partition timing in the interface specification). If an engine used all of
-that, D would be 3W + 29, which is 89 at W = 20 (11,053 cycles, 55.6 Mbps) and
-101 at W = 24. Both stay well inside 191. The testbench measures the
-steady-state interval between the first beats of consecutive blocks in a
-back-to-back run of 6,144-bit blocks and prints it as
-``FIGURE block_cycles``. The measured interval is to come from that run (to
-be measured).
+The measured figure is the bench's ``workload`` run, which prints the
+steady-state interval between the headers of consecutive 6,144-bit blocks in
+a back-to-back run as ``FIGURE block_cycles``. It lies eight cycles above the
+formula, which leaves out the hand-overs between phases. At W = 20 the same
+run measured 10,881 cycles against 10,873 by the formula
+(runs/trial_netlist.rst). At W = 24 the formula gives 11,017 cycles
+(55.8 Mbps). Every legal W stays far inside the limit of 191 for D.
+
+With ``dec_ready`` held at 1, OUTPUT sends its S beats within S + 7 cycles of
+its start for every legal S but a few small ones. At S = 5 to 11 the word
+fetch sets the pace, and a block takes 17 to 19 cycles. At S = 33, 34, 35,
+37, 66 and 98 the short last word of each segment costs 2 to 6 more cycles
+(S = 33 takes 46). These figures come from a simulation of the output unit
+alone over all 188 sizes. The next DECODE waits for OUTPUT to end, so where
+OUTPUT outlasts the next LOAD the difference adds to the block interval.
 
 Read round trip
 ===============
 
 From the read generator's register to the data at an engine's branch metric
-input we plan six cycles against a limit of seven. G is the edge at which the
-generator register holds step t = 0.
+input the RTL takes six cycles against a limit of seven. G is the edge at
+which the generator register holds step t = 0. The read round-trip test
+(tests/unit/round_trip_tb.sv) finds six cycles for every engine.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +247,8 @@ generator register holds step t = 0.
      -
 
 Nothing but the read register may sit on the SRAM read data. With the SRAM
-clock about 0.5 ns early (see clocking) we expect 1.3 to 1.5 ns of setup slack
-on that path at the slow corner (to be measured). The seventh cycle is kept in
+clock early (see Clocking) we expect 1.3 to 1.5 ns of setup slack on that path
+at the slow corner (to be measured after the clock tree). The seventh cycle is kept in
 reserve for a second network stage if placement needs one, and using it only
 moves G one edge earlier. The partition input register captures step t at
 E+2+t, where E is the edge at which it captures ``seq_start``, so G = E-3 and
@@ -220,9 +256,11 @@ the top's ``seq_start`` register rises at E-1.
 
 The write path is the mirror image. The partition output register shows
 ``wr_valid`` at edge e, the network register (inverse butterfly) takes it at
-e+1, the bank input register at e+2 and the SRAM writes at e+3. The
-sequencer starts the next half-iteration so that its first SRAM read comes at
-least one edge after the previous half-iteration's last SRAM write.
+e+1, the bank input register at e+2 and the SRAM writes at e+3. The write
+generator's registers (address, mask and the network settings) are loaded at
+e+1 beside the network register. The sequencer restarts the read generator one
+edge after the previous half-iteration's last SRAM write, so the first SRAM
+read of the next half-iteration comes three edges after that write.
 
 Decoding algorithm
 ==================
@@ -315,7 +353,8 @@ Windows and engine schedule
 
 Window w covers segment offsets w*W to min((w+1)*W, S)-1, and there are
 nw = ceil(S/W) windows, the last possibly short. The window length W is a
-parameter (``WIN``, 20 planned, 16 to 24 allowed). The forward recursion runs
+parameter (``WIN``, 16 to 24 allowed), set to 16 after the first synthesis
+(see Size). The forward recursion runs
 once over the whole segment. Each window's backward recursion starts from a
 dummy backward recursion over the next window. The engine works in slots of W
 cycles, counted from the arrival of step 0:
@@ -334,16 +373,18 @@ cycles, counted from the arrival of step 0:
    * - w+3
      - backward recursion over window w and its LLRs, highest offset first
 
-So in any slot one window arrives, one is run forward, one is run as a dummy
-and one is run backward, and the alpha store holds one window. The dummy
+So in any slot one window arrives, one is run as a dummy, one is run forward
+and one is run backward. The input buffer therefore holds four windows and the
+alpha store one. The dummy
 starts from all-zero metrics at the end of window w+1, except when w+1 is the
 segment's last window, where it starts from the east edge metrics
 (``beta_in``). The last window's own backward recursion starts from
 ``beta_in``.
 
 The LLRs leave in window order, and within a window from the highest offset
-down to the lowest. The last window ends in slot nw+2, so the last LLR follows
-the last input by about 3W cycles plus the engine's pipeline.
+down to the lowest. They leave on S consecutive edges, from E+3W+8 to
+E+S+3W+7, where the partition captures step t at E+2+t. The last LLR therefore
+follows the last input by 3W + 6 edges.
 
 Edge metrics
 ------------
@@ -420,109 +461,163 @@ Floorplan
 Sizes
 -----
 
-The partition's area is set by its flops. We estimate about 6,400 scan flops
-at W = 20, most of them in the window buffers and alpha stores:
+The partition's area is set by its flops. The plan estimated about 6,400 scan
+flops at W = 20, assuming about three windows of input buffer. The schedule
+needs four (one arriving, one in the dummy recursion, one forward, one
+backward), and the first synthesis gave 7,170 flops at W = 16. The outline is
+derived from the synthesized netlist after the scan flops are swapped in:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - partition content
+   * - partition content, W = 16
      - area
-   * - 6,400 scan flops at 64 um2
-     - 0.41 mm2
+   * - cells, 7,170 scan flops included
+     - 0.655 mm2
    * - two parity banks, 236.8 x 336.5 um each
-     - 0.16 mm2
-   * - other logic
-     - about 0.12 mm2
+     - 0.159 mm2
    * - total
-     - about 0.69 mm2
-   * - core at 54% starting utilization
-     - about 1.3 mm2
+     - 0.814 mm2
+   * - core at 54% starting utilization, aspect 3.0
+     - 1.51 mm2
 
-We take the partition as about 0.67 x 2.0 mm (1.34 mm2). The die follows:
+The core is rounded up to whole sites and rows, 709.44 x 2131.92 um, which
+gives 53.84% starting utilization. With margins of 4.80 um (east, west) and
+3.78 um (north, south) the partition measures 719.04 x 2139.48 um. The aspect
+of 3.0 is chosen so that four partitions in a row under the bank band give a
+die near 1.3 to 1.
 
-* Width: four partitions of 0.67 mm with three 40 um channels take 2.8 mm.
-  East of the 1.1 mm keep-out that makes 3.9 mm, so the die is about 4.0 mm
-  wide.
-* Height: the partitions take 2.0 mm. Above them two rows of LLR banks
-  (685.5 x 385.4 um each) and the 200 um channel between them take about
-  0.97 mm, so the die is about 3.1 mm tall. That leaves only about 0.13 mm
-  for the core margins and the wiring between the bank band and the
-  partitions, which is the tightest dimension of the floorplan.
-* A row of four LLR banks is 2.74 mm wide, which leaves about 1.26 mm east of
-  the band for the control units.
-* That gives 12.4 mm2 and an aspect ratio of 1.29. The keep-out of about
-  1.1 x 1.1 mm is 1.21 mm2, about a tenth of the die.
+The die follows from the partition:
 
-The sizes are fixed from the first synthesis, each partition at 54% starting
-utilization (cells and SRAMs over the core), and the die from the partition.
-The outline is frozen with the RTL. Partition and die sizes: to be measured.
+* Height: the 30.24 um core margin on both sides, the partition
+  (2,139.48 um), a 60 um gap above it, two LLR banks (685.5 x 385.4 um each)
+  and the 200 um channel between the bank rows, rounded up to whole rows,
+  give 3,231.90 um.
+* Width: the partition row is a 40 um channel beside the keep-out, four
+  partitions with three 40 um channels and the east core margin, 3,066.40 um.
+  The keep-out is square and a tenth of the die, so its side k satisfies
+  k^2 = 0.1 x (3,066.40 + k) x 3,231.90, which gives 1,170.1 um, rounded up to
+  1,171.80 um on the row grid. The die is 4,238.40 um wide after rounding to
+  sites.
+* That gives 13.7 mm2 and an aspect ratio of 1.31 to 1. The keep-out takes
+  10.0% of the die.
+
+The partition pitch is 758.88 um, which leaves channels of 39.84 um. The bank
+rows stand at y = 2,226.42 um (lower) and 2,812.32 um (upper), with a
+200.53 um channel between them. All sizes in this section were measured at
+placement (commit fc798f9, runs/trial_netlist.rst).
 
 Placement
 ---------
 
-* The southwest corner, about 1.1 x 1.1 mm, is the monitor keep-out. It has
-  placement and routing blockages on every layer and no power grid.
-* The eight LLR banks form a band along the north edge. Four are in R0
-  against the edge with pins down, and four are mirrored (MX, pins up) below
-  them. The two rows face a channel of about 200 um that holds ``qpp_agen``,
-  ``bank_net`` and the bank registers. The lower row leaves gaps for the
-  wiring down to the partitions.
+* The southwest corner, 1,171.80 um square, is the monitor keep-out. It is an
+  obstruction on every metal and cut layer, with a placement blockage one halo
+  (10 um) wider, because the rails of a row that starts on its edge would
+  otherwise reach into it. The power grid leaves it out.
 * The four partitions form one row along the south edge east of the keep-out,
-  40 um apart, ``u_pair0`` in the west. Their ``rd_*``, ``wr_*``, ``ld_*`` and
-  ``seq_*`` pins face north toward the network. West and east pins carry the
-  edge metrics and the scan chains in engine order.
-* Inside a partition engine 0 takes the west half and engine 1 the east half,
-  each with its parity bank at the north end beside the ``rd_*`` and ``ld_*``
-  pins.
-* ``llr_input``, ``dec_output``, ``sequencer``, ``apb_regs`` and ``tail_unit``
-  sit east of the bank band, near their pins. The LLR input and the clock,
-  reset and test pins are on the north edge, the decoded output and APB pins
-  on the east edge.
+  all in R0, ``u_pair0`` in the west. The channels between them carry only the
+  edge metrics and the scan hops, which run between facing pins. They hold a
+  placement blockage, and their nets are kept from repair, which had detoured
+  them around the blocked channels.
+* The eight LLR banks stand in four columns above the partition row, column m
+  beside partition m with bank 2m in R0 against the north edge and bank 2m+1
+  mirrored (MX) below it. The pins of the two rows face each other across the
+  channel that holds ``qpp_agen``, ``bank_net`` and the bank registers. The
+  columns stand between the partitions' north pin fields, so the lower row
+  leaves an opening of 73.39 um above each field for the wiring down to the
+  partitions.
+* Inside a partition both parity banks sit in the north corners, in R0 with
+  their pins facing south, with the north pins between them. The engines are
+  not fenced.
+* The LLR input, clock, reset and test pins are on the north edge east of the
+  bank band, with ``scan_out`` at its east end near the last partition. The
+  decoded output and APB pins are on the east edge beside the bank rows. The
+  control units (``llr_input``, ``dec_output``, ``sequencer``, ``apb_regs``,
+  ``tail_unit``) are not fenced.
+
+Partition pins
+--------------
+
+* North edge, on Metal4, between the two parity banks: the read, write and
+  load pins of engine 0, then ``ld_valid``, ``ld_addr``, the ``seq_*`` pins,
+  ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``wr_valid``, then the
+  read, write and load pins of engine 1.
+* West and east edges, on Metal3, at the same heights on both sides, so that
+  the pins of neighbouring partitions face each other. The core is cut into
+  eight bands from the north, and scan chain k enters and leaves in band k.
+  The edge metrics lie between the centres of bands 1 and 2, just below the
+  parity banks.
 
 Clocking
 ========
 
-* ``clk`` is built as a top tree that drives the banks, the top registers and
-  the four partition clock pins. It is balanced against each partition's own
-  insertion delay, so that port registers at both levels lie within 0.6 ns of
-  each other.
-* The four partition clock pins lie within 0.1 ns of each other, because
-  neighbors exchange edge metrics and scan data over short wires.
-* Each SRAM's clock arrives about 0.5 ns ahead of its wrapper registers. This
-  gives the 7.5 ns read more room and covers the macro's input hold at the fast
-  corner (0.3 to 0.65 ns, against 0.12 to 0.17 ns from a register beside the
-  macro), which would otherwise take about a thousand delay cells. If hold
-  cells are still needed, they count in the top's area and their number is
-  recorded with the run.
-* ``pclk`` has a small tree of its own for the APB side of ``apb_regs``. The
-  only paths between ``clk`` and ``pclk`` are the request/acknowledge
+* The partition has one tree for ``clk``, built after placement with sinks
+  clustered eight to a buffer and skew bounded to 0.15 ns. Its port budgets
+  are then read again so that they count from the registers' mean clock
+  arrival, and the partition writes that arrival at both corners for the top.
+* The top builds trees for ``clk`` and ``pclk``. The partitions' clock pins
+  are sinks with the insertion delay of their timing view, so that port
+  registers at both levels line up. They must lie within 0.1 ns of each
+  other, because neighbours exchange edge metrics and scan data over short
+  wires, and a pin that the tree reaches early gets a buffer of its own until
+  the four are within 0.03 ns.
+* The SRAM clock pins are taken off the clock before the tree is built. Each
+  bank's two clock pins are then hung on a buffer fed from an earlier tap, so
+  that they arrive about 0.45 ns ahead of the bank's wrapper registers at the
+  fast corner (about twice that at the slow corner). This gives the 7.5 ns
+  read more room and covers the macro's input hold at the fast corner (0.3 to
+  0.65 ns, against 0.12 to 0.17 ns from a register beside the macro), which
+  would otherwise take about a thousand delay cells. Hold cells added after
+  the tree count in the top's area, and those at bank pins are counted
+  separately.
+* The only paths between ``clk`` and ``pclk`` are the request/acknowledge
   handshake and the reset crossings, all through two-flop synchronizers.
+
+The trees are scripted at both levels. Their skew, the partition pins' spread
+and the hold cell counts are to be recorded with the first clock tree runs.
 
 Power
 =====
 
-* The partitions route signals on Metal1 to Metal5. Their grid is on Metal5
-  (horizontal) and TopMetal1 (vertical), with the supply pins on TopMetal1.
-* The top routes signals up to TopMetal1 and uses TopMetal2 (horizontal) for
-  power. Vertical TopMetal1 straps serve the top's own cells and SRAMs outside
-  the partitions, Metal5 straps cross the SRAMs' Metal4 supply pins, and the
-  partition grids are joined from TopMetal2.
+* The partitions route signals on Metal2 to Metal5. Their grid has Metal1
+  rails, vertical TopMetal1 straps (4.0 um wide, 60 um pitch) that are also
+  the supply pins, and Metal5 straps (1.6 um) laid exactly over rails of the
+  same net every eighth row. The rails' via stacks under the TopMetal1 straps
+  pass through the Metal5 straps and join them. The Metal5 straps are drawn
+  after the grid generator, which would otherwise drop the stacks where they
+  cross Metal5.
+* Over each parity bank, Metal5 straps (2.0 um, 20 um pitch) cross the
+  macro's Metal4 supply pins and join the TopMetal1 straps.
+* The top routes signals on Metal2 to TopMetal1. Its grid has Metal1 rails,
+  vertical TopMetal1 straps (4.0 um, 60 um pitch) over the top's own cells and
+  banks outside the partitions, and horizontal TopMetal2 straps (8.0 um,
+  80 um pitch) that carry the supply pins. Metal5 straps cross the banks'
+  Metal4 supply pins, and the partitions' TopMetal1 pins join the TopMetal2
+  straps that cross them.
+* The keep-out has no grid.
 * The 3% static drop limit is split 1.5% to each level, since the drops add.
+  The drop analysis of both levels is planned.
 
 Test
 ====
 
-* Full scan with muxed scan flops, one set of chains per clock domain, stitched
-  by location after a first placement. ``scan_in``/``scan_out`` carry nine
-  chains: chains 0 to 7 in ``clk``, chain 8 in ``pclk``.
-* Each partition has eight chains, entering on its west edge and leaving on its
-  east edge. Top chain i runs through chain i of each partition from west to
-  east, with a lock-up latch on every hop between partitions. The top's own
-  ``clk`` flops join the chains by location.
-* Chain lengths: about 3,200 partition flops per ``clk`` chain plus the top's
-  share (to be measured).
+* Full scan with muxed scan flops, swapped in after the floorplan and
+  stitched by location after global placement. ``scan_in``/``scan_out`` carry
+  nine chains: chains 0 to 7 in ``clk``, chain 8 in ``pclk``.
+* Each partition has eight chains. Its scan flops are sorted by height and
+  split into eight equal groups, chain k taking band k from the north, and
+  each chain snakes through columns from its west input to its east output.
+  At W = 16 that is 896 or 897 flops a chain.
+* Top chain k (0 to 7) runs from ``scan_in[k]`` through a share of the top's
+  ``clk`` flops, then through chain k of the four partitions in turn, to
+  ``scan_out[k]``. Each hop between neighbouring partitions has a lock-up
+  latch (``sg13g2_dllrq_1``, open while ``clk`` is low) placed in the
+  channel, 24 in all. The hop from the top's flops into ``u_pair0`` and the
+  last hop to ``scan_out`` have none. Both stages of each synchronizer stay
+  next to each other in their chain. Chain 8 holds the ``pclk`` flops alone.
+* At the top the scan enable is rebuilt after placement as a buffer tree of
+  fanout eight.
 * Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 * ``test_mode`` bypasses the reset synchronizers, so the resets come straight
   from the pins during test.
@@ -562,22 +657,26 @@ Size
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 30 20 25
+   :widths: 22 26 16 36
 
    * - level
      - cells, estimate
      - ceiling
-     - measured
+     - measured, first synthesis
    * - ``siso_pair``
      - 18,000
      - 36,000
-     - to be measured
+     - 28,047 at W = 16 (7,170 flops)
    * - ``tdec`` own logic
      - 12,000, plus hold cells if needed
      - 24,000
-     - to be measured
+     - 13,184 (4,363 flops), before the clock tree
 
-W is set after the first synthesis, within 16 to 24, to bring the partition
-nearest 18,000 cells. Throughput barely moves with W, because D grows by only
-three cycles per unit of W. At W = 24 a 6,144-bit block takes 10,993 cycles
-(55.9 Mbps), and at W = 16 it takes 10,705 (57.4 Mbps).
+W was set after the first synthesis, within 16 to 24, to bring the partition
+nearest 18,000 cells. The partition gave 28,047 cells at W = 16, 30,456 at 20
+and 32,563 at 24 (runs/trial_netlist.rst). Each step of W adds about 560
+cells, nearly all in the window buffers, the alpha store and their read
+multiplexers, so no legal W comes near the estimate. We chose W = 16, the
+nearest, and report the partition against the estimate as it is. It stays
+under the ceiling. Throughput barely moves with W, because D grows by only
+three cycles per unit of W.

@@ -47,7 +47,7 @@ endef
 # VIEWS OF THE STAGE
 # The stage's own netlists where the flow writes them, else netlists written
 # here from its DEF without physical-only cells; and the top's parasitics
-# extracted from its DEF, since its flow writes none.
+# extracted from its DEF for the corners where its flow has written none.
 own-views:
 	@mkdir -p $(OWN_DIR)
 	@test -f $(OWN_PAIR_DEF) -a -f $(OWN_TOP_DEF) || { echo "FAIL views: $(OWN_PAIR_DEF) or $(OWN_TOP_DEF) missing"; exit 1; }
@@ -68,12 +68,12 @@ OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(ca
 flat-timing: own-views ## Setup and hold of both levels flat, both modes and corners, with hops between partitions
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  $(MAKE) --no-print-directory own-flat MODE=$$mode CORNER=$$corner || status=1; \
+	  $(MAKE) --no-print-directory own-flat OWN_MODE=$$mode OWN_CORNER=$$corner || status=1; \
 	done; done; exit $$status
 
 .PHONY: own-flat
 own-flat:
-	$(call own_verdict,$(OWN_DIR)/flat_$(MODE)_$(CORNER).log,$(call OWN_FLAT_ENV,$(MODE),$(CORNER)) $(OWN_PNR) scripts/flat_timing.tcl)
+	$(call own_verdict,$(OWN_DIR)/flat_$(OWN_MODE)_$(OWN_CORNER).log,$(call OWN_FLAT_ENV,$(OWN_MODE),$(OWN_CORNER)) $(OWN_PNR) scripts/flat_timing.tcl)
 
 flat-timing-negative: own-views ## Must fail: u_pair1 clocked late, hold between neighbours
 	$(call own_verdict,$(OWN_DIR)/flat_negative.log,FAULTS=tests/cases/late_partition_clock.tcl $(call OWN_FLAT_ENV,func,fast) $(OWN_PNR) scripts/flat_timing.tcl)
@@ -82,12 +82,12 @@ flat-timing-negative: own-views ## Must fail: u_pair1 clocked late, hold between
 port-skew: own-views ## Clock skew at partition port registers of both levels and at the four partition clock pins
 	@status=0; \
 	for corner in slow fast; do \
-	  $(MAKE) --no-print-directory own-skew CORNER=$$corner || status=1; \
+	  $(MAKE) --no-print-directory own-skew OWN_CORNER=$$corner || status=1; \
 	done; exit $$status
 
 .PHONY: own-skew
 own-skew:
-	$(call own_verdict,$(OWN_DIR)/skew_$(CORNER).log,$(call OWN_FLAT_ENV,func,$(CORNER)) $(OWN_PNR) scripts/port_skew.tcl)
+	$(call own_verdict,$(OWN_DIR)/skew_$(OWN_CORNER).log,$(call OWN_FLAT_ENV,func,$(OWN_CORNER)) $(OWN_PNR) scripts/port_skew.tcl)
 
 port-skew-negative: own-views ## Must fail: u_pair1 clocked late
 	$(call own_verdict,$(OWN_DIR)/skew_negative.log,FAULTS=tests/cases/late_partition_clock.tcl $(call OWN_FLAT_ENV,func,fast) $(OWN_PNR) scripts/port_skew.tcl)

@@ -16,7 +16,7 @@ OWN_PAIR_LEF  := $(PAIR_DIR)/siso_pair.lef
 OWN_PAIR_LIB  := $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
 OWN_PAIR_V    := $(firstword $(wildcard $(PAIR_DIR)/$(OWN_STAGE).v) $(OWN_DIR)/siso_pair_$(OWN_STAGE).v)
 OWN_TOP_V     := $(firstword $(wildcard $(TOP_DIR)/$(OWN_STAGE).v) $(OWN_DIR)/tdec_$(OWN_STAGE).v)
-OWN_TOP_SPEF  := $(OWN_DIR)/tdec_$(OWN_STAGE).spef
+OWN_TOP_SPEF  := $(OWN_DIR)/tdec_$(OWN_STAGE)
 
 # Simulation models: the kit's cells and SRAMs, timing checks off
 OWN_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -54,14 +54,14 @@ own-views:
 	@: > $(OWN_DIR)/views.log
 	@test -f $(PAIR_DIR)/$(OWN_STAGE).v || DEF=$(OWN_PAIR_DEF) NETLIST=$(OWN_PAIR_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
 	@test -f $(TOP_DIR)/$(OWN_STAGE).v || DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) NETLIST=$(OWN_TOP_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
-	@DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF=$(OWN_TOP_SPEF) $(OWN_PNR) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
-	@echo "views: $(OWN_TOP_V) with $(OWN_PAIR_V), parasitics $(OWN_TOP_SPEF) and $(PAIR_DIR)/siso_pair_CORNER.spef"
+	@DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF_PREFIX=$(OWN_TOP_SPEF) $(OWN_PNR) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
+	@echo "views: $(OWN_TOP_V) with $(OWN_PAIR_V), parasitics $(call own_top_spef,CORNER) and $(PAIR_DIR)/siso_pair_CORNER.spef"
 
 # FLAT TIMING
 # Both levels in one hierarchy with each level's parasitics, one session for
 # each mode and corner.
 # The top's own file of a corner is taken where its flow has written one.
-own_top_spef = $(firstword $(wildcard $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF))
+own_top_spef = $(firstword $(wildcard $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
 OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_top_spef,$(2)) \
                PAIR_SPEF=$(PAIR_DIR)/siso_pair_$(2).spef MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc
 

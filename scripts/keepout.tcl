@@ -34,6 +34,12 @@ if {$x1 == $x0} {
 }
 set size [format "%.1f x %.1f um" [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 
+# The box must still be the monitor's tenth of the die, or a shrunk
+# obstruction would pass.
+set share [expr {100.0 * ($x1 - $x0) * ($y1 - $y0) / (double([$die dx]) * [$die dy])}]
+set box_ok [expr {$share >= 9.0 && $share <= 11.0}]
+puts [format "%s keepout box: %s, %.1f%% of the die" [expr {$box_ok ? "PASS" : "FAIL"}] $size $share]
+
 proc inside {xmin ymin xmax ymax} {
   expr {$xmax > $::x0 && $xmin < $::x1 && $ymax > $::y0 && $ymin < $::y1}
 }
@@ -110,4 +116,4 @@ puts "FIGURE keepout intruders [expr {[llength $cells] + [llength $wires] + [lle
 # A design without routing would pass the wire item unseen.
 set ok [expr {$routed > 0}]
 puts "[expr {$ok ? "PASS" : "FAIL"}] keepout routing: $routed routed nets read from [file tail $::env(DEF)]"
-exit [expr {$failed || !$ok}]
+exit [expr {$failed || !$ok || !$box_ok}]

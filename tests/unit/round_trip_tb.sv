@@ -59,9 +59,8 @@ module round_trip_tb;
   );
 
   // MARKED DATA
-  // Every position gets its own systematic value (n - 20), and extrinsics
-  // are 0 in the first half-iteration, so the value at an engine's input
-  // names the step that it belongs to.
+  // Every position gets its own systematic value (n - 20), so that the
+  // inputs of the natural half-iteration cannot line up at a wrong lag.
   function automatic logic [5:0] marker(input int position);
     return 6'(position - 20);
   endfunction
@@ -78,57 +77,98 @@ module round_trip_tb;
   assign engine_input[6] = dut.u_pair3.u_engine0.apriori_q;
   assign engine_input[7] = dut.u_pair3.u_engine1.apriori_q;
 
-  // EDGE COUNTS
-  // Registers are read half a cycle after the edge that loaded them. Only
-  // the first half-iteration is marked; it reads in natural order, so the
-  // generator's word is the step.
-  int   edge_count = 0;
-  int   step_edge [0:SEGMENT-1];
-  int   arrival [0:7][0:SEGMENT-1];
-  int   generator_runs = 0;
-  logic generator_last = 1'b0;
+  // BANK SHADOW
+  // Bits [13:0] of every LLR bank word, updated from the banks' write
+  // ports. A half-iteration's writes all land before the next one reads.
+  logic [13:0] shadow [0:7][0:1023];
 
-  initial begin
-    for (int step = 0; step < SEGMENT; step++) begin
-      step_edge[step] = -1;
-      for (int engine = 0; engine < 8; engine++) begin
-        arrival[engine][step] = -1;
+  always @(posedge clk) begin
+    if (rst_n && dut.bank_wr_en === 1'b1) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        shadow[bank][dut.bank_wr_addr] = (shadow[bank][dut.bank_wr_addr] & ~dut.bank_wr_mask[32*bank +: 14]) |
+                                         (dut.bank_wr_data[32*bank +: 14] & dut.bank_wr_mask[32*bank +: 14]);
       end
     end
   end
+
+  // Ls + La of a word, as the engine's input register forms it
+  function automatic logic [8:0] engine_sum(input logic [13:0] word);
+    return 9'(signed'(word[5:0])) + 9'(signed'(word[13:6]));
+  endfunction
+
+  // EDGE RECORDS
+  // Registers are read half a cycle after the edge that loaded them. For
+  // each edge of the first two generator runs, the generator register gives
+  // the word and the bank of each engine, P(j) = q + c1 j + c2 j^2 mod 8,
+  // and so the value that the engine must see some fixed edges later.
+  localparam int EDGES = 4000;
+
+  int       edge_count = 0;
+  int       run_of_edge [0:EDGES-1];
+  logic [8:0] expected [0:EDGES-1][0:7];
+  logic [8:0] seen [0:EDGES-1][0:7];
+  int       generator_runs = 0;
+  logic     generator_last = 1'b0;
 
   always @(posedge clk) begin
     edge_count++;
   end
 
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n && edge_count < EDGES) begin
+      run_of_edge[edge_count] = 0;
       if (dut.u_qpp_agen.rd_valid === 1'b1 && generator_last !== 1'b1) begin
         generator_runs++;
       end
       generator_last = dut.u_qpp_agen.rd_valid;
-      if (generator_runs == 1) begin
-        if (dut.u_qpp_agen.rd_valid === 1'b1) begin
-          step_edge[dut.u_qpp_agen.rd_word] = edge_count;
-        end
+      if (dut.u_qpp_agen.rd_valid === 1'b1 && generator_runs <= 2) begin
+        run_of_edge[edge_count] = generator_runs;
         for (int engine = 0; engine < 8; engine++) begin
-          for (int step = 0; step < SEGMENT; step++) begin
-            if (step_edge[step] >= 0 && arrival[engine][step] < 0 &&
-                engine_input[engine] === 9'(signed'(marker(engine * SEGMENT + step)))) begin
-              arrival[engine][step] = edge_count;
-            end
-          end
+          int bank;
+          bank = (dut.u_qpp_agen.rd_q + dut.u_qpp_agen.rd_c1 * engine + dut.u_qpp_agen.rd_c2 * engine * engine) % 8;
+          expected[edge_count][engine] = engine_sum(shadow[bank][dut.u_qpp_agen.rd_word]);
         end
+      end
+      for (int engine = 0; engine < 8; engine++) begin
+        seen[edge_count][engine] = engine_input[engine];
       end
     end
   end
 
+  // The lags at which one engine sees every step of one run
+  function automatic int lags_of_run(input int run, input int engine, output int first_lag);
+    int count;
+    count = 0;
+    first_lag = -1;
+    for (int lag = 1; lag <= 12; lag++) begin
+      bit all_match;
+      int steps;
+      all_match = 1'b1;
+      steps = 0;
+      for (int generator_edge = 0; generator_edge + lag < edge_count && generator_edge + lag < EDGES; generator_edge++) begin
+        if (run_of_edge[generator_edge] == run) begin
+          steps++;
+          if (seen[generator_edge + lag][engine] !== expected[generator_edge][engine]) begin
+            all_match = 1'b0;
+          end
+        end
+      end
+      if (all_match && steps == SEGMENT) begin
+        count++;
+        if (first_lag < 0) begin
+          first_lag = lag;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   // MAIN
   initial begin
+    int fits;
+    int lag;
     int longest;
     int shortest;
-    int latency;
-    int missing;
 
     repeat (12) @(posedge clk);
     #1;
@@ -141,7 +181,7 @@ module round_trip_tb;
       llr_valid = 1'b1;
       llr_first = (beat == 0);
       for (int lane = 0; lane < 8; lane++) begin
-        llr_data[18*lane +: 18] = (beat < SEGMENT) ? {12'd0, marker(lane * SEGMENT + beat)} : 18'd0;
+        llr_data[18*lane +: 18] = (beat < SEGMENT) ? {6'($urandom), 6'($urandom), marker(lane * SEGMENT + beat)} : 18'd0;
       end
       do begin
         @(posedge clk);
@@ -151,33 +191,26 @@ module round_trip_tb;
       llr_first = 1'b0;
     end
 
-    // The second half-iteration starts after the first one's drain.
+    // Two half-iterations and the drain of the second
     fork
-      wait (generator_runs >= 2);
-      repeat (5000) @(posedge clk);
+      wait (generator_runs >= 3);
+      repeat (3000) @(posedge clk);
     join_any
+    repeat (20) @(posedge clk);
 
     longest = 0;
-    shortest = 1000;
-    missing = 0;
-    for (int engine = 0; engine < 8; engine++) begin
-      for (int step = 0; step < SEGMENT; step++) begin
-        if (step_edge[step] < 0 || arrival[engine][step] < 0) begin
-          missing++;
-          $display("FAIL engine %0d step %0d: generator edge %0d, never seen at the engine", engine, step, step_edge[step]);
-          continue;
-        end
-        latency = arrival[engine][step] - step_edge[step];
-        longest = (latency > longest) ? latency : longest;
-        shortest = (latency < shortest) ? latency : shortest;
-        assert (latency <= LIMIT)
-          else $error("engine %0d step %0d: %0d cycles from the generator register", engine, step, latency);
+    shortest = 100;
+    for (int run = 1; run <= 2; run++) begin
+      for (int engine = 0; engine < 8; engine++) begin
+        fits = lags_of_run(run, engine, lag);
+        assert (fits == 1 && lag <= LIMIT)
+          else $error("half-iteration %0d engine %0d: %0d lags fit, first %0d cycles (limit %0d)", run, engine, fits, lag, LIMIT);
+        longest = (lag > longest) ? lag : longest;
+        shortest = (lag < shortest) ? lag : shortest;
       end
     end
-
-    $display("round trip: %0d to %0d cycles over 8 engines and %0d steps (limit %0d), %0d never seen",
-             shortest, longest, SEGMENT, LIMIT, missing);
-    assert (missing == 0) else $error("%0d steps never reached an engine", missing);
+    $display("round trip: %0d to %0d cycles from the generator register over 8 engines, %0d steps and both half-iteration orders (limit %0d)",
+             shortest, longest, SEGMENT, LIMIT);
     $finish;
   end
 

@@ -127,6 +127,7 @@ module tdec_tb;
   int     core_epoch = 0;
   int     apb_epoch = 0;
   int     core_reset_samples = 0;
+  int     release_edges = 100;   // clk edges since rst_n rose, up to 100
   int     apb_reset_samples = 0;
   bit     power_on = 1'b1;
   logic       hold_valid = 1'b0;   // beat offered without dec_ready at the last edge
@@ -471,6 +472,10 @@ module tdec_tb;
       if (!power_on) begin
         if ($isunknown(llr_ready) || $isunknown(dec_valid)) fail("llr_ready or dec_valid unknown after reset");
 
+        // release through the synchronizer: at least two edges
+        if (test_mode === 1'b0 && release_edges < 2 && llr_ready !== 1'b0)
+          fail($sformatf("llr_ready up %0d clk edge after rst_n rose", release_edges));
+
         // held output beat
         if (hold_valid) begin
           if (dec_valid !== 1'b1) fail("dec_valid dropped before dec_ready");
@@ -485,6 +490,12 @@ module tdec_tb;
         hold_beat <= {dec_last, dec_data};
       end
     end
+  end
+
+  always @(posedge rst_n) release_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && release_edges < 100) release_edges = release_edges + 1;
   end
 
   task automatic check_output_beat();
@@ -711,6 +722,340 @@ module tdec_tb;
     expect_read(ADDR_ITER, cur_iter, "ITER");
   endtask
 
+  // REFERENCE DECODER
+  // Max-log-MAP decoder of the specification, bit for bit: 11-bit modulo
+  // metrics, windows of WIN steps with a dummy backward recursion, edge
+  // metrics handed over from the same decoder's previous half-iteration.
+  // Random blocks are checked against it, since on noise-like inputs every
+  // metric bit can move a hard decision.
+  localparam int REF_NEG = -256;
+
+  int ref_win = 16;
+  bit ref_overflow = 1'b0;
+  int ref_k;
+  int ref_s;
+  int ref_ls   [0:6143];
+  int ref_p1   [0:6143];
+  int ref_p2   [0:6143];
+  int ref_ext  [0:6143];
+  int ref_perm [0:6143];
+  bit ref_bits [0:6143];
+  int ref_tail [0:11];
+  int ref_tail_beta [0:1][0:7];
+  int ref_alpha_store [0:1][0:7][0:7];
+  int ref_beta_store  [0:1][0:7][0:7];
+  int ref_alpha [0:768][0:7];
+  int ref_beta  [0:767][0:7];
+  int ref_a  [0:767];
+  int ref_lp [0:767];
+
+  function automatic int metric_signed(input int value);
+    value = value & 2047;
+    return value >= 1024 ? value - 2048 : value;
+  endfunction
+
+  function automatic int trellis_next(input int s, input int u);
+    int a;
+    a = u ^ ((s >> 1) & 1) ^ (s & 1);
+    return 4 * a + 2 * ((s >> 2) & 1) + ((s >> 1) & 1);
+  endfunction
+
+  function automatic int trellis_parity(input int s, input int u);
+    int a;
+    a = u ^ ((s >> 1) & 1) ^ (s & 1);
+    return a ^ ((s >> 2) & 1) ^ (s & 1);
+  endfunction
+
+  function automatic int branch(input int s, input int u, input int a, input int lp);
+    return (u == 0 ? a : 0) + (trellis_parity(s, u) == 0 ? lp : 0);
+  endfunction
+
+  // modulo maximum; a difference of 1024 or more would make it ambiguous
+  function automatic int metric_max(input int a, input int b);
+    int d;
+    d = metric_signed(a - b);
+    if (d == -1024) ref_overflow = 1'b1;
+    return d >= 0 ? (a & 2047) : (b & 2047);
+  endfunction
+
+  task automatic ref_forward(input int t);
+    int cand [0:7];
+    bit seen [0:7];
+    int n;
+    for (int s = 0; s < 8; s++) seen[s] = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      for (int u = 0; u < 2; u++) begin
+        n = trellis_next(s, u);
+        if (!seen[n]) cand[n] = (ref_alpha[t][s] + branch(s, u, ref_a[t], ref_lp[t])) & 2047;
+        else cand[n] = metric_max(cand[n], ref_alpha[t][s] + branch(s, u, ref_a[t], ref_lp[t]));
+        seen[n] = 1'b1;
+      end
+    end
+    for (int s = 0; s < 8; s++) ref_alpha[t + 1][s] = cand[s];
+  endtask
+
+  task automatic ref_backward(inout int m [0:7], input int t);
+    int next_m [0:7];
+    for (int s = 0; s < 8; s++) begin
+      next_m[s] = metric_max(m[trellis_next(s, 0)] + branch(s, 0, ref_a[t], ref_lp[t]),
+                             m[trellis_next(s, 1)] + branch(s, 1, ref_a[t], ref_lp[t]));
+    end
+    m = next_m;
+  endtask
+
+  // one engine over its segment: extrinsics or hard decisions at the
+  // segment's positions, and its new edge metrics
+  task automatic ref_engine(input int alpha_in [0:7], input int beta_in [0:7],
+                            output int le [0:767], output bit hard [0:767],
+                            output int alpha_out [0:7], output int beta_out [0:7]);
+    int nw;
+    int first;
+    int last;
+    int m [0:7];
+    int an;
+    int bn;
+    int m0;
+    int m1;
+    int value;
+    int raw;
+    int scaled;
+    for (int s = 0; s < 8; s++) ref_alpha[0][s] = alpha_in[s] & 2047;
+    for (int t = 0; t < ref_s; t++) ref_forward(t);
+    for (int s = 0; s < 8; s++) alpha_out[s] = ref_alpha[ref_s][s];
+
+    nw = (ref_s + ref_win - 1) / ref_win;
+    for (int w = 0; w < nw; w++) begin
+      first = w * ref_win;
+      last = (w + 1) * ref_win < ref_s ? (w + 1) * ref_win : ref_s;
+
+      // start metrics: the east edge, or a dummy run over the next window
+      if (w == nw - 1) begin
+        for (int s = 0; s < 8; s++) m[s] = beta_in[s] & 2047;
+      end
+      else begin
+        for (int s = 0; s < 8; s++) m[s] = (w + 1 == nw - 1) ? (beta_in[s] & 2047) : 0;
+        for (int t = ((w + 2) * ref_win < ref_s ? (w + 2) * ref_win : ref_s) - 1; t >= last; t--) ref_backward(m, t);
+      end
+
+      for (int t = last - 1; t >= first; t--) begin
+        for (int s = 0; s < 8; s++) ref_beta[t][s] = m[s];
+        ref_backward(m, t);
+      end
+      if (w == 0) beta_out = m;
+    end
+
+    // LLR
+    for (int t = 0; t < ref_s; t++) begin
+      m0 = -100000;
+      m1 = -100000;
+      for (int s = 0; s < 8; s++) begin
+        an = metric_signed(ref_alpha[t][s] - ref_alpha[t][0]);
+        for (int u = 0; u < 2; u++) begin
+          bn = metric_signed(ref_beta[t][trellis_next(s, u)] - ref_beta[t][0]);
+          value = an + bn + (trellis_parity(s, u) == 0 ? ref_lp[t] : 0);
+          if (u == 0 && value > m0) m0 = value;
+          if (u == 1 && value > m1) m1 = value;
+        end
+      end
+      raw = m0 - m1;
+      scaled = (3 * raw) >>> 2;
+      le[t] = scaled > 127 ? 127 : (scaled < -128 ? -128 : scaled);
+      hard[t] = (raw + ref_a[t]) < 0;
+    end
+  endtask
+
+  task automatic ref_tail_metrics();
+    int beta [0:7];
+    int next_b [0:7];
+    int lx;
+    int lz;
+    for (int dec = 0; dec < 2; dec++) begin
+      beta[0] = 0;
+      for (int s = 1; s < 8; s++) beta[s] = REF_NEG;
+      for (int step = 2; step >= 0; step--) begin
+        lx = ref_tail[6 * dec + 2 * step];
+        lz = ref_tail[6 * dec + 2 * step + 1];
+        for (int s = 0; s < 8; s++)
+          next_b[s] = beta[s >> 1] + ((((s >> 1) ^ s) & 1) == 0 ? lx : 0) + ((((s >> 2) ^ s) & 1) == 0 ? lz : 0);
+        beta = next_b;
+      end
+      for (int s = 0; s < 8; s++) ref_tail_beta[dec][s] = beta[s] & 2047;
+    end
+  endtask
+
+  task automatic ref_decode(input int iterations);
+    int alpha_in [0:7];
+    int beta_in [0:7];
+    int le [0:767];
+    bit hard [0:767];
+    int alpha_new [0:7][0:7];
+    int beta_new [0:7][0:7];
+    int alpha_out [0:7];
+    int beta_out [0:7];
+    int dec;
+    int n;
+    ref_tail_metrics();
+    for (int i = 0; i < ref_k; i++) ref_ext[i] = 0;
+    for (int d = 0; d < 2; d++)
+      for (int j = 0; j < 8; j++)
+        for (int s = 0; s < 8; s++) begin
+          ref_alpha_store[d][j][s] = 0;
+          ref_beta_store[d][j][s] = 0;
+        end
+
+    for (int h = 1; h <= 2 * iterations; h++) begin
+      dec = (h - 1) % 2;
+      for (int j = 0; j < 8; j++) begin
+        for (int t = 0; t < ref_s; t++) begin
+          n = dec == 0 ? j * ref_s + t : ref_perm[j * ref_s + t];
+          ref_a[t] = ref_ls[n] + ref_ext[n];
+          ref_lp[t] = dec == 0 ? ref_p1[n] : ref_p2[j * ref_s + t];
+        end
+        for (int s = 0; s < 8; s++) begin
+          alpha_in[s] = j == 0 ? (s == 0 ? 0 : REF_NEG) : ref_alpha_store[dec][j - 1][s];
+          beta_in[s] = j == 7 ? ref_tail_beta[dec][s] : ref_beta_store[dec][j + 1][s];
+        end
+        ref_engine(alpha_in, beta_in, le, hard, alpha_out, beta_out);
+        alpha_new[j] = alpha_out;
+        beta_new[j] = beta_out;
+        for (int t = 0; t < ref_s; t++) begin
+          n = dec == 0 ? j * ref_s + t : ref_perm[j * ref_s + t];
+          if (h < 2 * iterations) ref_ext[n] = le[t];
+          else ref_bits[n] = hard[t];
+        end
+      end
+      ref_alpha_store[dec] = alpha_new;
+      ref_beta_store[dec] = beta_new;
+    end
+  endtask
+
+  // RANDOM BLOCKS
+  function automatic int radical(input int k);
+    int r;
+    r = 1;
+    for (int p = 2; p <= k; p++) begin
+      if (k % p == 0) begin
+        r *= p;
+        while (k % p == 0) k /= p;
+      end
+    end
+    return r;
+  endfunction
+
+  function automatic int gcd(input int a, input int b);
+    int t;
+    while (b != 0) begin
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    return a;
+  endfunction
+
+  function automatic int random_k();
+    if (chance(70)) return 8 * rand_range(5, 64);
+    return 16 * rand_range(33, 64);
+  endfunction
+
+  function automatic logic [5:0] random_llr();
+    if (chance(10)) return chance(50) ? 6'h1F : 6'h20;
+    return 6'(rand_range(-32, 31));
+  endfunction
+
+  // Appends one block of random LLRs with a random QPP interleaver at line
+  // first, its expected output at out_line; returns the lines it took.
+  task automatic add_reference_block(input int b, input int first, input int out_line, input int iterations,
+                                     input bit long_block, output int lines);
+    int f1;
+    int f2;
+    int r;
+    int limit;
+    bit used [0:6143];
+    logic [143:0] data;
+
+    // QPP: f2 a multiple of every prime of K, f1 prime to K. A long block
+    // takes a K and f2 whose step 2*f2 leaves a remainder of 512 or more.
+    for (int tries = 0; tries < 100; tries++) begin
+      ref_k = long_block ? 64 * rand_range(65, 96) : random_k();
+      ref_s = ref_k / 8;
+      limit = ref_k < 1024 ? ref_k : 1024;
+      r = rand_range(1, (limit - 1) / radical(ref_k));
+      f2 = radical(ref_k) * r;
+      if (!long_block || (2 * f2) % ref_s >= 512) break;
+    end
+    limit = ref_k < 512 ? ref_k : 512;
+    do f1 = 2 * rand_range(0, limit / 2 - 1) + 1; while (gcd(f1, ref_k) != 1);
+    for (int i = 0; i < ref_k; i++) used[i] = 1'b0;
+    for (int i = 0; i < ref_k; i++) begin
+      ref_perm[i] = int'((longint'(f1) * i + longint'(f2) * i * i) % ref_k);
+      if (used[ref_perm[i]]) fail($sformatf("bench QPP K=%0d f1=%0d f2=%0d is no permutation", ref_k, f1, f2));
+      used[ref_perm[i]] = 1'b1;
+    end
+
+    // beats
+    for (int i = 0; i < ref_k; i++) begin
+      ref_ls[i] = int'($signed(random_llr()));
+      ref_p1[i] = int'($signed(random_llr()));
+      ref_p2[i] = int'($signed(random_llr()));
+    end
+    for (int i = 0; i < 12; i++) ref_tail[i] = int'($signed(random_llr()));
+    for (int t = 0; t <= ref_s; t++) begin
+      data = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (t < ref_s) data[18 * lane +: 18] = {6'(ref_p2[lane * ref_s + t]), 6'(ref_p1[lane * ref_s + t]), 6'(ref_ls[lane * ref_s + t])};
+        else if (lane < 4) data[18 * lane +: 18] = {6'(ref_tail[3 * lane + 2]), 6'(ref_tail[3 * lane + 1]), 6'(ref_tail[3 * lane])};
+        else data[18 * lane +: 18] = 18'(rand32());
+      end
+      in_mem[first + t] = {3'b000, 10'(f2), 9'(f1), 13'(ref_k), t == 0, data};
+      line_block_end[first + t] = t == ref_s ? b : -1;
+      line_rejected[first + t] = 1'b0;
+    end
+
+    // expected bytes
+    ref_decode(iterations);
+    if (ref_overflow) fail($sformatf("reference decoder: metric compare out of range, K=%0d", ref_k));
+    for (int n = 0; n < ref_s; n++) begin
+      logic [7:0] value;
+      for (int k = 0; k < 8; k++) value[k] = ref_bits[8 * n + k];
+      out_mem[out_line + n] = {2'b00, 1'b0, n == ref_s - 1, value};
+    end
+    blk_line[b] = first;
+    blk_beats[b] = ref_s + 1;
+    blk_k[b] = ref_k;
+    blk_out[b] = out_line;
+    blk_iter[b] = iterations;
+    lines = ref_s + 1;
+    watchdog_cycles += 3 * (ref_s + 1 + 2 * iterations * (ref_s + 200)) + 1000;
+  endtask
+
+  // Groups of random blocks, each group at one iteration count, played and
+  // checked like a case from the vector files.
+  task automatic test_reference(input int groups, input int per_group, input bit long_block);
+    int line;
+    int out_line;
+    int lines;
+    int iterations;
+    for (int g = 0; g < groups; g++) begin
+      iterations = g == 0 ? 1 : rand_range(1, 4);
+      line = 0;
+      out_line = 0;
+      n_blocks = 0;
+      for (int b = 0; b < per_group; b++) begin
+        add_reference_block(b, line, out_line, iterations, long_block && g == 0 && b == 0, lines);
+        $display("reference block: K=%0d f1=%0d f2=%0d I=%0d", blk_k[b], in_mem[line][166:158], in_mem[line][176:167], iterations);
+        line += lines;
+        out_line += blk_k[b] / 8;
+        n_blocks++;
+      end
+      n_in = line;
+      n_out = out_line;
+      exp_blocks += per_group;
+      set_iter(iterations);
+      run_straight();
+      finish_straight();
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     llr_gap_pct = 0;
@@ -727,6 +1072,7 @@ module tdec_tb;
     ready_stall_pct = stall_pct;
     run_straight();
     finish_straight();
+    test_reference(3, 4, test_name == "mid");
   endtask
 
   // The small block must load while the large one is still being output.
@@ -1117,6 +1463,26 @@ module tdec_tb;
     expect_counters(blocks_out, 0, 0, 0);
   endtask
 
+  // With test_mode = 1 rst_n reaches the flops without the synchronizer, so
+  // the input is ready at most two edges after the release instead of three.
+  // test_mode only changes while rst_n is high and synchronized.
+  task automatic reset_in_test_mode();
+    test_mode = 1'b1;
+    wait_clk(4);
+    reset_assert(1'b1, 1'b0);
+    reset_hold_minimum();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    @(posedge clk_sample);
+    if (llr_ready !== 1'b1) fail("llr_ready not up two clk edges after rst_n rose in test mode");
+    wait_clk(3);
+    test_mode = 1'b0;
+    repeat (4) next_pclk();
+    expect_read(ADDR_ITER, 32'd6, "ITER after a reset in test mode");
+  endtask
+
   task automatic test_reset(input int kind);
     int b;
     b = 0;
@@ -1124,6 +1490,7 @@ module tdec_tb;
     reset_in_handshake(kind);
     $display("%s: cut accesses %0d completed, %0d with pslverr, %0d abandoned; first accesses %0d completed, %0d with pslverr",
              reset_label(kind), cut_ok, cut_error, cut_abandoned, first_ok, first_error);
+    if (kind == R_CORE) reset_in_test_mode();
 
     // blocks after the last reset
     llr_gap_pct = 10;
@@ -1154,6 +1521,7 @@ module tdec_tb;
     pclk_period_ns = 20.0 * (1.0 + 0.0005 * real'(int'(rand32() % 9) - 4));
     if (test_name == "workload") pclk_period_ns = 20.0;
     if ($value$plusargs("pclk_ns=%f", value)) pclk_period_ns = value;
+    if ($value$plusargs("win=%d", seed_arg)) ref_win = seed_arg;
     clk_drive_ns = clk_period_ns * 0.1;
     pclk_drive_ns = pclk_period_ns * 0.1;
 

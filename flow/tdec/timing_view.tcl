@@ -1,0 +1,51 @@
+# Timing view of the routed top at one corner, for chip integration.
+source [file dirname [info script]]/../common/top_views.tcl
+
+set results [env_or RESULTS build/tdec]
+set sdc [env_or SDC constraints/tdec.func.sdc]
+set corner [env_or CORNER slow]
+set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
+set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
+set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corner.lib]
+set_thread_count [env_or THREADS 4]
+
+# ONE CORNER
+# A session a corner: with both loaded, the fast view would take the slow
+# clock-to-output.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef [macro_file $llr_macro lef]
+read_lef $pair_lef
+if {$corner eq "slow"} {
+  read_liberty $cell_lib
+  read_liberty [macro_file $llr_macro lib]
+  read_liberty $pair_lib
+} else {
+  read_liberty $fast_cell_lib
+  read_liberty [fast_macro_lib $llr_macro]
+  read_liberty $pair_fast_lib
+}
+read_def $results/final.def
+
+# CONSTRAINTS WITHOUT THE PORT DRIVER
+# The driving cell would count into every arc of the view.
+set source [open $sdc]
+set text [read $source]
+close $source
+set view_sdc $results/view_$corner.sdc
+set target [open $view_sdc w]
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $target
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+timing_setup
+read_spef $results/tdec_$corner.spef
+
+set corner_name [expr {$corner eq "slow" ? $slow_corner : $fast_corner}]
+write_timing_model -library_name tdec_$corner_name $results/tdec_$corner_name.lib
+puts "view: $results/tdec_$corner_name.lib"

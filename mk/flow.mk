@@ -13,10 +13,17 @@ PAIR_FAST_LIB := $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 
 # Runs one stage with its log beside the database. A stage that fails its
 # checks leaves its database as NAME.failed.def, so make never takes it for
-# done.
+# done. A stage is run again only when the content of its inputs or its
+# command line changed: with the signature of its last run it is only
+# touched.
+stage_signature = { echo '$(1) $(2)'; cat $^; } | sha256sum | cut -c1-64
+
 define run_stage
 	@mkdir -p $(dir $@)
-	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
+	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,$(1),$(2)))" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
+	echo "$(1) $(PNR) $(2)"; \
+	$(1) $(PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }; \
+	$(call stage_signature,$(1),$(2)) > $@.sig
 endef
 
 .PHONY: floorplan-siso_pair place-siso_pair cts-siso_pair route-siso_pair finish-siso_pair views-siso_pair gds-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan test-stage-checks

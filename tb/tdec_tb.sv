@@ -952,6 +952,14 @@ module tdec_tb;
     return a;
   endfunction
 
+  // some step of the long division of value by s subtracts and leaves 512 or more
+  function automatic bit long_remainder(input int value, input int s);
+    for (int k = 0; k < 11; k++) begin
+      if (((value >> k) / s) % 2 == 1 && ((value >> k) % s) >= 512) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int random_k();
     if (chance(70)) return 8 * rand_range(5, 64);
     return 16 * rand_range(33, 64);
@@ -974,14 +982,15 @@ module tdec_tb;
     logic [143:0] data;
 
     // QPP: f2 a multiple of every prime of K, f1 prime to K. A long block
-    // takes a K and f2 whose step 2*f2 leaves a remainder of 512 or more.
+    // takes a K and f2 whose step 2*f2 gives a partial remainder of 512 or
+    // more after a subtraction in the set-up division.
     for (int tries = 0; tries < 100; tries++) begin
       ref_k = long_block ? 64 * rand_range(65, 96) : random_k();
       ref_s = ref_k / 8;
       limit = ref_k < 1024 ? ref_k : 1024;
       r = rand_range(1, (limit - 1) / radical(ref_k));
       f2 = radical(ref_k) * r;
-      if (!long_block || (2 * f2) % ref_s >= 512) break;
+      if (!long_block || long_remainder(2 * f2, ref_s)) break;
     end
     limit = ref_k < 512 ? ref_k : 512;
     do f1 = 2 * rand_range(0, limit / 2 - 1) + 1; while (gcd(f1, ref_k) != 1);

@@ -98,7 +98,8 @@ should.
      - not run
      - 16 of 20
 
-The twelve runs take 13.6 s together in Verilator (workload 2.8 s, mid 1.8 s).
+The twelve runs pass in Verilator and in the simulator, and take 13.6 s
+together in Verilator (workload 2.8 s, mid 1.8 s).
 The partition's survivors are a saturation constant of the LLR unit
 (``scaled < -128`` with bit 6 inverted), the reset of ``valid1`` in the LLR
 unit, ``seq_start`` inverted as the enable of ``seq_size_q`` (S is held

@@ -133,3 +133,8 @@ sources.VSS = [
   ["TopMetal2", 200.0, 3010.24], ["TopMetal2", 600.0, 3010.24], ["TopMetal2", 1000.0, 3010.24], ["TopMetal2", 1400.0, 3010.24], ["TopMetal2", 1800.0, 3010.24], ["TopMetal2", 2200.0, 3010.24], ["TopMetal2", 2600.0, 3010.24], ["TopMetal2", 3000.0, 3010.24], ["TopMetal2", 3400.0, 3010.24], ["TopMetal2", 3800.0, 3010.24],
   ["TopMetal2", 200.0, 3170.24], ["TopMetal2", 600.0, 3170.24], ["TopMetal2", 1000.0, 3170.24], ["TopMetal2", 1400.0, 3170.24], ["TopMetal2", 1800.0, 3170.24], ["TopMetal2", 2200.0, 3170.24], ["TopMetal2", 2600.0, 3170.24], ["TopMetal2", 3000.0, 3170.24], ["TopMetal2", 3400.0, 3170.24], ["TopMetal2", 3800.0, 3170.24]
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are 32-bit words, so the two byte-address bits are ignored; an access is taken on psel and completes on pready, so penable is not needed"

@@ -81,7 +81,7 @@ report_clock_arrivals slow $pairs {}
 # The lead is set at the fast corner, where the banks' input hold binds;
 # at the slow corner it comes out about twice as long, which the address
 # and write paths can spare.
-set sram_lead 0.45
+set sram_lead [env_or SRAM_LEAD 0.45]
 foreach bank $banks {
   lassign [hang_sram_clocks $bank $sram_clock_pins $sram_lead fast] target error tap
   puts [format "sram %s: clock aimed at %.3f ns, off by %+.3f ns, from %s" $bank $target $error $tap]

@@ -1,0 +1,223 @@
+Top tdec: first full sign-off pass
+==================================
+
+The top was built from its synthesized netlist (13,103 cells, the partition
+as a black box) and the partition's routed views (abstract, Liberty at the
+slow and fast corners, clock figures and GDS) with::
+
+    make synth-tdec place-tdec pair-view-tdec gds-tdec picture-tdec
+
+which runs floorplan, placement, scan, clock tree, antenna diodes, routing,
+fill and the GDS merge, each stage from the DEF of the one before. The whole
+sign-off was then run once on the final DEF and GDS::
+
+    signoff run signoff/tdec.toml -j 4 --out build/so/tdec_full
+
+Between layouts we ran only ``--only slack,electrical,clocks``; the figures
+below the layout table come from the last of those, on the same layout as
+the full run.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 4238.40 x 3231.90 um, keep-out 1171.80 um square in the south-west
+   * - Cells (without fill)
+     - 19,859, of which 743 hold cells added after the tree (456 of them on
+       bank pins), 621 partition-pin diodes and 24 lock-up latches
+   * - Scan
+     - 24 lock-up latches on the hops between partitions; scan enable tree of
+       629 buffers in 4 levels (placement had left chains up to 20 deep)
+   * - Clock tree, clk
+     - 4,278 top registers at 2.43 ns mean insertion (slow), spread 0.12 ns;
+       1.22 ns (fast), spread 0.10 ns
+   * - Partition clock pins
+     - 0.925 to 0.962 ns (slow, 0.037 apart), 0.529 to 0.544 ns (fast, 0.015
+       apart); one buffer in front of ``u_pair3/clk`` levels the fourth pin
+   * - Port registers of both levels
+     - partition pins plus its insertion (1.461 ns slow, 0.641 ns fast from
+       its clock figures) against the top's mean: 0.026 ns apart (slow),
+       0.038 ns (fast)
+   * - Bank clocks
+     - 0.38 to 0.49 ns ahead of their wrapper registers at the fast corner,
+       0.97 to 1.16 ns at the slow one
+   * - Global route
+     - one gcell edge, above ``u_pair1``'s north pin field, uses one track of
+       the reserve that the layer adjustments hold back; no overflow on real
+       tracks
+   * - Detailed route
+     - 0 router markers, 0 antenna violations
+
+Timing at sign-off, worst slack in ns (5% OCV, extracted wires, the
+partition by its Liberty views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow 1.08 V 125 C
+     - 1.639
+     - 0.234
+   * - func
+     - typical
+     - 3.024
+     - 0.106
+   * - func
+     - fast 1.32 V -40 C
+     - 3.643
+     - 0.041
+   * - shift
+     - slow
+     - 4.971
+     - 0.234
+   * - shift
+     - fast
+     - 8.046
+     - 0.041
+
+TNS is 0 in every mode and corner. The worst setup path is a bank's read
+select into the network register (``u_bank7.b_select_q`` to
+``u_bank_net.rd_out_q[0]``); the worst hold path is an LLR input into the
+input stage (``llr_data[69]`` to ``u_llr_input.par_q[45]``), whose budget lets
+it change right at the clock edge.
+
+Results
+-------
+
+The run started at 05:23 and was still in the DRC decks (one extra rule deck
+on a single core for over 80 minutes) when this record was written. Of the
+groups that had reported, these passed: lock, design, size, antenna, grid,
+placement, crossings, routing, electrical, parasitics, slack, corners and
+coverage. Frozen and rebuilt do not apply. These failed or could not run:
+
+``structure``
+    ::
+
+        FAIL  structure    6 of 7 items passed, 17 s
+              fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": paddr[0], paddr[1], penable
+              note: latches that are listed: 24
+
+    The byte-address bits and ``penable`` are unread by design (32-bit
+    registers; an access is taken on ``psel`` and ends on ``pready``). They
+    are now listed under ``[[allow]]`` with that reason. The 24 lock-up
+    latches are listed and were accepted.
+
+``power`` and ``ir``
+    ::
+
+        ERROR power        0 of 1 items passed, 254 s
+              error run: the bench does not build: %Error-FUNCTIMECTL: tb/tdec_tb.sv:776:21: Functions cannot invoke tasks (IEEE 1800-2023 13.4)
+
+    The testbench in the working tree at that moment did not build in
+    Verilator, so no workload ran and neither power nor the static drop was
+    measured. Nothing in the layout is involved; both must be run again once
+    the bench builds. The supply feed points (every second TopMetal2 strap
+    of each net, 400 um apart, none over the keep-out) are untested.
+
+``equiv``
+    ::
+
+        FAIL  equiv        5 of 6 items passed, 426 s
+              fail macros: 32 of 3588 macro inputs differ from the synthesised netlist: u_pair0/scan_in[0], u_pair0/scan_in[1], ...
+              note: compared only with scan_en = 0
+              note: 24 registers of the final netlist have no partner: scan_lockup_u_pair0_0, ...
+
+    The 32 inputs are the partitions' scan inputs, which the stitching
+    rewires from the synthesized ties to the chains and the lock-up latches.
+    With ``scan_en`` held at 0 they carry no function, but the check compares
+    macro inputs as they stand. The ``[[inserted]]`` entry names only the
+    top's scan ports; it should also name ``u_pair*/scan_in*`` (not yet
+    tried, since it changes a validated entry).
+
+``lvs``
+    ::
+
+        ERROR lvs          11 of 12 items passed, 676 s
+              error inside/siso_pair: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+    Eleven of the twelve items passed; the one left is the inside of the
+    partition, which is taken as clean only once its own sign-off passes on
+    the same GDS. Its whole run failed on mutants and its missing recorded
+    row, so this item waits for it.
+
+Checks that had not reported when the record was written: drc, bench,
+mutants, gatesim, rtl, macros, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record. Clocks had passed on the same layout in a run with
+``--only``; sdc, constrained and exceptions passed on an earlier layout of
+this pass, before the channel and abstract fixes below.
+
+Fixes on the way
+----------------
+
+The runs with ``--only`` between layouts, and the router's own report,
+found four faults, each mended before the full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found
+     - Cause
+     - Fix
+     - After
+   * - ``port_buffers``: 69 ports meet logic with no buffer
+     - placement buffered no ports
+     - a buffer on each switching port at placement
+     - electrical 19 of 19
+   * - hold -0.0007 ns at the fast corner, ``llr_data[67]`` to
+       ``u_llr_input.par_q[43]``
+     - 0.1 ns of hold margin after the tree left too little once extracted
+     - margin 0.12 ns
+     - hold +0.041 ns
+   * - clock slew 289 ps at the typical corner on 5 latch clock pins
+     - the channels were blocked, so one leaf net ran 2 mm down a channel
+     - the channels' blockages turned soft before the tree: each latch gets
+       a leaf buffer beside it
+     - clocks 16 of 16
+   * - 2 to 3 router markers (Metal4 spacing) at ``wr_ext1[7]`` of three
+       partitions
+     - the partition's abstract keeps a sliver of its own wiring inside that
+       pin (and 28 others), which the router takes as foreign metal
+     - the top reads a copy of the abstract without the 29 slivers, also
+       named to sign-off
+     - 0 markers
+
+The partition's four clock pins first came out 0.19 ns apart at the slow
+corner, ``u_pair3`` early. A buffer in front of that pin, sized by trial,
+brought them to 0.037 ns.
+
+Proposed pending rows
+---------------------
+
+::
+
+    tdec:power:run           the bench did not build when the top's power ran (tb/tdec_tb.sv:776, a function calls a task), so no workload and no power figure
+    tdec:ir:run              needs the workload of tdec:power:run; the static drop with the TopMetal2 feed points is not yet measured
+    tdec:equiv:macros        32 of 3588 partition inputs differ from synthesis, all u_pair*/scan_in*, rewired by scan stitching; [[inserted]] names only the top's scan ports
+    tdec:lvs:inside/siso_pair  the partition's own sign-off has not passed (mutants 25 of 30, no recorded row), so its inside is not taken as clean
+
+The structure item is mended in the configuration and needs no row.
+
+Unchecked
+---------
+
+- Flat timing across both levels. The top is timed by the partition's
+  Liberty views; the hops between neighbours (edge metrics, scan through the
+  latches) are timed at the top only through those views.
+- The partition's typical view is written by the top's flow from the
+  partition's slow-corner parasitics, since the partition ships slow and
+  fast views only. Typical-corner timing and the top's clock slew rest on
+  it.
+- The scan chains were not flushed in simulation after stitching.
+- A bank clock lead aimed at 0.65 ns at the fast corner (in place of 0.45)
+  was tried at the clock tree stage only: 377 hold cells, 118 of them on
+  bank pins, against 743 and 456, with slow-corner setup at 0.94 ns on
+  estimated wires. It was not routed.

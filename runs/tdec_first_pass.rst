@@ -108,8 +108,9 @@ coverage. Frozen and rebuilt do not apply. These failed or could not run:
 
     The byte-address bits and ``penable`` are unread by design (32-bit
     registers; an access is taken on ``psel`` and ends on ``pready``). They
-    are now listed under ``[[allow]]`` with that reason. The 24 lock-up
-    latches are listed and were accepted.
+    are now listed under ``[[allow]]`` with that reason, and ``--only
+    structure`` then passed, 7 of 7 items. The 24 lock-up latches are listed
+    and were accepted.
 
 ``power`` and ``ir``
     ::
@@ -133,10 +134,12 @@ coverage. Frozen and rebuilt do not apply. These failed or could not run:
 
     The 32 inputs are the partitions' scan inputs, which the stitching
     rewires from the synthesized ties to the chains and the lock-up latches.
-    With ``scan_en`` held at 0 they carry no function, but the check compares
-    macro inputs as they stand. The ``[[inserted]]`` entry names only the
-    top's scan ports; it should also name ``u_pair*/scan_in*`` (not yet
-    tried, since it changes a validated entry).
+    With ``scan_en`` held at 0 no partition reads them (its own equivalence
+    is proved in that mode), but the check compares macro inputs as they
+    stand. A second ``[[inserted]]`` entry now holds ``u_pair*/scan_in*`` at
+    0 in both netlists, with that reason; ``--only equiv`` then passed, 6 of
+    6 items. Naming the pins under ``ports`` instead is refused (they are no
+    ports of the netlist).
 
 ``lvs``
     ::
@@ -201,10 +204,10 @@ Proposed pending rows
 
     tdec:power:run           the bench did not build when the top's power ran (tb/tdec_tb.sv:776, a function calls a task), so no workload and no power figure
     tdec:ir:run              needs the workload of tdec:power:run; the static drop with the TopMetal2 feed points is not yet measured
-    tdec:equiv:macros        32 of 3588 partition inputs differ from synthesis, all u_pair*/scan_in*, rewired by scan stitching; [[inserted]] names only the top's scan ports
     tdec:lvs:inside/siso_pair  the partition's own sign-off has not passed (mutants 25 of 30, no recorded row), so its inside is not taken as clean
 
-The structure item is mended in the configuration and needs no row.
+The structure and equiv items are mended in the configuration and need no
+row.
 
 Unchecked
 ---------

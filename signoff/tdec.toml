@@ -138,3 +138,9 @@ sources.VSS = [
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
 reason = "registers are 32-bit words, so the two byte-address bits are ignored; an access is taken on psel and completes on pready, so penable is not needed"
+
+[[inserted]]
+hold = { scan_en = 0, "u_pair*/scan_in*" = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "the partitions' scan inputs are rewired from their ties to the top's chains and the lock-up latches when the chains are stitched; with scan_en at 0 no partition reads them"

@@ -93,11 +93,14 @@ it change right at the clock edge.
 Results
 -------
 
-The run started at 05:23 and was still in the DRC decks (one extra rule deck
-on a single core for over 80 minutes) when this record was written. Of the
-groups that had reported, these passed: lock, design, size, antenna, grid,
-placement, crossings, routing, electrical, parasitics, slack, corners and
-coverage. Frozen and rebuilt do not apply. These failed or could not run:
+The run had been going for about 115 minutes, most of them in the DRC
+decks, when this record was written. Of the DRC decks, the six of extra
+rules (each on one core, up to 93 minutes), the front-end tables and the
+wells had finished with 0 errors; the deck of the remaining tables was still
+running. Of the groups that had reported, these passed: lock, design, size,
+antenna, grid, placement, crossings, routing, electrical, parasitics, slack,
+corners, coverage, exceptions, constrained, clocks, sdc, bench, macros and
+gatesim. Frozen and rebuilt do not apply. These failed or could not run:
 
 ``structure``
     ::
@@ -120,9 +123,13 @@ coverage. Frozen and rebuilt do not apply. These failed or could not run:
 
     The testbench in the working tree at that moment did not build in
     Verilator, so no workload ran and neither power nor the static drop was
-    measured. Nothing in the layout is involved; both must be run again once
-    the bench builds. The supply feed points (every second TopMetal2 strap
-    of each net, 400 um apart, none over the keep-out) are untested.
+    measured. Nothing in the layout is involved. Once the bench built again
+    (the full run's own ``bench`` then passed, 16 of 16), ``--only power,ir``
+    on the same layout passed: 106 mW on the workload at the typical corner
+    (75 mW of it in the macros, the partitions by their Liberty views, so an
+    estimate), 100% of pins annotated, and a static drop of 0.054% on VDD and
+    0.061% on VSS against the 1.5% share of the top, fed at 179 points a net
+    (every second TopMetal2 strap, 400 um apart, none over the keep-out).
 
 ``equiv``
     ::
@@ -141,6 +148,18 @@ coverage. Frozen and rebuilt do not apply. These failed or could not run:
     6 items. Naming the pins under ``ports`` instead is refused (they are no
     ports of the netlist).
 
+``rtl``
+    ::
+
+        FAIL  rtl          4 of 6 items passed, 6017 s
+              error registers: 10 of 4363 registers' next states are undecided, with differences elsewhere: u_qpp_agen.head_word_q[0], ...
+              fail macros: 32 of 3588 macro inputs differ from the RTL: u_pair0/scan_in[0], ...
+
+    The same rewired scan inputs. The ten undecided address registers rest
+    on random runs, which the differences at the partition inputs spoiled.
+    With the partition scan inputs held at 0, ``--only rtl`` passed, 6 of 6
+    items.
+
 ``lvs``
     ::
 
@@ -152,11 +171,8 @@ coverage. Frozen and rebuilt do not apply. These failed or could not run:
     the same GDS. Its whole run failed on mutants and its missing recorded
     row, so this item waits for it.
 
-Checks that had not reported when the record was written: drc, bench,
-mutants, gatesim, rtl, macros, clocks, sdc, constrained, exceptions, levels,
-goals, faults and record. Clocks had passed on the same layout in a run with
-``--only``; sdc, constrained and exceptions passed on an earlier layout of
-this pass, before the channel and abstract fixes below.
+Checks that had not reported when the record was written: drc, mutants,
+levels, goals, faults and record.
 
 Fixes on the way
 ----------------
@@ -202,12 +218,10 @@ Proposed pending rows
 
 ::
 
-    tdec:power:run           the bench did not build when the top's power ran (tb/tdec_tb.sv:776, a function calls a task), so no workload and no power figure
-    tdec:ir:run              needs the workload of tdec:power:run; the static drop with the TopMetal2 feed points is not yet measured
     tdec:lvs:inside/siso_pair  the partition's own sign-off has not passed (mutants 25 of 30, no recorded row), so its inside is not taken as clean
 
-The structure and equiv items are mended in the configuration and need no
-row.
+The structure, equiv and rtl items are mended in the configuration, and
+power and ir passed once the bench built, so they need no row.
 
 Unchecked
 ---------

@@ -1,7 +1,7 @@
 Top tdec: first full sign-off pass
 ==================================
 
-The top was built from its synthesized netlist (13,103 cells, the partition
+The top was built from its synthesized netlist (13,184 cells, the partition
 as a black box) and the partition's routed views (abstract, Liberty at the
 slow and fast corners, clock figures and GDS) with::
 

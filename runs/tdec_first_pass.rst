@@ -93,14 +93,29 @@ it change right at the clock edge.
 Results
 -------
 
-The run had been going for about 115 minutes, most of them in the DRC
-decks, when this record was written. Of the DRC decks, the six of extra
-rules (each on one core, up to 93 minutes), the front-end tables and the
-wells had finished with 0 errors; the deck of the remaining tables was still
-running. Of the groups that had reported, these passed: lock, design, size,
-antenna, grid, placement, crossings, routing, electrical, parasitics, slack,
-corners, coverage, exceptions, constrained, clocks, sdc, bench, macros and
-gatesim. Frozen and rebuilt do not apply. These failed or could not run:
+The run had been going for about 125 minutes, most of them in the DRC
+decks (six of extra rules, each on one core for up to 93 minutes), when this
+record was written. These groups passed: lock, design, size, antenna, grid,
+placement, crossings, routing, electrical, parasitics, slack, corners,
+coverage, exceptions, constrained, clocks, sdc, bench, macros and gatesim.
+Frozen and rebuilt do not apply. These failed or could not run:
+
+``drc``
+    ::
+
+        FAIL  drc          3 of 4 items passed, 6918 s
+              fail rule/metal1_pin_Offgrid: 2048 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (4045.91, 1859.94) in tdec, ...
+              note: black boxes, not checked inside: RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+              note: density was not checked
+
+    Every marker lies at y 1859.34 to 1859.94 um, from x 1218 to 4201 um:
+    the pin shapes of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the
+    parity banks of all four partitions. The top takes the partition's GDS
+    as it stands. The partition's own run treats that bank as a black box
+    and passes; the top's run black-boxes only the banks placed at its own
+    level, so it checks the kit's bank layout one level down. All other
+    rules, the six decks of extra rules, the front-end tables and the wells
+    gave 0 errors.
 
 ``structure``
     ::
@@ -171,8 +186,8 @@ gatesim. Frozen and rebuilt do not apply. These failed or could not run:
     the same GDS. Its whole run failed on mutants and its missing recorded
     row, so this item waits for it.
 
-Checks that had not reported when the record was written: drc, mutants,
-levels, goals, faults and record.
+Checks that had not reported when the record was written: mutants, levels,
+goals, faults and record.
 
 Fixes on the way
 ----------------
@@ -219,6 +234,7 @@ Proposed pending rows
 ::
 
     tdec:lvs:inside/siso_pair  the partition's own sign-off has not passed (mutants 25 of 30, no recorded row), so its inside is not taken as clean
+    tdec:drc:rule/metal1_pin_Offgrid  2048 markers, all in the pin shapes of the kit's RM_IHPSG13_1P_BLDRV cell inside the partitions' parity banks, which the top's run checks one level down while the partition's run black-boxes them
 
 The structure, equiv and rtl items are mended in the configuration, and
 power and ir passed once the bench built, so they need no row.

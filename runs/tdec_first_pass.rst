@@ -93,12 +93,13 @@ it change right at the clock edge.
 Results
 -------
 
-The run had been going for about 125 minutes, most of them in the DRC
-decks (six of extra rules, each on one core for up to 93 minutes), when this
-record was written. These groups passed: lock, design, size, antenna, grid,
-placement, crossings, routing, electrical, parasitics, slack, corners,
-coverage, exceptions, constrained, clocks, sdc, bench, macros and gatesim.
-Frozen and rebuilt do not apply. These failed or could not run:
+The run took 127 minutes, most of them in the DRC decks (six of extra
+rules, each on one core for up to 93 minutes). It ended ``SIGNOFF FAIL``
+with 21 groups passed: lock, design, size, antenna, grid, placement,
+crossings, routing, electrical, parasitics, slack, corners, coverage,
+exceptions, constrained, clocks, sdc, bench, macros, gatesim and goals
+(57.2 Mbps). Frozen, rebuilt and faults do not apply. These failed or could
+not run:
 
 ``drc``
     ::
@@ -186,8 +187,27 @@ Frozen and rebuilt do not apply. These failed or could not run:
     the same GDS. Its whole run failed on mutants and its missing recorded
     row, so this item waits for it.
 
-Checks that had not reported when the record was written: mutants, levels,
-goals, faults and record.
+``mutants``
+    ::
+
+        FAIL  mutants      1 of 2 items passed, 7635 s
+              fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent, 2 set aside)
+              note: survivor 3 (all): rtl/siso_engine.v:71: u_pair3.u_engine1.start_d2 stuck at 0 ...
+
+    A matter of the bench, not of the layout; the survivors sit in the
+    engines, the sequencer, the tail unit and the address generator.
+
+``levels`` and ``record``
+    ::
+
+        FAIL  levels       0 of 1 items passed, 0 s
+              fail siso_pair: no run of its own has judged this GDS
+        ERROR record       0 of 1 items passed, 0 s
+              error run: runs/signoff.csv has no row for tdec: run once with --record, and commit it
+
+    The partition's GDS was written again after its own whole run, so no
+    run has judged the GDS that the top merged. The top has no recorded row
+    yet; it is written by a recorded run once the other items pass.
 
 Fixes on the way
 ----------------
@@ -234,6 +254,9 @@ Proposed pending rows
 ::
 
     tdec:lvs:inside/siso_pair  the partition's own sign-off has not passed (mutants 25 of 30, no recorded row), so its inside is not taken as clean
+    tdec:mutants:all         19 of 30 drawn mutants caught in the top's full run (63.3%, bar 85%); survivors in engine, sequencer, tail unit and address generator logic
+    tdec:levels:siso_pair    the partition's GDS merged at the top was written after the partition's own whole run, so no run of its own has judged it
+    tdec:record:run          runs/signoff.csv has no row for tdec; written by a recorded run once the other items pass
     tdec:drc:rule/metal1_pin_Offgrid  2048 markers, all in the pin shapes of the kit's RM_IHPSG13_1P_BLDRV cell inside the partitions' parity banks, which the top's run checks one level down while the partition's run black-boxes them
 
 The structure, equiv and rtl items are mended in the configuration, and

@@ -7,8 +7,8 @@ and pin counts against the floorplan, budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards). Every row below is a
 case that failed and was fixed before design work. The last column names the
 tests and runs that now cover each fix. Every test and bench run named there
-passes at commit e0837a0 (W = 16), and rows or parts marked planned have no
-covering run yet.
+passes at commit e0837a0 (W = 16); the layout runs are the first whole
+sign-off passes recorded in runs/.
 
 Findings on the plan
 ====================
@@ -85,7 +85,8 @@ Findings on the plan
      - tests/unit/llr_input_tb.sv (every beat of a legal block writes every
        bank and parity bank), bench runs ``workload`` (back-to-back blocks
        with different data) and ``small``, bit-exact. Gate-level runs from a
-       random start (planned)
+       random start: sign-off's gate simulation of both levels passed
+       (runs/siso_pair_first_pass.rst, runs/tdec_first_pass.rst)
    * - R6
      - OUTPUT of a 6,144-bit block stalled by ``dec_ready`` overlaps LOAD of a
        40-bit block. With one shared K register, ``dec_last`` comes at beat 4
@@ -133,14 +134,17 @@ Findings on the plan
        Illegal K is rejected by range and step.
      - tests/unit/llr_bank_tb.sv (collisions and ``scan_en``), bench run
        ``malformed`` (f1 = f2 = 0 and an illegal K, no hang, next block
-       correct). Scan shift simulation through every chain (planned)
+       correct). ``make scan-shift``: every chain of both stitched
+       netlists shifts a pattern through unchanged
    * - R11
      - The top grid had no vertical layer. Metal5 and TopMetal2 are both
        horizontal, so nothing crossed the top's Metal1 rails.
      - minor
      - Vertical TopMetal1 straps over the top's own cells and SRAMs, outside
        the partitions.
-     - grid and IR checks of the top layout (planned)
+     - sign-off grid and IR of the routed top (runs/tdec_first_pass.rst):
+       both nets connected, static drop 0.054% on VDD and 0.061% on VSS
+       against the top's 1.5% share
    * - R12
      - Edge metrics and scan data hop between neighbour partitions over 40 um.
        With up to 0.6 ns of skew between partitions hold fails by up to about
@@ -150,7 +154,11 @@ Findings on the plan
        the partition. Partition clock pins within 0.1 ns of each other (the
        top's clock stage aims at 0.03 ns). Lock-up latches on the 24
        scan hops between partitions.
-     - flat timing, hold at the fast corner in both modes (planned)
+     - ``make flat-timing`` on both routed levels with extracted
+       parasitics, both modes at the fast corner: hold between neighbour
+       partitions 0.594 ns and more on the edge metrics, 0.093 ns and more
+       on the scan hops into the lock-up latches; ``make port-skew``:
+       partition clock pins within 0.028 ns
    * - R13
      - The SRAM input hold at the fast corner is 0.3 to 0.65 ns, against 0.12
        to 0.17 ns from a register beside the macro, which would take about
@@ -160,8 +168,9 @@ Findings on the plan
        wrapper registers at the fast corner. Hold cells at bank pins are counted
        apart and count in the top's area. The -55 C view is used as the
        nearest the kit ships.
-     - hold at the fast corner after the clock tree, with the hold cell count
-       recorded in the run (planned)
+     - top sign-off at the fast corner after the tree and routing: worst hold
+       +0.041 ns, with 743 hold cells, 456 of them on bank pins, counted in
+       runs/tdec_first_pass.rst
 
 Checked and found sound: one common word for all eight banks in interleaved
 order, the bank permutation for all 188 sizes, a three-stage butterfly for all

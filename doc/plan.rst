@@ -248,7 +248,7 @@ which the generator register holds step t = 0. The read round-trip test
 
 Nothing but the read register may sit on the SRAM read data. With the SRAM
 clock early (see Clocking) we expect 1.3 to 1.5 ns of setup slack on that path
-at the slow corner (to be measured after the clock tree). The seventh cycle is kept in
+at the slow corner. The seventh cycle is kept in
 reserve for a second network stage if placement needs one, and using it only
 moves G one edge earlier. The partition input register captures step t at
 E+2+t, where E is the edge at which it captures ``seq_start``, so G = E-3 and
@@ -574,8 +574,15 @@ Clocking
 * The only paths between ``clk`` and ``pclk`` are the request/acknowledge
   handshake and the reset crossings, all through two-flop synchronizers.
 
-The trees are scripted at both levels. Their skew, the partition pins' spread
-and the hold cell counts are to be recorded with the first clock tree runs.
+Measured on the routed layouts (runs/siso_pair_first_pass.rst,
+runs/tdec_first_pass.rst, and the project's flat timing): the partition's
+tree has 1.58 ns of latency and 0.10 ns of skew at sign-off; the top's
+``clk`` registers sit at 2.43 ns mean insertion (slow) with 0.12 ns of
+spread; the four partition clock pins lie within 0.037 ns (slow) of each
+other; the registers at partition ports of both levels lie within 0.194 ns
+(slow) and 0.096 ns (fast) in the flat view; the bank clocks lead their
+wrapper registers by 0.38 to 0.49 ns at the fast corner; 743 hold cells were
+added at the top, 456 of them at bank pins.
 
 Power
 =====
@@ -597,7 +604,8 @@ Power
   straps that cross them.
 * The keep-out has no grid.
 * The 3% static drop limit is split 1.5% to each level, since the drops add.
-  The drop analysis of both levels is planned.
+  Measured static drop: 0.03% in the partition, 0.054% (VDD) and 0.061%
+  (VSS) at the top.
 
 Test
 ====
@@ -622,8 +630,10 @@ Test
 * ``test_mode`` bypasses the reset synchronizers, so the resets come straight
   from the pins during test.
 * Both ports of every SRAM are disabled while ``scan_en`` is 1.
-* Shift runs at 25 MHz (40 ns) on both clocks. A scan shift simulation through
-  every chain is planned.
+* Shift runs at 25 MHz (40 ns) on both clocks. The scan shift simulation
+  (``make scan-shift``) shifts a pattern through every chain of both
+  stitched netlists: 896 or 897 flops a partition chain, 4,118 to 4,123 in
+  top chains 0 to 7 and 85 in chain 8.
 
 Modes and corners
 =================

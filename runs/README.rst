@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder at the commit named.
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns
-setup uncertainty, ideal clocks before the clock tree. Hold, overflow and DRC
-stay empty until the stage that measures them has run.
+Each row is one run of the flow at the commit named. Setup slack is the
+worst at the slow corner (1.08 V, 125 C) and hold the worst at the fast corner
+(1.32 V, -40 C), with 5% OCV derates and 0.3 ns setup and 0.05 ns hold
+uncertainty, over both modes. Placement rows use ideal clocks; sign-off rows
+use propagated clocks and parasitics extracted from the routed layout. Empty
+cells belong to stages that the run did not reach.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +71,35 @@ stay empty until the stage that measures them has run.
      -
      -
      - 4238.40 x 3231.90 die
+   * - `partition first pass <siso_pair_first_pass.rst>`_
+     - 28211da
+     - siso_pair
+     - whole sign-off on the routed GDS
+     - +1.517
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 719.04 x 2139.48 die, 34,313 cells
+   * - `top first pass <tdec_first_pass.rst>`_
+     - e0837a0
+     - tdec
+     - whole sign-off on the routed GDS
+     - +1.639
+     - 0
+     - +0.041
+     - 0
+     - 2,048 (kit bank cells inside the partitions)
+     - 4238.40 x 3231.90 die, 19,859 cells
 
 Records
 -------
 
 * `trial_netlist.rst <trial_netlist.rst>`_: first synthesis, the choice of
   the window length, and the first placements of both levels.
+* `siso_pair_first_pass.rst <siso_pair_first_pass.rst>`_: the partition
+  from placement to GDS and its first whole sign-off run.
+* `tdec_first_pass.rst <tdec_first_pass.rst>`_: the top from placement to
+  GDS and its first whole sign-off run.
+* `verification.rst <verification.rst>`_: coverage and mutants of the
+  testbench at both levels, and the tests added for them.

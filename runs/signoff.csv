@@ -12,3 +12,17 @@ siso_pair,setup_slack_ns,1.51714
 siso_pair,synth_cells,28045
 siso_pair,timed_endpoints,31928
 siso_pair,wire_length_um,2.14821e+06
+tdec,bench_block_cycles,10737
+tdec,cell_area_um2,418228
+tdec,core_area_um2,1.32499e+07
+tdec,die_area_um2,1.36981e+07
+tdec,excepted_endpoints,1342
+tdec,exceptions,16
+tdec,hold_slack_ns,0.040629
+tdec,max_delays_ns,10
+tdec,period_ns,10
+tdec,power_mw,105.979
+tdec,setup_slack_ns,1.63875
+tdec,synth_cells,13172
+tdec,throughput_mbps,57.2227
+tdec,wire_length_um,2.32214e+06

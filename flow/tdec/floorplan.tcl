@@ -56,7 +56,9 @@ initialize_floorplan -site $site \
 make_level_tracks
 set core_llx $top_margin
 set core_lly $top_margin
-set core_ury [expr {$top_margin + floor(($die_height - 2 * $top_margin) / $row_height) * $row_height}]
+# The top of the rows as the floorplan made them: computing it again with
+# floor() lost a row to rounding and left the upper bank row one row low.
+set core_ury [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 
 # KEEP-OUT
 # No cells, wires or grid in the monitor corner: an obstruction on every

@@ -265,15 +265,64 @@ power and ir passed once the bench built, so they need no row.
 Unchecked
 ---------
 
-- Flat timing across both levels. The top is timed by the partition's
-  Liberty views; the hops between neighbours (edge metrics, scan through the
-  latches) are timed at the top only through those views.
+- Flat timing across both levels was not part of this run; the project's
+  own check ran afterwards (see below).
 - The partition's typical view is written by the top's flow from the
   partition's slow-corner parasitics, since the partition ships slow and
   fast views only. Typical-corner timing and the top's clock slew rest on
   it.
-- The scan chains were not flushed in simulation after stitching.
+- The scan chains were not flushed in simulation within this run; the
+  project's own scan shift check ran afterwards (see below).
 - A bank clock lead aimed at 0.65 ns at the fast corner (in place of 0.45)
   was tried at the clock tree stage only: 377 hold cells, 118 of them on
   bank pins, against 743 and 456, with slow-corner setup at 0.94 ns on
   estimated wires. It was not routed.
+
+After the run
+-------------
+
+The items above that were mended in the configuration were run again with
+``--only`` on the same layout: structure 7 of 7, equiv 6 of 6, rtl 6 of 6,
+power and ir as given. The testbench had since gained tests for its
+surviving mutants, and CI's mutant run at f94e76a passed both bars at the
+top (27 of 30 over all modules, 15 of 20 in control logic).
+
+The partition's whole run on the GDS that the top merges then gave SIGNOFF
+PASS, 29 checks passed. A recorded run of the top with ``--only
+size,bench,placement,routing,slack,power,exceptions,goals`` wrote its row to
+runs/signoff.csv (setup +1.639 ns, hold +0.041 ns, 106 mW, 57.2 Mbps).
+
+The project's own checks on both routed levels (``make own-checks``, 56 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func, slow and fast
+     - setup +1.480 ns, hold +0.014 ns, TNS 0
+   * - flat timing, shift, slow and fast
+     - setup +3.510 ns, hold +0.014 ns, TNS 0
+   * - hold between neighbour partitions (fast)
+     - edge metrics 0.594 ns and more, scan hops into the lock-up latches
+       0.093 ns and more
+   * - skew at partition port registers
+     - 0.194 ns slow, 0.096 ns fast (limit 0.6 ns)
+   * - partition clock pins
+     - 0.028 ns slow, 0.012 ns fast (limit 0.1 ns)
+   * - channels, starting utilization, keep-out
+     - 39.84 um, 53.84%, nothing inside the keep-out
+   * - read round trip
+     - 6 cycles for every engine, both half-iteration orders
+   * - four-state run after reset
+     - no unknown control output
+   * - scan shift
+     - every chain of both stitched netlists, 33,043 flops at the top
+
+The floorplan check of the top failed ``macros:banks`` on this layout: the
+upper bank row stood 3.97 um below the core's top edge against the one row
+(3.78 um) that the check allows. The floorplan recomputed the top of the rows
+with floor(), which lost a row to rounding. Commit c7e5050 takes it from the
+database instead; at the floorplan stage the rows then sit at y 2230.20 and
+2816.10 um and the check passes. The top has not been routed again since
+that change.

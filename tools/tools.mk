@@ -13,3 +13,10 @@ EQUIV     := eqcheck
 
 # Equivalence of a placed or routed partition netlist with its RTL
 EQUIV_NETLIST := tools/equiv_netlist.sh
+
+# Every program the build calls must be installed.
+TOOLS_USED := signoff gatesyn laypnr poppy eqcheck verilator openroad klayout
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS_USED); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done

@@ -1,6 +1,7 @@
 # Corcovado-TDEC build
 SHELL := /bin/bash
 BUILD := build
+.DEFAULT_GOAL := help
 PYTHON ?= python3
 
 include tools/tools.mk

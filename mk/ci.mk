@@ -7,7 +7,7 @@ CI_THREADS  := 8
 
 .PHONY: ci ci-units ci-function ci-flow ci-early
 
-ci: ci-units ci-function ci-flow ci-early ## everything that runs on each landing
+ci: tools-present ci-units ci-function ci-flow ci-early ## everything that runs on each landing
 	@echo "ci: all steps passed"
 
 ci-units: model-test engine-test datapath-test datapath-expect-fail top-test ## model and unit tests

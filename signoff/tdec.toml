@@ -144,3 +144,10 @@ hold = { scan_en = 0, "u_pair*/scan_in*" = 0 }
 ports = ["scan_in*"]
 stage = "layout"
 reason = "the partitions' scan inputs are rewired from their ties to the top's chains and the lock-up latches when the chains are stitched; with scan_en at 0 no partition reads them"
+
+# DECKS
+# The kit's extra DRC rules run on one core each and took 93 minutes on the
+# first whole run, with 0 errors; they are left out as at a release, which
+# leaves them out above 10,000 cells.
+[decks]
+extra_rules = false

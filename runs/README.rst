@@ -91,6 +91,16 @@ cells belong to stages that the run did not reach.
      - 0
      - 2,048 (kit bank cells inside the partitions)
      - 4238.40 x 3231.90 die, 19,859 cells
+   * - `top second whole run <tdec_first_pass.rst>`_
+     - cff1727
+     - tdec
+     - whole sign-off on the routed GDS, extra DRC rules left out
+     - +1.639
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 4238.40 x 3231.90 die, 19,859 cells
 
 Records
 -------

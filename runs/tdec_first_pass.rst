@@ -335,3 +335,22 @@ with floor(), which lost a row to rounding. Commit c7e5050 takes it from the
 database instead; at the floorplan stage the rows then sit at y 2230.20 and
 2816.10 um and the check passes. The top has not been routed again since
 that change.
+
+Second whole run
+----------------
+
+With the configuration entries above and the kit's extra DRC rules left out
+(as at a release; they had given 0 errors in the first run), the whole run
+was made again on the same layout (``signoff run signoff/tdec.toml -j 7``,
+28 minutes). 30 checks passed, among them slack (45 of 45), clocks, DRC
+(3 of 3, the signed-off partition black-boxed), LVS (11 of 11), levels,
+mutants, coverage, rtl, equiv and gate simulation. ``record`` failed::
+
+    FAIL  record       14 of 16 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+          fail power_mw: 243.75, recorded as 105.98 (within 2.12)
+
+The top's row had been recorded from a run with ``--only``, which counted
+no partition power; the whole run counts each copy with its own run's power
+(4 x 34.4 mW). A whole run with ``--record`` is the next step; both items are
+pending until then.

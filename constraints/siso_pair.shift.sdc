@@ -4,9 +4,10 @@ set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# Scan shift: the flops take their scan inputs, the clock gates are held open
-# and the parity banks are disabled.
-set_case_analysis 1 [get_ports scan_en]
+# Scan test: the clock gates are held open and the parity banks are disabled.
+# The scan enable is left free, so that its tree and its arrival at every scan
+# flop are timed against the shift cycle, and both the shift and the capture
+# paths are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 0.3 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
 # MODE
-# Scan shift: the flops take their scan inputs, the clock gates are held open
-# and the reset synchronizers are bypassed from the pins.
-set_case_analysis 1 [get_ports scan_en]
+# Scan test: the clock gates are held open and the reset synchronizers are
+# bypassed from the pins. The scan enable is left free, so that both the
+# shift and the capture paths are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -60,7 +60,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set core_test_inputs [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set core_test_inputs [concat $core_scan_in [get_ports test_mode]]
 set_input_delay {*}$core_clock -max 10.0 $core_test_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_test_inputs
 set_output_delay {*}$core_clock -max 10.0 $core_scan_out
@@ -77,6 +77,13 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
 # clocked check, and an asynchronous input has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# SCAN ENABLE
+# scan_en loads the registers of both clocks, which are asynchronous in
+# shift, so it is timed as an asynchronous input: from the pin to every scan
+# flop, clock gate and partition pin within 10 ns, without a hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # CLOCK DOMAIN CROSSINGS
 # clk and pclk stay asynchronous in shift, with one chain per clock. The

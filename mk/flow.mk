@@ -65,20 +65,20 @@ $(PAIR_DIR)/final.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/finish.t
 
 $(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef: $(PAIR_DIR)/final.def
 
-# Timing views for the top, each corner in a session of its own
-views-siso_pair: $(PAIR_VIEWS) $(PAIR_FAST_LIB) ## Partition abstract and Liberty views at the slow and fast corners
+# Timing views for the top, each corner in a session of its own: the slow
+# and fast views from the extraction scaled to their corner, the typical one
+# from the extraction at nominal RC.
+PAIR_TYP_LIB := $(PAIR_DIR)/siso_pair_typ_1p20V_25C.lib
 
-$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl
-	$(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/view_slow.log 2>&1 || { tail -20 $(PAIR_DIR)/view_slow.log; exit 1; }
-$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: export SDC := $(PAIR_SDC)
-$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: export RESULTS := $(PAIR_DIR)
-$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib: export CORNER := slow
+views-siso_pair: $(PAIR_VIEWS) $(PAIR_FAST_LIB) $(PAIR_TYP_LIB) ## Partition abstract and Liberty views at the slow, typical and fast corners
 
-$(PAIR_FAST_LIB): $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl
-	$(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/view_fast.log 2>&1 || { tail -20 $(PAIR_DIR)/view_fast.log; exit 1; }
-$(PAIR_FAST_LIB): export SDC := $(PAIR_SDC)
-$(PAIR_FAST_LIB): export RESULTS := $(PAIR_DIR)
-$(PAIR_FAST_LIB): export CORNER := fast
+define pair_view
+$(1): $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl flow/common/settings.tcl $(PAIR_SDC)
+	SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR) CORNER=$(2) $(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/view_$(2).log 2>&1 || { tail -20 $(PAIR_DIR)/view_$(2).log; exit 1; }
+endef
+$(eval $(call pair_view,$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib,slow))
+$(eval $(call pair_view,$(PAIR_TYP_LIB),typ))
+$(eval $(call pair_view,$(PAIR_FAST_LIB),fast))
 
 # GDS
 # The layout viewer streams the final DEF and puts in the cells' and the

@@ -9,15 +9,17 @@ TOP_PAIR_LEF  := $(TOP_DIR)/siso_pair.lef
 TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
 TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl
 
-# As run_stage, on the pinned cores.
+# As run_stage, on the pinned cores: a stage is run again only when the
+# content of its inputs or its command line changed.
 define top_stage
 	@mkdir -p $(dir $@)
-	$(1) $(TOP_PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }
+	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,$(1),$(2)))" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
+	echo "$(1) $(TOP_PNR) $(2)"; \
+	$(1) $(TOP_PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }; \
+	$(call stage_signature,$(1),$(2)) > $@.sig
 endef
 
-.PHONY: pair-view-tdec scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec finish-tdec gds-tdec picture-tdec
-
-pair-view-tdec: $(TOP_DIR)/siso_pair_typ_1p20V_25C.lib ## Partition timing view at the typical corner, for the top's sign-off
+.PHONY: scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec finish-tdec gds-tdec picture-tdec
 
 scan-tdec: $(TOP_DIR)/scan.def ## Top lock-up latches between partitions and scan enable tree
 
@@ -40,7 +42,7 @@ picture-tdec: runs/tdec_route.png ## Small picture of the routed top
 $(TOP_PAIR_LEF): $(word 1,$(PAIR_VIEWS)) flow/tdec/pair_lef.tcl
 	tclsh flow/tdec/pair_lef.tcl $< $@
 
-$(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_LEF) flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
+$(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_LEF) $(PAIR_FAST_LIB) flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/scan.tcl)
 	@grep -E '^(scan|scan enable|worst slack|tns|Design area|stage checks)' $(basename $@).log
 
@@ -84,6 +86,3 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/tdec/gds.py
 runs/tdec_route.png: $(TOP_DIR)/final.def flow/common/top_picture.tcl
 	DEF=$< PICTURE=$(TOP_DIR)/route.png RESOLUTION=8 PAIR_LEF=$(TOP_PAIR_LEF) $(LAYOUT_VIEWER) flow/common/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail $(TOP_DIR)/picture_route.log; exit 1; }
 	$(PALETTE) < $(TOP_DIR)/route.png > $@
-
-$(TOP_DIR)/siso_pair_typ_1p20V_25C.lib: $(PAIR_DIR)/final.def flow/tdec/pair_view.tcl
-	$(call top_stage,RESULTS=$(TOP_DIR) PAIR_DIR=$(PAIR_DIR) PAIR_SDC=$(PAIR_SDC),flow/tdec/pair_view.tcl)

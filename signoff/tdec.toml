@@ -12,7 +12,7 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 name = "siso_pair"
 lef = "build/tdec/siso_pair.lef"            # the partition's abstract without obstruction slivers inside its pins
 gds = "build/siso_pair/siso_pair.gds"
-lib = { slow = "build/siso_pair/siso_pair_slow_1p08V_125C.lib", typical = "build/tdec/siso_pair_typ_1p20V_25C.lib", fast = "build/siso_pair/siso_pair_fast_1p32V_m40C.lib" }
+lib = { slow = "build/siso_pair/siso_pair_slow_1p08V_125C.lib", typical = "build/siso_pair/siso_pair_typ_1p20V_25C.lib", fast = "build/siso_pair/siso_pair_fast_1p32V_m40C.lib" }
 
 [[mode]]
 name = "func"

@@ -6,14 +6,20 @@ set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
 set corner [env_or CORNER slow]
 
-# ONE CORNER
+# ONE CORNER: slow, typ or fast
 # Each corner's view is written in a session of its own: with both loaded,
 # the fast view takes the slow clock-to-output and hides hold at the top.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef [macro_file $parity_macro lef]
-read_liberty [expr {$corner eq "slow" ? $cell_lib : $fast_cell_lib}]
-read_liberty [macro_file $parity_macro lib $corner]
+set corner_name [dict get [dict create slow $slow_corner typ typ_1p20V_25C fast $fast_corner] $corner]
+read_liberty $kit_dir/lib/sg13g2_stdcell_$corner_name.lib
+if {$corner eq "typ"} {
+  # The banks' typical view has the cells' corner name.
+  read_liberty [string map [list $slow_corner $corner_name] [macro_file $parity_macro lib slow]]
+} else {
+  read_liberty [macro_file $parity_macro lib $corner]
+}
 read_def $results/final.def
 
 # CONSTRAINTS WITHOUT THE PORT DRIVER
@@ -33,8 +39,9 @@ close $target
 set ::clock_tree_built 1
 read_pair_constraints $view_sdc
 timing_setup
-read_spef $results/${pair_name}_$corner.spef
+# The typical view reads the extraction at nominal RC, the others its copy
+# scaled to their corner.
+read_spef $results/${pair_name}_[expr {$corner eq "typ" ? "nominal" : $corner}].spef
 
-set corner_name [expr {$corner eq "slow" ? $slow_corner : $fast_corner}]
 write_timing_model -library_name ${pair_name}_$corner_name $results/${pair_name}_$corner_name.lib
 puts "view: $results/${pair_name}_$corner_name.lib"

@@ -14,8 +14,8 @@ signoff: ## every level to GDS, the sign-off of each and the own checks
 	echo "signoff: $$([ $$status -eq 0 ] && echo all steps passed || echo some steps failed)"; \
 	exit $$status
 
-signoff-siso_pair: gds-siso_pair views-siso_pair ## the partition to GDS and its whole sign-off run
-	$(SIGNOFF) run signoff/siso_pair.toml -j $(SIGNOFF_THREADS)
+signoff-siso_pair: gds-siso_pair views-siso_pair ## the partition to GDS and its whole sign-off run, recorded
+	$(SIGNOFF) run signoff/siso_pair.toml -j $(SIGNOFF_THREADS) --record
 
-signoff-tdec: gds-tdec ## the top to GDS and its whole sign-off run, after the partition's
-	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS)
+signoff-tdec: gds-siso_pair views-siso_pair gds-tdec ## the top to GDS and its whole sign-off run, recorded, after the partition's
+	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --record

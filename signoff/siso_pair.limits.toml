@@ -23,3 +23,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: the partition at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1.539e6

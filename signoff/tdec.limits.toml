@@ -69,3 +69,9 @@ load_ff = 15.0
 figure = "throughput_mbps"
 value = "614400 / bench_block_cycles"
 min = 50.0
+
+# Outline at RTL freeze: the die that four partitions at 54% starting
+# utilization, the bank rows and the monitor keep-out give
+[[goal]]
+figure = "die_area_um2"
+max = 13.70e6

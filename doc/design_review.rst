@@ -217,3 +217,32 @@ Later findings
      - The settings are computed when the head is loaded and registered with
        it, by the settings logic that the read direction also uses.
      - runs/trial_netlist.rst (top placed at +0.749 ns after the fix)
+   * - L3
+     - Shift mode held ``scan_en`` at 1 by case analysis at both levels, so
+       the scan enable tree (629 buffers in four levels at the top) and its
+       arrival at every scan flop and clock gate were timed in no mode. A
+       tree slower than a shift cycle would have passed every check.
+     - serious
+     - ``scan_en`` is left free in shift mode. In the partition it is an
+       input timed against ``clk`` with the partition's budget. At the top it
+       loads registers of both clocks, which are asynchronous in shift, so it
+       is bounded as an asynchronous input: 10 ns from the pin to every load,
+       without a hold check. Hold repair of the shift paths is unchanged,
+       since the layout flows already time the enable free.
+     - sign-off slack and constrained checks in shift mode at both levels;
+       flat timing in shift mode
+   * - L4
+     - CI ran the bench and mutants but no coverage after the RTL froze.
+     - minor
+     - The CI function step runs coverage with the bench.
+     - ``make ci``
+   * - L5
+     - The partition's typical Liberty view was written by the top's flow
+       from the partition's slow-corner parasitics, so the top's typical
+       timing, clock slew and power rested on wires scaled for the slow
+       corner.
+     - minor
+     - The partition writes its typical view itself, in a session of its
+       own, from its extraction at nominal RC, and the top's sign-off reads
+       that view.
+     - ``make views-siso_pair``; the top's sign-off run

@@ -58,6 +58,59 @@ if {$parasitics} {
   set_propagated_clock [all_clocks]
 }
 
+# PORT REFERENCE OF CLK
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as in its sign-off and its timing view. Read flat, the SDC takes
+# the partitions' registers into that mean as well and moves the reference
+# into a partition, 27 ps early at the fast corner on the first routed top.
+# The SDC is read again with the reference on the top register nearest the
+# top's own mean.
+proc top_reference_pin {clock partitions} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    lappend arrivals $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best {}
+  set best_error {}
+  dict for {pin time} $arrivals {
+    if {$best_error eq "" || abs($time - $mean) < $best_error} {
+      set best $pin
+      set best_error [expr {abs($time - $mean)}]
+    }
+  }
+  return [list [get_full_name $best] $mean [dict size $arrivals]]
+}
+
+set reference {}
+if {$parasitics} {
+  set reference [top_reference_pin clk $partitions]
+  set source [open $::env(SDC)]
+  set text [read $source]
+  close $source
+  set pin_name [lindex $reference 0]
+  set found [regsub -all {\[at_mean_arrival clk\]} $text "\[list -clock clk -reference_pin \[get_pins {$pin_name}\]\]" text]
+  if {[llength $reference] == 0 || $found != 1} {
+    lappend unread "clk's port reference (top registers [llength $reference], SDC references $found)"
+  } else {
+    set session_sdc [file tempfile session_sdc_path flat.sdc]
+    puts $session_sdc $text
+    close $session_sdc
+    read_sdc $session_sdc_path
+    file delete $session_sdc_path
+    set_propagated_clock [all_clocks]
+    puts [format "reference: clk port budgets from %s, %.3f ns, top mean over %d registers" $pin_name [expr {[get_property [get_pins $pin_name] arrival_max_rise]}] [lindex $reference 2]]
+  }
+}
+
 if {[info exists ::env(FAULTS)] && $::env(FAULTS) ne ""} {
   source $::env(FAULTS)
 }

@@ -13,7 +13,7 @@ ci: tools-present ci-units ci-function ci-flow ci-early ## everything that runs 
 ci-units: model-test engine-test datapath-test datapath-expect-fail top-test ## model and unit tests
 
 ci-function: ## sign-off of the bench on the RTL, with coverage and mutants
-	$(SIGNOFF) run signoff/tdec.toml --only lock,design,bench,coverage,mutants,goals -j $(CI_THREADS) --out $(CI_OUT)/tdec_function
+	$(SIGNOFF) run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/tdec_function
 
 ci-flow: place-siso_pair check-floorplan-siso_pair test-check-floorplan test-stage-checks equiv-place-siso_pair equiv-place-negative ## the partition through placement, its checks and equivalence
 

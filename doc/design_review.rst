@@ -246,3 +246,20 @@ Later findings
        own, from its extraction at nominal RC, and the top's sign-off reads
        that view.
      - ``make views-siso_pair``; the top's sign-off run
+   * - L6
+     - Flat hold at the fast corner was +0.014 ns while the top timed with
+       the partition's Liberty views gave +0.041 ns, which looked like an
+       optimistic partition view at a boundary. The worst flat hold path
+       crosses no partition pin (``llr_data[69]`` into
+       ``u_llr_input.par_q[45]``), and every term of it matches except the
+       port delay's reference: read flat, the top's SDC took the mean clock
+       arrival over the partitions' registers too (28,688 of them, 33 ps
+       earlier than the top's 4,294) and counted from a register inside
+       ``u_pair0``. Boundary paths agree within 1 ps between flat and view
+       timing (scan hop 0.0926 and 0.0928 ns, edge metrics 0.5939 ns both).
+     - minor
+     - Flat timing counts the top's port budgets from the top's own
+       registers, as the top's sign-off and its timing view do, and names
+       the worst setup and hold path of each mode and corner.
+     - flat timing in ``make own-checks``, which fails when the reference
+       cannot be set

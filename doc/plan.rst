@@ -535,6 +535,12 @@ Placement
   decoded output and APB pins are on the east edge beside the bank rows. The
   control units (``llr_input``, ``dec_output``, ``sequencer``, ``apb_regs``,
   ``tail_unit``) are not fenced.
+* The region above the keep-out and west of the bank band, about 820 um wide
+  and 2,000 um tall, is left over. It has no macro, pin or fence. The placer
+  uses only its east edge, beside the channel between the bank rows: in the
+  routed top of commit 711cab5, 1,980 cells of the bank network and the
+  control units stand within 370 um of the bank band (x from 480 to 849 um,
+  y from 2,427 to 2,907 um), and the rest of the region holds filler only.
 
 Partition pins
 --------------
@@ -670,17 +676,22 @@ Size
    :widths: 22 26 16 36
 
    * - level
-     - cells, estimate
+     - first estimate
      - ceiling
-     - measured, first synthesis
+     - planned size, as built
    * - ``siso_pair``
      - 18,000
      - 36,000
-     - 28,047 at W = 16 (7,170 flops)
+     - about 28,000 at W = 16: 28,047 synthesized (7,170 flops), 34,315
+       placed and routed
    * - ``tdec`` own logic
      - 12,000, plus hold cells if needed
      - 24,000
-     - 13,184 (4,363 flops), before the clock tree
+     - about 13,000: 13,184 synthesized (4,363 flops), 19,892 placed and
+       routed
+
+The routed counts come from the routed layouts of commit 711cab5 and include
+the clock trees, the scan enable tree, repair and hold cells, but no filler.
 
 W was set after the first synthesis, within 16 to 24, to bring the partition
 nearest 18,000 cells. The partition gave 28,047 cells at W = 16, 30,456 at 20

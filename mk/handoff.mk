@@ -1,30 +1,56 @@
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at both corners, netlist, SPEF at both corners and SDC of
-# each level, gathered in build/handoff/LEVEL.
-HANDOFF := $(BUILD)/handoff
-TOP_FAST_LIB := $(TOP_DIR)/tdec_fast_1p32V_m40C.lib
-TOP_SLOW_LIB := $(TOP_DIR)/tdec_slow_1p08V_125C.lib
+# GDS, abstract, final netlist, Liberty and SPEF at the slow, typical and fast
+# corners, SDC by mode, and the pin order, port budget and throughput tables
+# of each level, gathered in build/handoff/LEVEL.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TOP_SLOW_LIB   := $(TOP_DIR)/tdec_slow_1p08V_125C.lib
+TOP_TYP_LIB    := $(TOP_DIR)/tdec_typ_1p20V_25C.lib
+TOP_FAST_LIB   := $(TOP_DIR)/tdec_fast_1p32V_m40C.lib
+TOP_VIEW_FILES := $(addprefix $(TOP_DIR)/,tdec.lef tdec_nominal.spef tdec_slow.spef tdec_fast.spef)
+HANDOFF_SCRIPTS := scripts/pin_order.py scripts/budget_table.py scripts/throughput.py
 
 .PHONY: handoff views-tdec
 
-views-tdec: $(TOP_SLOW_LIB) $(TOP_FAST_LIB) ## Top abstract, parasitics and timing views at both corners
+views-tdec: $(TOP_SLOW_LIB) $(TOP_TYP_LIB) $(TOP_FAST_LIB) ## Top abstract, parasitics and timing views at the slow, typical and fast corners
 
-$(TOP_DIR)/tdec.lef $(TOP_DIR)/tdec_slow.spef $(TOP_DIR)/tdec_fast.spef: $(TOP_DIR)/final.def flow/tdec/views.tcl flow/parasitics.tcl $(TOP_COMMON)
-	$(call top_stage,$(TOP_VIEWS_ENV),flow/tdec/views.tcl)
+# One extraction writes all four files, so they are one grouped target.
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/final.def flow/tdec/views.tcl flow/parasitics.tcl $(TOP_COMMON)
+	$(TOP_VIEWS_ENV) $(TOP_PNR) flow/tdec/views.tcl > $(TOP_DIR)/views.log 2>&1 || { tail -20 $(TOP_DIR)/views.log; exit 1; }
 
-$(TOP_SLOW_LIB): $(TOP_DIR)/tdec_slow.spef flow/tdec/timing_view.tcl
-	$(TOP_VIEWS_ENV) SDC=$(TOP_SDC) CORNER=slow $(TOP_PNR) flow/tdec/timing_view.tcl > $(TOP_DIR)/view_slow.log 2>&1 || { tail $(TOP_DIR)/view_slow.log; exit 1; }
+# Written by the partition's finish stage with its other parasitics.
+$(PAIR_DIR)/siso_pair_nominal.spef: $(PAIR_DIR)/final.def
 
-$(TOP_FAST_LIB): $(TOP_DIR)/tdec_fast.spef flow/tdec/timing_view.tcl
-	$(TOP_VIEWS_ENV) SDC=$(TOP_SDC) CORNER=fast $(TOP_PNR) flow/tdec/timing_view.tcl > $(TOP_DIR)/view_fast.log 2>&1 || { tail $(TOP_DIR)/view_fast.log; exit 1; }
+# Timing views of the top, each corner in a session of its own, with the
+# partition's view of the same corner: slow and fast from the scaled
+# extraction, typical from the nominal one.
+define top_view
+$(1): $(TOP_DIR)/tdec_$(3).spef $(4) flow/tdec/timing_view.tcl flow/common/top_views.tcl $(TOP_SDC)
+	$(TOP_VIEWS_ENV) PAIR_TYP_LIB=$(PAIR_TYP_LIB) SDC=$(TOP_SDC) CORNER=$(2) $(TOP_PNR) flow/tdec/timing_view.tcl > $(TOP_DIR)/view_$(2).log 2>&1 || { tail -20 $(TOP_DIR)/view_$(2).log; exit 1; }
+endef
+$(eval $(call top_view,$(TOP_SLOW_LIB),slow,slow,$(word 2,$(PAIR_VIEWS))))
+$(eval $(call top_view,$(TOP_TYP_LIB),typ,nominal,$(PAIR_TYP_LIB)))
+$(eval $(call top_view,$(TOP_FAST_LIB),fast,fast,$(PAIR_FAST_LIB)))
 
-handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec ## every hand-off view of both levels in build/handoff
-	@mkdir -p $(HANDOFF)/siso_pair $(HANDOFF)/tdec
-	cp $(PAIR_DIR)/siso_pair.gds $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/final.v \
-	   $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib \
-	   $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef \
-	   constraints/siso_pair.func.sdc constraints/siso_pair.shift.sdc $(HANDOFF)/siso_pair/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/tdec.lef $(TOP_DIR)/final.v $(TOP_SLOW_LIB) $(TOP_FAST_LIB) \
-	   $(TOP_DIR)/tdec_slow.spef $(TOP_DIR)/tdec_fast.spef \
-	   constraints/tdec.func.sdc constraints/tdec.shift.sdc $(HANDOFF)/tdec/
-	@ls $(HANDOFF)/siso_pair $(HANDOFF)/tdec
+# gather LEVEL, GDS, LEF, netlist, view directory
+# The typical SPEF is the nominal extraction, renamed after its corner.
+define gather
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2) $(HANDOFF)/$(1)/$(1).gds
+	cp $(3) $(HANDOFF)/$(1)/$(1).lef
+	cp $(4) $(HANDOFF)/$(1)/$(1).v
+	for corner in $(HANDOFF_CORNERS); do cp $(5)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
+	cp $(5)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+	cp $(5)/$(1)_nominal.spef $(HANDOFF)/$(1)/$(1)_typ.spef
+	cp $(5)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	$(PYTHON) scripts/pin_order.py $(3) $(HANDOFF)/$(1)/$(1)_pins.txt
+	$(PYTHON) scripts/budget_table.py $(1) $(3) $(HANDOFF)/$(1)/$(1)_budgets.txt
+	$(PYTHON) scripts/throughput.py $(1) $(HANDOFF)/$(1)/$(1)_throughput.txt
+endef
+
+handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) ## every hand-off view and table of both levels in build/handoff
+	rm -rf $(HANDOFF)/siso_pair $(HANDOFF)/tdec
+	$(call gather,siso_pair,$(PAIR_DIR)/siso_pair.gds,$(TOP_PAIR_LEF),$(PAIR_DIR)/final.v,$(PAIR_DIR))
+	$(call gather,tdec,$(TOP_DIR)/final.gds,$(TOP_DIR)/tdec.lef,$(TOP_DIR)/final.v,$(TOP_DIR))
+	@ls -l $(HANDOFF)/siso_pair $(HANDOFF)/tdec

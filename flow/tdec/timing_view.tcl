@@ -7,9 +7,11 @@ set corner [env_or CORNER slow]
 set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
 set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
 set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corner.lib]
+set typ_corner typ_1p20V_25C
+set pair_typ_lib [env_or PAIR_TYP_LIB build/siso_pair/${pair_name}_$typ_corner.lib]
 set_thread_count [env_or THREADS 4]
 
-# ONE CORNER
+# ONE CORNER: slow, typ or fast
 # A session a corner: with both loaded, the fast view would take the slow
 # clock-to-output.
 read_lef $tech_lef
@@ -20,6 +22,10 @@ if {$corner eq "slow"} {
   read_liberty $cell_lib
   read_liberty [macro_file $llr_macro lib]
   read_liberty $pair_lib
+} elseif {$corner eq "typ"} {
+  read_liberty $kit_dir/lib/sg13g2_stdcell_$typ_corner.lib
+  read_liberty [string map [list $slow_corner $typ_corner] [macro_file $llr_macro lib]]
+  read_liberty $pair_typ_lib
 } else {
   read_liberty $fast_cell_lib
   read_liberty [fast_macro_lib $llr_macro]
@@ -44,8 +50,10 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 timing_setup
-read_spef $results/tdec_$corner.spef
+# The typical view reads the extraction at nominal RC, the others its copy
+# scaled to their corner.
+read_spef $results/tdec_[expr {$corner eq "typ" ? "nominal" : $corner}].spef
 
-set corner_name [expr {$corner eq "slow" ? $slow_corner : $fast_corner}]
+set corner_name [dict get [dict create slow $slow_corner typ $typ_corner fast $fast_corner] $corner]
 write_timing_model -library_name tdec_$corner_name $results/tdec_$corner_name.lib
 puts "view: $results/tdec_$corner_name.lib"

@@ -1,4 +1,5 @@
-# Hand-off views of the routed top: abstract and parasitics at both corners.
+# Hand-off views of the routed top: abstract, nominal parasitics and their
+# copies scaled to the slow and fast corners.
 source [file dirname [info script]]/../common/top_views.tcl
 source [file dirname [info script]]/../parasitics.tcl
 
@@ -13,4 +14,4 @@ read_def $results/final.def
 
 write_abstract_lef $results/tdec.lef
 write_corner_spefs $results tdec
-puts "views: $results/tdec.lef, tdec_slow.spef, tdec_fast.spef"
+puts "views: $results/tdec.lef, tdec_nominal.spef, tdec_slow.spef, tdec_fast.spef"

@@ -19,3 +19,14 @@ signoff-siso_pair: gds-siso_pair views-siso_pair ## the partition to GDS and its
 
 signoff-tdec: gds-siso_pair views-siso_pair gds-tdec ## the top to GDS and its whole sign-off run, recorded, after the partition's
 	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --record
+
+# RELEASE
+# The release bars of both levels, on the layouts that make signoff built;
+# nothing may be open.
+.PHONY: release
+
+release: ## release runs of both levels on the built layouts
+	@status=0; \
+	$(SIGNOFF) run signoff/siso_pair.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/siso_pair || status=1; \
+	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/tdec || status=1; \
+	exit $$status

@@ -8,7 +8,7 @@ OWN_CPUS    ?= 8-9
 OWN_PNR     := taskset -c $(OWN_CPUS) $(PNR)
 OWN_SIM     := taskset -c $(OWN_CPUS) $(SIM)
 OWN_STAGE   ?= final
-OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift
+OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets
 
 OWN_PAIR_DEF  := $(PAIR_DIR)/$(OWN_STAGE).def
 OWN_TOP_DEF   := $(TOP_DIR)/$(OWN_STAGE).def
@@ -156,6 +156,53 @@ scan-shift-negative: own-views ## Must fail: one partition chain cut
 	@sed -f tests/cases/scan_broken_chain.sed $(OWN_PAIR_V) > $(OWN_DIR)/siso_pair_broken.v
 	$(call own_bench,$(OWN_DIR)/scan_negative.log,$(OWN_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_DIR)/siso_pair_broken.v $(OWN_GATE_SIM) +flops=$(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)),^scan shift:)
 
+# ONE PARTITION, FOUR PLACEMENTS
+# The merged top GDS, the top's DEF, abstract, netlist and sign-off views
+# against what the partition wrote, compared by content.
+OWN_ONE_ARGS = --top-def $(OWN_TOP_DEF) --top-gds $(TOP_DIR)/final.gds --top-lef $(TOP_PAIR_LEF) --top-netlist $(OWN_TOP_V) \
+               --pair-gds $(PAIR_DIR)/siso_pair.gds --pair-lef $(OWN_PAIR_LEF) --pair-netlist $(OWN_PAIR_V) \
+               --pair-written $(PAIR_DIR)/$(OWN_STAGE).v --pair-libs $(wildcard $(PAIR_DIR)/siso_pair_*.lib) --signoff signoff/tdec.toml
+
+one-partition: own-views ## One partition cell, abstract, Liberty views and netlist at all four placements
+	$(call own_verdict,$(OWN_DIR)/one_partition.log,taskset -c $(OWN_CPUS) $(PYTHON) scripts/one_partition.py $(OWN_ONE_ARGS))
+
+one-partition-negative: own-views ## Must fail: the third placement a modified copy, one abstract pin moved
+	$(call own_verdict,$(OWN_DIR)/one_partition_negative.log,taskset -c $(OWN_CPUS) $(PYTHON) scripts/one_partition.py $(OWN_ONE_ARGS) --faults tests/cases/partition_copy.py)
+
+# PARTITION BUDGETS
+# The flat view of flat-timing against the partition's own port budgets at
+# every placement. The top's parasitics are taken from its flow only when
+# they are newer than its DEF, else from the extraction of own-views.
+own_fresh_spef = $(firstword $(shell test $(TOP_DIR)/tdec_$(1).spef -nt $(OWN_TOP_DEF) 2>/dev/null && echo $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
+OWN_BUDGET_ENV = $(call OWN_FLAT_ENV,$(1),$(2)) TOP_SPEF=$(call own_fresh_spef,$(2))
+OWN_BUDGET_RUNS := func_slow func_fast shift_slow shift_fast
+
+pair-budgets: own-views ## Arrival and required times at every partition pin of the four placements against the partition's budgets
+	@status=0; \
+	for run in $(OWN_BUDGET_RUNS); do \
+	  $(MAKE) --no-print-directory own-budgets OWN_MODE=$${run%_*} OWN_CORNER=$${run#*_} || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-budget-table || status=1; exit $$status
+
+.PHONY: own-budgets own-budget-table
+own-budgets:
+	$(call own_verdict,$(OWN_DIR)/budgets_$(OWN_MODE)_$(OWN_CORNER).log,$(call OWN_BUDGET_ENV,$(OWN_MODE),$(OWN_CORNER)) REPORT=$(OWN_DIR)/budgets_$(OWN_MODE)_$(OWN_CORNER).rpt $(OWN_PNR) scripts/pair_budgets.tcl)
+
+# Worst margins in ns, setup and hold side, by group and placement
+own-budget-table:
+	@awk -v runs="$(OWN_BUDGET_RUNS)" ' \
+	  BEGIN { count = split(runs, run, " ") } \
+	  $$1 == "MARGIN" { key = sprintf("%-15s %-8s", $$4, $$5); if (!(key in seen)) { seen[key] = 1; order[++rows] = key } \
+	    margin[key, $$2 "_" $$3] = sprintf("%8s %8s", $$6, $$7) } \
+	  END { printf "%-24s", "group    placement"; for (i = 1; i <= count; i++) printf " %17s", run[i]; printf "\n"; \
+	    for (r = 1; r <= rows; r++) { printf "%-24s", order[r]; \
+	      for (i = 1; i <= count; i++) printf " %17s", ((order[r], run[i]) in margin) ? margin[order[r], run[i]] : "missing"; printf "\n" } }' \
+	  $(foreach run,$(OWN_BUDGET_RUNS),$(OWN_DIR)/budgets_$(run).log) > $(OWN_DIR)/pair_budgets.txt
+	@cat $(OWN_DIR)/pair_budgets.txt
+
+pair-budgets-negative: own-views ## Must fail: five nanoseconds of net delay ahead of u_pair2's ld_valid
+	$(call own_verdict,$(OWN_DIR)/budgets_negative.log,FAULTS=tests/cases/late_pair_input.tcl $(call OWN_BUDGET_ENV,func,slow) $(OWN_PNR) scripts/pair_budgets.tcl)
+
 # SUMMARIES
 own-checks: ## Every own check on the newest stage, with a summary
 	@mkdir -p $(OWN_DIR); failed=""; \
@@ -179,6 +226,8 @@ OWN_EXPECT_keepout     := FAIL keepout wires and vias
 OWN_EXPECT_round-trip  := FAIL round trip
 OWN_EXPECT_xprop       := FAIL xprop
 OWN_EXPECT_scan-shift  := FAIL chain
+OWN_EXPECT_one-partition := FAIL one partition gds
+OWN_EXPECT_pair-budgets := FAIL pair budgets func slow u_pair2 ld
 
 own-checks-negative: ## Every negative case must fail its check, on the item it aims at
 	@mkdir -p $(OWN_DIR); missed=""; \

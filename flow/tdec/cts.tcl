@@ -22,16 +22,17 @@ set pairs [partitions]
 
 # The partition's mean clock insertion at each corner, as its flow wrote it
 set pair_insertion {}
-set clock_file [file join [file dirname $pair_lef] clock.txt]
-if {[file exists $clock_file]} {
-  set source [open $clock_file]
-  foreach line [split [read $source] \n] {
-    if {[regexp {^(slow|fast)\s+([0-9.]+)} $line -> corner mean]} {
-      dict set pair_insertion $corner $mean
-    }
-  }
-  close $source
+set clock_file [file join [file dirname $pair_lib] clock.txt]
+if {![file exists $clock_file]} {
+  error "no clock figures of the partition at $clock_file"
 }
+set source [open $clock_file]
+foreach line [split [read $source] \n] {
+  if {[regexp {^(slow|fast)\s+([0-9.]+)} $line -> corner mean]} {
+    dict set pair_insertion $corner $mean
+  }
+}
+close $source
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $llr_macro} {

@@ -25,8 +25,8 @@ set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
 # Every port is registered inside the partition. Inputs arrive at most 6.0 ns
-# after the clock and outputs leave within 3.7 ns, counted from the mean clock
-# arrival at the registers once the tree is built.
+# after the clock and outputs leave within 3.7 ns, the scan data aside,
+# counted from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set output_budget [expr {10.0 - 3.7}]
@@ -36,14 +36,31 @@ set top_inputs [get_ports {rd_data0* rd_data1* ld_* seq_* rst_n scan_en test_mod
 set_input_delay {*}$core_clock -max 6.0 $top_inputs
 set_input_delay {*}$core_clock -min 0.0 $top_inputs
 
-# Edge metrics and scan data from the neighbour partitions
+# Edge metrics from the neighbour partitions
 # They cross a 40 um channel from a neighbour's register and may change 0.3 ns
 # before this partition's clock edge.
-set neighbour_inputs [get_ports {west_alpha_in* east_beta_in* scan_in*}]
+set neighbour_inputs [get_ports {west_alpha_in* east_beta_in*}]
 set_input_delay {*}$core_clock -max 6.0 $neighbour_inputs
 set_input_delay {*}$core_clock -min -0.3 $neighbour_inputs
 
-# Write data to the top, edge metrics and scan data to the neighbours
-set outputs [get_ports {wr_* west_beta_out* east_alpha_out* scan_out*}]
+# Scan data through the top's lock-up latches
+# A latch passes the neighbour's scan data from the falling clock edge, so they
+# arrive at most 1.0 ns after the middle of the cycle, and may change 0.3 ns
+# before the edge.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_clock -max [expr {10.0 / 2 + 1.0}] $scan_inputs
+set_input_delay {*}$core_clock -min -0.3 $scan_inputs
+
+# Write data to the top and edge metrics to the neighbours
+set outputs [get_ports {wr_* west_beta_out* east_alpha_out*}]
 set_output_delay {*}$core_clock -max $output_budget $outputs
 set_output_delay {*}$core_clock -min 0.0 $outputs
+
+# Scan data to the top's lock-up latches and output ports
+# The latches close up to 0.35 ns after this partition's registers are clocked,
+# and the last partition's chains run on to the top's ports across the die, so
+# scan data leave within 3.0 ns and hold for 0.3 ns after the clock, which the
+# wire of the hop tops up.
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$core_clock -max [expr {10.0 - 3.0}] $scan_outputs
+set_output_delay {*}$core_clock -min -0.3 $scan_outputs

@@ -242,6 +242,14 @@ proc balance_partition_clocks {pairs corner tolerance} {
           set best_error $error
         }
       }
+      # A buffer that would overshoot by more than the tolerance is taken out
+      # again: it would spread the pins further once the wires are extracted.
+      if {abs($best_error) > $tolerance} {
+        remove_buffers [list [$inst getName]]
+        estimate_parasitics -placement
+        puts [format "partition %s: clock pin %.3f ns early, left as it is, since the nearest buffer leaves %+.3f ns" $pair $short $best_error]
+        break
+      }
       $inst swapMaster [[ord::get_db] findMaster $best]
       estimate_parasitics -placement
       puts [format "partition %s: clock pin %.3f ns early, %s in front leaves %+.3f ns" $pair $short $best $best_error]

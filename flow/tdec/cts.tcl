@@ -99,6 +99,29 @@ foreach corner {slow fast} {
   report_clock_arrivals $corner $pairs $banks
 }
 
+# PARTITION INPUT BUDGETS
+# The partition's views time its pins by its own paths, which leave the top
+# far more room than the partition's budgets. Every clocked partition input
+# is held to its budget of 6.0 ns after the partitions' mean clock arrival,
+# so that repair also mends a slow top path that the views would pass.
+set budget_limit [expr {[dict get $pair_insertion slow] + 6.0}]
+set pin_sum 0.0
+foreach pair $pairs {
+  set pin_sum [expr {$pin_sum + [clock_arrival [get_pins $pair/clk] slow]}]
+}
+set budget_limit [expr {$budget_limit + $pin_sum / [llength $pairs]}]
+set budget_pins {}
+foreach pair $pairs {
+  foreach pin [get_pins $pair/*] {
+    set name [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] eq "input" && ![string match {clk} $name] && ![string match {scan_en} $name] && ![string match {test_mode} $name]} {
+      lappend budget_pins $pin
+    }
+  }
+}
+set_max_delay $budget_limit -to $budget_pins
+puts [format "budgets: %d partition inputs held to %.3f ns" [llength $budget_pins] $budget_limit]
+
 # TIMING REPAIR
 # Setup at the slow corner, then hold at both; the hold cells that end on
 # a bank's pins are counted apart.

@@ -63,7 +63,7 @@ $(PAIR_DIR)/final.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/finish.t
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/finish.tcl)
 	@grep -E '^(slack|tns|cells:|clock:|Design area|stage checks)' $(basename $@).log
 
-$(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef: $(PAIR_DIR)/final.def
+$(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef $(PAIR_DIR)/clock.txt: $(PAIR_DIR)/final.def
 
 # Timing views for the top, each corner in a session of its own: the slow
 # and fast views from the extraction scaled to their corner, the typical one
@@ -90,9 +90,14 @@ PAIR_CELL_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/s
 
 gds-siso_pair: $(PAIR_DIR)/siso_pair.gds ## Partition GDS
 
+# The merge stamps the GDS with its date, so it is redone only when the
+# content of its inputs changed: a partition GDS written again after the top
+# merged it would no longer match the top's copy.
 $(PAIR_DIR)/siso_pair.gds: $(PAIR_DIR)/final.def flow/common/merge_gds.py
+	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,merge,siso_pair))" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
 	klayout -zz -r flow/common/merge_gds.py -rd def_file=$< -rd out=$@ -rd top=siso_pair \
-	  -rd lefs="$(PAIR_LEFS)" -rd gds="$(PAIR_CELL_GDS)" -rd map=$(KIT_FLOW)/sg13g2.map > $(PAIR_DIR)/gds.log 2>&1 || { tail -20 $(PAIR_DIR)/gds.log; exit 1; }
+	  -rd lefs="$(PAIR_LEFS)" -rd gds="$(PAIR_CELL_GDS)" -rd map=$(KIT_FLOW)/sg13g2.map > $(PAIR_DIR)/gds.log 2>&1 || { tail -20 $(PAIR_DIR)/gds.log; exit 1; }; \
+	$(call stage_signature,merge,siso_pair) > $@.sig
 	@tail -1 $(PAIR_DIR)/gds.log
 
 $(TOP_DIR)/floorplan.def: $(TOP_NETLIST) $(PAIR_VIEWS) flow/tdec/floorplan.tcl flow/tdec/pdn.tcl $(FLOW_COMMON)

@@ -7,6 +7,7 @@ TOP_PNR       := THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) $(PNR)
 PAIR_FAST_LIB ?= $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 TOP_PAIR_LEF  := $(TOP_DIR)/siso_pair.lef
 TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
+TOP_PAIR_VIEWS = $(TOP_PAIR_LEF) $(word 2,$(PAIR_VIEWS)) $(PAIR_FAST_LIB) $(PAIR_DIR)/clock.txt
 TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl
 
 # As run_stage, on the pinned cores: a stage is run again only when the
@@ -42,27 +43,27 @@ picture-tdec: runs/tdec_route.png ## Small picture of the routed top
 $(TOP_PAIR_LEF): $(word 1,$(PAIR_VIEWS)) flow/tdec/pair_lef.tcl
 	tclsh flow/tdec/pair_lef.tcl $< $@
 
-$(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_LEF) $(PAIR_FAST_LIB) flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
+$(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_VIEWS) flow/tdec/scan.tcl flow/common/top_scan.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/scan.tcl)
 	@grep -E '^(scan|scan enable|worst slack|tns|Design area|stage checks)' $(basename $@).log
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_SDC) flow/tdec/cts.tcl $(TOP_COMMON)
+$(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_PAIR_VIEWS) $(TOP_SDC) flow/tdec/cts.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/cts.tcl)
 	@grep -E '^(clock|partition|sram|hold cells|worst|tns|Design area|stage checks)' $(basename $@).log
 
-$(TOP_DIR)/antenna.def: $(TOP_DIR)/cts.def flow/tdec/antenna.tcl $(TOP_COMMON)
+$(TOP_DIR)/antenna.def: $(TOP_DIR)/cts.def $(TOP_PAIR_VIEWS) flow/tdec/antenna.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/antenna.tcl)
 	@grep -E '^(antenna|worst|Design area|stage checks)' $(basename $@).log
 
-$(TOP_DIR)/groute.def: $(TOP_DIR)/antenna.def flow/tdec/route.tcl $(TOP_COMMON)
+$(TOP_DIR)/groute.def: $(TOP_DIR)/antenna.def $(TOP_PAIR_VIEWS) flow/tdec/route.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) GLOBAL_ONLY=1 $(TOP_VIEWS_ENV),flow/tdec/route.tcl)
 	@grep -E '^(global route|tns)|GRT-9010|GRT-9011|GRT-0012' $(basename $@).log
 
-$(TOP_DIR)/route.def: $(TOP_DIR)/antenna.def flow/tdec/route.tcl $(TOP_COMMON)
+$(TOP_DIR)/route.def: $(TOP_DIR)/antenna.def $(TOP_PAIR_VIEWS) flow/tdec/route.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/route.tcl)
 	@grep -E '^(global route|routed|tns|Design area|stage checks)|GRT-9010|GRT-0012|DRT-0199|violations' $(basename $@).log
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/route.def flow/tdec/finish.tcl $(TOP_COMMON)
+$(TOP_DIR)/final.def: $(TOP_DIR)/route.def $(TOP_PAIR_VIEWS) flow/tdec/finish.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/finish.tcl)
 	@grep -E '^(final|stage checks)' $(basename $@).log
 
@@ -77,10 +78,12 @@ TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
 TOP_LAYOUTS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LLR_MACRO).gds $(abspath $(PAIR_GDS))
 
 # The partition's GDS is taken as it stands, never rebuilt from here.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/tdec/gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/tdec/gds.py $(TOP_PAIR_LEF)
 	@test -f $(PAIR_GDS) || { echo "no partition GDS at $(PAIR_GDS)"; exit 1; }
+	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$({ $(call stage_signature,merge,tdec); sha256sum < $(PAIR_GDS); } | sha256sum)" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
 	klayout -zz -r flow/tdec/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def_file=$(abspath $<) \
-	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd top=tdec -rd out=$(abspath $@) > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd top=tdec -rd out=$(abspath $@) > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; rm -f $@; exit 1; }; \
+	{ $(call stage_signature,merge,tdec); sha256sum < $(PAIR_GDS); } | sha256sum > $@.sig
 	@grep -E '^gds' $(TOP_DIR)/gds.log
 
 runs/tdec_route.png: $(TOP_DIR)/final.def flow/common/top_picture.tcl

@@ -60,8 +60,9 @@ own-views:
 # FLAT TIMING
 # Both levels in one hierarchy with each level's parasitics, one session for
 # each mode and corner.
-# The top's own file of a corner is taken where its flow has written one.
-own_top_spef = $(firstword $(wildcard $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
+# The top's own file of a corner is taken where its flow has written one
+# after the stage's DEF, else the extraction of own-views.
+own_top_spef = $(firstword $(shell test $(TOP_DIR)/tdec_$(1).spef -nt $(OWN_TOP_DEF) 2>/dev/null && echo $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
 OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_top_spef,$(2)) \
                PAIR_SPEF=$(PAIR_DIR)/siso_pair_$(2).spef MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc
 

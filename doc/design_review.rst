@@ -263,3 +263,20 @@ Later findings
        the worst setup and hold path of each mode and corner.
      - flat timing in ``make own-checks``, which fails when the reference
        cannot be set
+   * - L7
+     - The partition's budgets were written for registers at both ends, but
+       the top passes scan data through lock-up latches, which open at the
+       falling edge and close up to 0.35 ns after the partition's registers
+       are clocked. In shift, scan data reached the partitions 20.6 ns after
+       the edge against a 6.0 ns budget, and ``scan_out`` held for less than
+       the latches need. The top's repair read only the partitions' views,
+       whose arcs leave more room than the budgets, so one 2 mm scan hop
+       into ``u_pair0`` arrived 0.69 ns after its budget. Flat timing passed
+       in every case.
+     - serious
+     - Scan inputs arrive by 1.0 ns after mid-cycle (6.0 ns functional,
+       21.0 ns shift); scan outputs leave within 3.0 ns and hold for 0.3 ns.
+       The top's repair holds every clocked partition input to its 6.0 ns
+       budget.
+     - budget check of the four placements (``make pair-budgets``), in
+       ``make own-checks``

@@ -101,6 +101,27 @@ cells belong to stages that the run did not reach.
      - 0
      - 0
      - 4238.40 x 3231.90 die, 19,859 cells
+   * - `closure <closure.rst>`_
+     - 8e64ae6
+     - siso_pair
+     - whole sign-off on the routed GDS, from a clean checkout
+     - +1.256
+     - 0
+     - +0.030
+     - 0 on real tracks
+     - 0
+     - 719.04 x 2139.48 die, 34,612 cells
+   * - `closure <closure.rst>`_
+     - 8e64ae6
+     - tdec
+     - whole sign-off on the routed GDS, from a clean checkout, extra DRC
+       rules left out
+     - +1.016
+     - 0
+     - +0.049
+     - 0 on real tracks
+     - 0
+     - 4238.40 x 3231.90 die, 19,687 cells
 
 Records
 -------
@@ -111,5 +132,8 @@ Records
   from placement to GDS and its first whole sign-off run.
 * `tdec_first_pass.rst <tdec_first_pass.rst>`_: the top from placement to
   GDS and its first whole sign-off run.
+* `closure.rst <closure.rst>`_: both levels from one ``make signoff`` on a
+  clean checkout, SIGNOFF PASS at both, the worst flat paths, and the
+  findings fixed for it.
 * `verification.rst <verification.rst>`_: coverage and mutants of the
   testbench at both levels, and the tests added for them.

@@ -10,10 +10,8 @@ give what the chip needs to place, connect, time and test it. We keep the
 figures that still change (clocks, power, slack) with their sources. Ports,
 streams and registers are in the interface specification.
 
-Where a figure comes from the current build, not from a recorded run, we
-name the report it was read from. Those figures describe the top layout
-built after commit c7e5050 (corrected bank row), which has no whole sign-off
-run yet, and will be renewed by the closure run.
+Unless another run is named, figures come from the closure run, one
+``make signoff`` from a clean checkout at commit 8e64ae6 (runs/closure.rst).
 
 Outline and keep-out
 ====================
@@ -134,18 +132,29 @@ the pin as an asynchronous input.
      - 0.0 to 6.0
      -
      -
-   * - ``west_alpha_in``, ``east_beta_in``, ``scan_in``
+   * - ``west_alpha_in``, ``east_beta_in``
      - -0.3 to 6.0
      -
      - padded for hold inside
-   * - ``wr_*``, ``west_beta_out``, ``east_alpha_out``, ``scan_out``
+   * - ``scan_in``
+     - -0.3 to 6.0 (21.0 in shift)
+     -
+     - 1.0 ns after mid-cycle, behind the top's lock-up latches
+   * - ``wr_*``, ``west_beta_out``, ``east_alpha_out``
      -
      - 6.3 (36.3 in shift)
      - leaves within 3.7 ns
+   * - ``scan_out``
+     -
+     - 7.0 (37.0 in shift), -0.3 least
+     - leaves within 3.0 ns, holds 0.3 ns
 
-The sign-off configuration of the partition limits outputs to 6.3 ns in
-both modes, while its ``shift`` SDC sets 36.3 ns (the 40 ns period less
-3.7 ns). The table shows both.
+Input delays count from the partition's mean clock arrival, and an output
+delay is the time that the top keeps (the period less what the partition
+uses). The sign-off configuration of the partition gives the least that its
+SDCs may demand, so both modes meet it. ``make pair-budgets`` holds the top
+to this one set at all four placements, in both modes at both corners; the
+worst margins in the closure run were +0.205 ns setup and +0.112 ns hold.
 
 Clocks
 ======
@@ -158,42 +167,26 @@ Clocks
      - slow
      - fast
      - source
-   * - ``clk`` registers, mean insertion (spread)
-     - 2.43 ns (0.12)
-     - 1.22 ns (0.10)
-     - top first pass, e0837a0
-   * - same, current build
-     - 2.609 ns (0.085)
-     - 1.317 ns (0.113)
-     - build/tdec/final.log
+   * - ``clk`` registers of the top, mean insertion (spread)
+     - 2.766 ns (0.122)
+     - 1.318 ns (0.067)
+     - top clock stage, placement wires
    * - ``pclk`` registers, mean insertion (spread)
-     - 0.852 ns (0.017)
-     - 0.393 ns (0.028)
-     - build/tdec/final.log, not in a record
+     - 0.893 ns (0.014)
+     - 0.402 ns (0.008)
+     - top clock stage, placement wires
    * - partition clock pins
-     - 0.925 to 0.962 ns
-     - 0.529 to 0.544 ns
-     - top first pass, e0837a0
-   * - same, current build
-     - 1.051 to 1.099 ns
-     - 0.559 to 0.596 ns
-     - build/tdec/final.log
+     - 1.227 to 1.317 ns
+     - 0.522 to 0.574 ns
+     - own port-skew check, extracted wires
    * - partition clock arrival at its registers, from its pin
-     - 1.461 ns
-     - 0.641 ns
-     - top first pass (partition views eaf53d5)
-   * - same, current build
-     - 1.538 ns
-     - 0.624 ns
-     - build/siso_pair/clock.txt
-   * - bank clock lead on its wrapper registers
-     - 0.97 to 1.16 ns
-     - 0.38 to 0.49 ns
-     - top first pass, e0837a0
-   * - same, current build
-     - 0.953 to 1.161 ns
-     - 0.401 to 0.508 ns
-     - build/tdec/final.log
+     - 1.527 ns
+     - 0.619 ns
+     - the partition's clock figures, extracted wires
+   * - bank clock lead on the mean top register
+     - 1.074 to 1.214 ns
+     - 0.435 to 0.493 ns
+     - top clock stage, placement wires
 
 The top's tree takes each partition clock pin as a sink with the insertion
 delay of the partition's timing view, so that port registers at both levels
@@ -259,9 +252,9 @@ Power
    * - static drop limit
      - 3% in all, 1.5% to each level
    * - static drop, ``siso_pair``
-     - 0.03% (partition first pass, 28211da)
+     - 0.027% VDD, 0.028% VSS
    * - static drop, ``tdec``
-     - 0.054% VDD, 0.061% VSS (top first pass, e0837a0)
+     - 0.098% VDD, 0.082% VSS
 
 Performance
 ===========
@@ -275,36 +268,34 @@ Performance
      - source
    * - throughput, K = 6,144, six iterations
      - 57.2 Mbps (10,737 cycles a block at 100 MHz)
-     - recorded sign-off figures (67c3c64), bench workload test
+     - closure run, bench workload test
    * - power, whole macro, typical corner, bench workload
-     - 243.75 mW
-     - top second whole run, cff1727
+     - 243.7 mW
+     - closure run, top
    * - of which the four partitions
-     - 4 x 34.44 mW
-     - partition whole run, 28211da
+     - 4 x 34.54 mW
+     - closure run, partition
    * - top without partitions
-     - 106 mW (75 mW of it in the banks)
-     - top first pass, e0837a0
+     - 105.6 mW
+     - the two above
 
 Power is estimated from a simulation without cell delays, so glitch power
-is left out. The top's recorded row (105.98 mW) still counts no partition
-power and is pending until a whole run is recorded.
+is left out.
 
 Sign-off
 ========
 
-``siso_pair`` is signed off (SIGNOFF PASS on the GDS that the top merges).
-``tdec`` passed 30 checks in its second whole run (cff1727 on the layout of
-e0837a0), among them slack in both modes at every corner, DRC, LVS, levels,
-equivalence and gate simulation, and failed only ``record``. It is not
-signed off. These were not checked:
+Both levels are signed off: the closure run gave SIGNOFF PASS in the whole
+sign-off run of each, and every own check passed (flat timing in both modes
+at both corners, port-register skew, partition clock pins, channels,
+utilization, keep-out, read round trip, four-state run, scan shift through
+every chain, one partition at four placements, and the partition budgets at
+each placement). These were not checked:
 
 * metal density and fill at either level;
 * the kit's extra DRC rules at the top, left out above 10,000 cells as a
-  release run does (they gave 0 errors on the first whole run of the same
-  layout, 93 minutes);
-* the layout now in the build, which no whole run has judged. We took its
-  figures above from stage reports only;
+  release run does (they gave 0 errors on the top's first whole run, on the
+  layout of e0837a0);
 * timing at the typical corner rests on the partitions' typical views, and
   power is estimated at the typical corner only;
 * the SRAMs' fast views are at -55 C, the nearest the kit ships to -40 C.

@@ -102,7 +102,8 @@ fast one).
 
 **Coverage in CI (L4).** CI's function step runs coverage with the bench.
 The outline goal that the limits now carry needs a layout, so CI leaves the
-goals to whole runs. ``.ci/run`` took 18 minutes with coverage.
+goals to whole runs. ``.ci/run`` passed in 19 minutes with coverage
+(b19f7bf).
 
 **Partition typical view (L5).** The partition writes its typical view in a
 session of its own from its nominal extraction. The top's whole-run power

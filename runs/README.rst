@@ -122,6 +122,26 @@ cells belong to stages that the run did not reach.
      - 0 on real tracks
      - 0
      - 4238.40 x 3231.90 die, 19,687 cells
+   * - `release 1.0 <release_1_0.rst>`_
+     - 8e64ae6
+     - siso_pair
+     - release run on the closure layout
+     - +1.256
+     - 0
+     - +0.030
+     - 0 on real tracks
+     - 0
+     - 719.04 x 2139.48 die, 34,612 cells
+   * - `release 1.0 <release_1_0.rst>`_
+     - 8e64ae6
+     - tdec
+     - release run on the closure layout, extra DRC rules left out
+     - +1.016
+     - 0
+     - +0.049
+     - 0 on real tracks
+     - 0
+     - 4238.40 x 3231.90 die, 19,687 cells
 
 Records
 -------
@@ -135,5 +155,7 @@ Records
 * `closure.rst <closure.rst>`_: both levels from one ``make signoff`` on a
   clean checkout, SIGNOFF PASS at both, the worst flat paths, and the
   findings fixed for it.
+* `release_1_0.rst <release_1_0.rst>`_: the release runs of both levels on
+  the closure layouts.
 * `verification.rst <verification.rst>`_: coverage and mutants of the
   testbench at both levels, and the tests added for them.

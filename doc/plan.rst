@@ -451,9 +451,16 @@ budget split is simple:
   wire, so the partition pads these hold paths itself. The 0.3 ns covers the
   0.1 ns allowed between partition clock pins, the 0.05 ns hold uncertainty
   and OCV on the two insertion delays.
+* Scan data pass between partitions through the top's lock-up latches,
+  which open at the falling edge. ``scan_in`` therefore arrives at most
+  1.0 ns after mid-cycle (6.0 ns at 10 ns, 21.0 ns in shift at 40 ns).
+  ``scan_out`` leaves within 3.0 ns and holds for 0.3 ns after the edge,
+  because the latches close up to 0.35 ns after the partition's registers
+  are clocked and the last partition's chains run on to the top's ports.
 
 One pin set and one set of budgets serve all four placements, all in
-orientation R0.
+orientation R0. The budget check of the four placements holds the top to
+this one set at every partition pin, in both modes at both corners.
 
 Floorplan
 =========
@@ -538,9 +545,10 @@ Placement
 * The region above the keep-out and west of the bank band, about 820 um wide
   and 2,000 um tall, is left over. It has no macro, pin or fence. The placer
   uses only its east edge, beside the channel between the bank rows: in the
-  routed top of commit 711cab5, 1,980 cells of the bank network and the
-  control units stand within 370 um of the bank band (x from 480 to 849 um,
-  y from 2,427 to 2,907 um), and the rest of the region holds filler only.
+  routed top of the closure run (commit 8e64ae6), 2,022 cells of the bank
+  network and the control units stand within 375 um of the bank band (x
+  from 475 to 849 um, y from 2,442 to 2,903 um), and the rest of the region
+  holds filler only.
 
 Partition pins
 --------------
@@ -682,16 +690,17 @@ Size
    * - ``siso_pair``
      - 18,000
      - 36,000
-     - about 28,000 at W = 16: 28,047 synthesized (7,170 flops), 34,315
+     - about 28,000 at W = 16: 28,047 synthesized (7,170 flops), 34,612
        placed and routed
    * - ``tdec`` own logic
      - 12,000, plus hold cells if needed
      - 24,000
-     - about 13,000: 13,184 synthesized (4,363 flops), 19,892 placed and
+     - about 13,000: 13,184 synthesized (4,363 flops), 19,687 placed and
        routed
 
-The routed counts come from the routed layouts of commit 711cab5 and include
-the clock trees, the scan enable tree, repair and hold cells, but no filler.
+The routed counts come from the closure run's layouts (commit 8e64ae6) and
+include the clock trees, the scan enable tree, repair and hold cells, but no
+filler.
 
 W was set after the first synthesis, within 16 to 24, to bring the partition
 nearest 18,000 cells. The partition gave 28,047 cells at W = 16, 30,456 at 20

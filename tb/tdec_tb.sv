@@ -1492,6 +1492,56 @@ module tdec_tb;
     expect_read(ADDR_ITER, 32'd6, "ITER after a reset in test mode");
   endtask
 
+  // The specification leaves open the cycle in which a loaded block's first
+  // half-iteration is launched, so rst_n falls in each clk cycle of a span
+  // after the tail beat, one block at a time. The cut block must give no
+  // output, a read at once after the release must be refused, and the header
+  // held through the reset must give a block that decodes.
+  localparam int LAUNCH_SPAN = 16;
+
+  task automatic reset_at_launch(inout int b);
+    logic [31:0] data;
+    bit err;
+    bit done;
+    push_on_accept = 1'b1;
+    llr_gap_pct = 10;
+    ready_force = -1;
+    ready_mode = 1;
+    ready_stall_pct = 20;
+
+    for (int offset = 0; offset < LAUNCH_SPAN; offset++) begin
+
+      // block cut after its tail beat
+      play_block(b % 4, 1'b0);
+      b++;
+      wait_clk(offset);
+      #(clk_period_ns * 0.01 * rand_range(5, 85));
+      reset_assert(1'b1, 1'b0);
+      llr_present(blk_line[b % 4]);
+      reset_hold_minimum();
+      reset_release(1'b1, 1'b0);
+
+      // access in the first pclk cycle after the release
+      fork
+        play_block(b % 4, 1'b1);
+      join_none
+      player_busy = 1'b1;
+      #0;
+      apb_access(1'b0, ADDR_ITER, '0, 1'b1, data, err, done);
+      if (!done || !err || apb_wait > 1)
+        fail($sformatf("read at once after rst_n %0d clk cycles after a tail beat: pslverr %b after %0d wait cycles",
+                       offset, err, apb_wait));
+
+      // next block
+      b++;
+      wait_player();
+      wait_outputs_done("the block after a reset at launch");
+      check_idle_registers();
+      expect_read(ADDR_ITER, 32'd6, "ITER after a reset at launch");
+      expect_counters(blocks_out, 0, 0, 0);
+    end
+  endtask
+
   task automatic test_reset(input int kind);
     int b;
     b = 0;
@@ -1499,7 +1549,10 @@ module tdec_tb;
     reset_in_handshake(kind);
     $display("%s: cut accesses %0d completed, %0d with pslverr, %0d abandoned; first accesses %0d completed, %0d with pslverr",
              reset_label(kind), cut_ok, cut_error, cut_abandoned, first_ok, first_error);
-    if (kind == R_CORE) reset_in_test_mode();
+    if (kind == R_CORE) begin
+      reset_in_test_mode();
+      reset_at_launch(b);
+    end
 
     // blocks after the last reset
     llr_gap_pct = 10;

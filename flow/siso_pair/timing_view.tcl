@@ -1,10 +1,12 @@
 source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/settings.tcl
-set_thread_count $pair_threads
+set_thread_count [env_or THREADS $pair_threads]
 
 set results [env_or RESULTS build/siso_pair]
-set sdc [env_or SDC constraints/siso_pair.func.sdc]
+set mode [env_or MODE func]
+set sdc [env_or SDC constraints/siso_pair.$mode.sdc]
 set corner [env_or CORNER slow]
+set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]   ;# in the file names of other modes' views
 
 # ONE CORNER: slow, typ or fast
 # Each corner's view is written in a session of its own: with both loaded,
@@ -28,7 +30,7 @@ read_def $results/final.def
 set source [open $sdc]
 set text [read $source]
 close $source
-set view_sdc $results/view_$corner.sdc
+set view_sdc $results/view_$prefix$corner.sdc
 set target [open $view_sdc w]
 foreach line [split $text \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -37,11 +39,18 @@ foreach line [split $text \n] {
 }
 close $target
 set ::clock_tree_built 1
-read_pair_constraints $view_sdc
+# The functional view leaves the scan enable free, as the layout stages do, so
+# that it carries the scan arcs. The shift view keeps its mode as written.
+if {$mode eq "func"} {
+  read_pair_constraints $view_sdc
+} else {
+  read_constraints $view_sdc
+}
 timing_setup
 # The typical view reads the extraction at nominal RC, the others its copy
 # scaled to their corner.
 read_spef $results/${pair_name}_[expr {$corner eq "typ" ? "nominal" : $corner}].spef
 
-write_timing_model -library_name ${pair_name}_$corner_name $results/${pair_name}_$corner_name.lib
-puts "view: $results/${pair_name}_$corner_name.lib"
+set library ${pair_name}_$prefix$corner_name
+write_timing_model -library_name $library $results/$library.lib
+puts "view: $results/$library.lib"

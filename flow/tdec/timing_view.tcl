@@ -2,13 +2,15 @@
 source [file dirname [info script]]/../common/top_views.tcl
 
 set results [env_or RESULTS build/tdec]
-set sdc [env_or SDC constraints/tdec.func.sdc]
+set mode [env_or MODE func]
+set sdc [env_or SDC constraints/tdec.$mode.sdc]
 set corner [env_or CORNER slow]
+set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]   ;# in the file names of other modes' views
 set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
-set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
-set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corner.lib]
+set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$prefix$slow_corner.lib]
+set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$prefix$fast_corner.lib]
 set typ_corner typ_1p20V_25C
-set pair_typ_lib [env_or PAIR_TYP_LIB build/siso_pair/${pair_name}_$typ_corner.lib]
+set pair_typ_lib [env_or PAIR_TYP_LIB build/siso_pair/${pair_name}_$prefix$typ_corner.lib]
 set_thread_count [env_or THREADS 4]
 
 # ONE CORNER: slow, typ or fast
@@ -38,7 +40,7 @@ read_def $results/final.def
 set source [open $sdc]
 set text [read $source]
 close $source
-set view_sdc $results/view_$corner.sdc
+set view_sdc $results/view_$prefix$corner.sdc
 set target [open $view_sdc w]
 foreach line [split $text \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -55,5 +57,6 @@ timing_setup
 read_spef $results/tdec_[expr {$corner eq "typ" ? "nominal" : $corner}].spef
 
 set corner_name [dict get [dict create slow $slow_corner typ $typ_corner fast $fast_corner] $corner]
-write_timing_model -library_name tdec_$corner_name $results/tdec_$corner_name.lib
-puts "view: $results/tdec_$corner_name.lib"
+set library tdec_$prefix$corner_name
+write_timing_model -library_name $library $results/$library.lib
+puts "view: $results/$library.lib"

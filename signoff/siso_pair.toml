@@ -53,3 +53,10 @@ reason = "the pin set carries test_mode to every partition; this partition has n
 what = "unread_input"
 names = ["seq_last"]
 reason = "the engines give the extrinsic and the hard decision on every step and the top's write side chooses between them, so the partition does not need the last-half flag"
+
+# DECKS
+# The partition draws no TopMetal2, so its own run cannot meet the kit's
+# global TopMetal2 density rule (TM2.c). Density is judged on the top's merged
+# GDS, which holds the partitions.
+[decks]
+density = false

@@ -1,0 +1,134 @@
+# STANDALONE HAND-OFF SDC
+# Each level's SDC of each mode with every port delay counted from the clock
+# edge, one file for each corner, since the clock arrival that the committed
+# SDCs count from differs at each. Written by the router's timer from the
+# final DEF, the parasitics and the views of one corner a session.
+SDC_OUT      ?= $(BUILD)/sdc
+SDC_CPUS     ?= 10-11
+SDC_PNR      := taskset -c $(SDC_CPUS) $(PNR)
+SDC_LEVELS   := siso_pair tdec
+SDC_MODES    := func shift
+SDC_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SDC_COMMIT   := $(shell git rev-parse --short HEAD 2>/dev/null)
+SDC_FILES    := $(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(SDC_OUT)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+# Level folders, and each corner's parasitics: the typical corner takes the
+# extraction at nominal RC, as its Liberty view does.
+SDC_DIR_siso_pair := $(PAIR_DIR)
+SDC_DIR_tdec      := $(TOP_DIR)
+SDC_SPEF_slow_1p08V_125C := slow
+SDC_SPEF_typ_1p20V_25C   := nominal
+SDC_SPEF_fast_1p32V_m40C := fast
+sdc_spef = $(SDC_DIR_$(1))/$(1)_$(SDC_SPEF_$(2)).spef
+
+# Sign-off's name of a level's mode and corner, and the partition's view
+# that the top reads there. Once the top's shift mode has corners of its own
+# for the partition's shift views, set SDC_CORNER_PREFIX_tdec_shift to
+# shift_ (shift_slow_1p08V_125C and so on).
+SDC_CORNER_PREFIX_tdec_shift ?=
+sdc_corner = $(SDC_CORNER_PREFIX_$(1)_$(2))$(3)
+sdc_pair_lib = $(PAIR_DIR)/siso_pair_$(call sdc_corner,$(1),$(2),$(3)).lib
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-negative handoff-sdc-table test-handoff-sdc-check own-handoff-sdc
+
+handoff-sdc: $(SDC_FILES) ## Standalone SDC of both levels by mode and corner, port delays resolved from the routed tree
+	@ls $(SDC_FILES)
+
+# level, mode, corner
+define handoff_sdc
+$(SDC_OUT)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl flow/common/settings.tcl \
+    $(SDC_DIR_$(1))/final.def $(call sdc_spef,$(1),$(3)) $(if $(filter tdec,$(1)),$(TOP_PAIR_LEF) $(call sdc_pair_lib,$(1),$(2),$(3)))
+	@mkdir -p $$(dir $$@)
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).$(2).sdc DEF=$(SDC_DIR_$(1))/final.def SPEF=$(call sdc_spef,$(1),$(3)) \
+	  PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(call sdc_pair_lib,$(1),$(2),$(3)) OUTPUT=$$@ COMMIT=$(SDC_COMMIT) \
+	  $(SDC_PNR) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
+	@grep '^arrival:' $$(basename $$@).log
+endef
+$(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# OWN CHECK
+# Each hand-off SDC read alone with the hand-off files of its corner: the
+# level's final netlist and parasitics, the partition's Liberty view at the
+# top, and the kit's and SRAMs' Liberty. Its worst slacks must lie within
+# 1% of the period of the sign-off figures of that mode and corner. As the
+# other own checks, it reads what make handoff-sdc wrote and never rebuilds
+# it, since a stale input would otherwise send make back through the layout.
+SDC_REPORT_siso_pair ?= $(BUILD)/signoff/siso_pair/report.json
+SDC_REPORT_tdec      ?= $(BUILD)/signoff/tdec/report.json
+SDC_RUNS := $(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(level).$(mode).$(corner))))
+
+# level, mode, corner, SDC
+SDC_CHECK_ENV = LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) NETLIST=$(SDC_DIR_$(1))/final.v SPEF=$(call sdc_spef,$(1),$(3)) \
+                PAIR_LIB=$(call sdc_pair_lib,$(1),$(2),$(3)) SIGNOFF_CORNER=$(call sdc_corner,$(1),$(2),$(3)) REPORT=$(SDC_REPORT_$(1))
+
+handoff-sdc-check: ## Every hand-off SDC alone: plain SDC, every object found, every endpoint constrained, slack near sign-off's
+	@mkdir -p $(OWN_DIR); status=0; \
+	for run in $(SDC_RUNS); do \
+	  $(MAKE) --no-print-directory own-handoff-sdc SDC_RUN=$$run || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff-sdc-table || status=1; exit $$status
+
+SDC_RUN_WORDS = $(subst ., ,$(SDC_RUN))
+own-handoff-sdc:
+	$(call own_verdict,$(OWN_DIR)/handoff_sdc_$(SDC_RUN).log,$(call SDC_CHECK_ENV,$(word 1,$(SDC_RUN_WORDS)),$(word 2,$(SDC_RUN_WORDS)),$(word 3,$(SDC_RUN_WORDS)),$(SDC_OUT)/$(word 1,$(SDC_RUN_WORDS))/$(SDC_RUN).sdc) $(OWN_PNR) scripts/check_handoff_sdc.tcl)
+
+# Worst slacks in ns against sign-off's, by level, mode and corner
+handoff-sdc-table:
+	@awk 'BEGIN { printf "%-10s %-6s %-16s %-6s %9s %9s %8s\n", "level", "mode", "corner", "check", "handoff", "signoff", "apart" } \
+	  $$1 == "FIGURE" && NF == 10 { printf "%-10s %-6s %-16s %-6s %9s %9s %8s\n", $$4, $$5, $$6, $$7, $$8, $$9, $$10; rows++ } \
+	  END { if (rows != 2 * $(words $(SDC_RUNS))) { print "FAIL handoff sdc table: " rows + 0 " of " 2 * $(words $(SDC_RUNS)) " figures"; exit 1 } }' \
+	  $(foreach run,$(SDC_RUNS),$(OWN_DIR)/handoff_sdc_$(run).log) > $(OWN_DIR)/handoff_sdc.txt; \
+	status=$$?; cat $(OWN_DIR)/handoff_sdc.txt; exit $$status
+
+# NEGATIVE CASES
+# The partition's committed SDC of functional mode, which still calls the
+# sign-off helper; its hand-off SDC at the slow corner with the scan outputs'
+# -max delay 2 ns too long; and the top's hand-off SDC of shift mode at the
+# slow corner without the bound on scan_en and with a port that does not
+# exist. As the other negative cases of the own checks, the target fails
+# only when the check has failed on every one.
+SDC_CASES := helper late unbound
+SDC_CASE_helper  := siso_pair func slow_1p08V_125C
+SDC_CASE_late    := siso_pair func slow_1p08V_125C
+SDC_CASE_unbound := tdec shift slow_1p08V_125C
+SDC_FAULT_helper  := constraints/siso_pair.func.sdc
+SDC_FAULT_late    := $(OWN_DIR)/handoff_sdc_late.sdc
+SDC_FAULT_unbound := $(OWN_DIR)/handoff_sdc_unbound.sdc
+SDC_SOURCE_late    := $(SDC_OUT)/siso_pair/siso_pair.func.slow_1p08V_125C.sdc
+SDC_SOURCE_unbound := $(SDC_OUT)/tdec/tdec.shift.slow_1p08V_125C.sdc
+sdc_case_env = $(call SDC_CHECK_ENV,$(word 1,$(SDC_CASE_$(1))),$(word 2,$(SDC_CASE_$(1))),$(word 3,$(SDC_CASE_$(1))),$(SDC_FAULT_$(1)))
+
+# A faulted SDC that cannot be written, or is no different, ends the target
+# without failing, so that the case counts as not caught.
+handoff-sdc-check-negative: ## Must fail: an SDC that calls the sign-off helper, a wrong delay, an unbounded scan enable and a missing port
+	@mkdir -p $(OWN_DIR); \
+	for fault in "awk -f tests/cases/late_scan_out.awk $(SDC_SOURCE_late) $(SDC_FAULT_late)" \
+	             "sed -f tests/cases/unbound_scan_en.sed $(SDC_SOURCE_unbound) $(SDC_FAULT_unbound)"; do \
+	  set -- $$fault; \
+	  test -f $$4 || { echo "FAIL handoff sdc negative: no $$4, see make handoff-sdc"; exit 0; }; \
+	  $$1 $$2 $$3 $$4 > $$5; \
+	  ! cmp -s $$4 $$5 || { echo "FAIL handoff sdc negative: $$3 changed nothing"; exit 0; }; \
+	done; \
+	caught=0; \
+	$(foreach case,$(SDC_CASES),\
+	  log=$(OWN_DIR)/handoff_sdc_negative_$(case).log; \
+	  $(call sdc_case_env,$(case)) $(OWN_PNR) scripts/check_handoff_sdc.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -q '^FAIL' $$log || echo "no FAIL from $(SDC_FAULT_$(case)), see $$log"; \
+	  grep -E '^(FAIL|FIGURE)' $$log | cut -c1-300; \
+	  [ $$status -ne 0 ] && grep -q '^FAIL' $$log && caught=$$((caught + 1));) \
+	[ $$caught -ne $(words $(SDC_CASES)) ]
+
+# Passes only when the check fails on each faulted SDC, on the items it aims at.
+SDC_EXPECT := "FAIL handoff sdc siso_pair func slow_1p08V_125C plain" "FAIL handoff sdc siso_pair func slow_1p08V_125C setup" \
+              "FAIL handoff sdc tdec shift slow_1p08V_125C read" "FAIL handoff sdc tdec shift slow_1p08V_125C constrained"
+
+test-handoff-sdc-check: ## The hand-off SDC check must fail on an SDC that calls the sign-off helper, a wrong delay, an unbounded scan enable and a missing port
+	@mkdir -p $(OWN_DIR); \
+	if $(MAKE) --no-print-directory handoff-sdc-check-negative > $(OWN_DIR)/handoff_sdc_negative.summary 2>&1; then \
+	  echo "FAIL handoff sdc negative: the check passed a faulted SDC, see $(OWN_DIR)/handoff_sdc_negative.summary"; exit 1; \
+	fi; \
+	for expected in $(SDC_EXPECT); do \
+	  line=$$(grep -m1 "^$$expected" $(OWN_DIR)/handoff_sdc_negative.summary) || { echo "FAIL handoff sdc negative: no '$$expected'"; exit 1; }; \
+	  echo "$${line:0:160}"; \
+	done; \
+	echo "PASS handoff sdc negative: the check fails on every faulted SDC"

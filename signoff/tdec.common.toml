@@ -13,15 +13,50 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 name = "siso_pair"
 lef = "build/tdec/siso_pair.lef"            # the partition's abstract without obstruction slivers inside its pins
 gds = "build/siso_pair/siso_pair.gds"
-lib = { slow = "build/siso_pair/siso_pair_slow_1p08V_125C.lib", typical = "build/siso_pair/siso_pair_typ_1p20V_25C.lib", fast = "build/siso_pair/siso_pair_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "build/siso_pair/siso_pair_slow_1p08V_125C.lib", typ_1p20V_25C = "build/siso_pair/siso_pair_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/siso_pair/siso_pair_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/siso_pair/siso_pair_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/siso_pair/siso_pair_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/siso_pair/siso_pair_shift_fast_1p32V_m40C.lib" }
+
+# CORNERS AND MODES
+# The partition's Liberty is chosen by corner, the same in every mode, so the
+# shift mode has corners of its own, named as the partition's shift views
+# end, on the kit's cell libraries and RC of the functional corners. The
+# functional ones stay first, since the supply check compares against the
+# first typical corner.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tdec.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tdec.shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 [files]
 synth = "build/tdec/synth.v"

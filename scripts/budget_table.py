@@ -149,16 +149,22 @@ def number(value):
     return "-" if value is None else f"{float(value):.2f}"
 
 
+# Port entries of a configuration and of every file it includes, its own first
+def port_entries(path):
+    config = tomllib.loads(Path(path).read_text())
+    entries = config.get("timing", {}).get("port", [])
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries = entries + port_entries(name)
+    return entries
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: budget_table.py LEVEL ABSTRACT.lef OUTPUT")
     level, abstract, output = sys.argv[1:]
     config_path = Path("signoff") / f"{level}.toml"
-    config = tomllib.loads(config_path.read_text())
-    entries = config.get("timing", {}).get("port", [])
-    if "include" in config:
-        included = tomllib.loads(Path(config["include"]).read_text())
-        entries = entries + included.get("timing", {}).get("port", [])
+    entries = port_entries(config_path)
     if not entries:
         sys.exit(f"budget_table: {config_path} has no [[timing.port]]")
     ports = read_ports(abstract)

@@ -214,8 +214,17 @@ lef_signals = {pin: re.search(r"DIRECTION (\w+)", body).group(1).lower() for pin
 
 
 # LIBERTY VIEWS
-configuration = tomllib.loads(Path(args.signoff).read_text())
-macro = [entry for entry in configuration.get("macro", []) if entry.get("name") == name]
+# Macro entries of the configuration and of every file it includes
+def macro_entries(path):
+    configuration = tomllib.loads(Path(path).read_text())
+    entries = configuration.get("macro", [])
+    included = configuration.get("include", [])
+    for included_path in [included] if isinstance(included, str) else included:
+        entries = entries + macro_entries(included_path)
+    return entries
+
+
+macro = [entry for entry in macro_entries(args.signoff) if entry.get("name") == name]
 read_libs = list(macro[0].get("lib", {}).values()) if len(macro) == 1 else []
 written = {digest(Path(path).read_bytes()): path for path in args.pair_libs}
 unmatched = []

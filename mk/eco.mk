@@ -1,0 +1,103 @@
+# ECO: STEP FAULT CHECK
+# The frozen rtl/, tb/ and doc/ stay as released. The ECO's patches are
+# applied to a copy in $(ECO_SRC), and its benches run on that copy.
+ECO_BUILD    := $(BUILD)/eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_DIRS     := $(sort $(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(ECO_PATCHES)))
+ECO_FROZEN   := $(sort $(foreach dir,$(ECO_DIRS),$(shell find $(dir) -type f)))
+ECO_STAMP    := $(ECO_SRC)/.patched
+
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(BENCH_RTL))
+ECO_TB       := $(addprefix $(ECO_SRC)/,$(BENCH_TB))
+ECO_FILES    := $(ECO_TB) $(ECO_RTL) $(BENCH_MODELS)
+ECO_FAULT_TB := $(ECO_SRC)/tb/step_fault_tb.sv $(ECO_FILES)
+
+# Fault runs force the partition strobes, which the sign-off bench may not
+# reach, so they are a bench of their own around tdec_tb.
+ECO_FAULT_TOP  := step_fault_tb
+ECO_FAULT_RUNS := printf '%s\n' '+test=step_fault' '+test=step_fault +seed=2'
+
+.PHONY: eco-rtl eco-bench eco-bench-main eco-bench-fault eco-bench-verilator eco-bench-verilator-main eco-bench-verilator-fault
+
+eco-rtl: $(ECO_STAMP) ## copy of the frozen sources with the ECO's patches applied
+
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_FROZEN)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_DIRS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# BENCH ON THE PATCHED COPY
+# Every run of the top-level bench, then the fault runs, each judged as the
+# bench target judges them.
+eco-bench: ## every bench run and the fault runs on the patched copy, in the simulator
+	@status=0; \
+	$(MAKE) --no-print-directory eco-bench-main || status=1; \
+	$(MAKE) --no-print-directory eco-bench-fault || status=1; \
+	exit $$status
+
+eco-bench-main: $(ECO_STAMP)
+	@mkdir -p $(ECO_BUILD)/sim
+	$(call bench_runs,$(ECO_BUILD)/sim,$(SIM) --cache $(ECO_BUILD)/sim/cache $(BENCH_OPTS) --top $(BENCH_TOP) $(ECO_FILES))
+
+eco-bench-fault: BENCH_RUNS = $(ECO_FAULT_RUNS)
+eco-bench-fault: $(ECO_STAMP)
+	@mkdir -p $(ECO_BUILD)/sim_fault
+	$(call bench_runs,$(ECO_BUILD)/sim_fault,$(SIM) --cache $(ECO_BUILD)/sim_fault/cache $(BENCH_OPTS) --top $(ECO_FAULT_TOP) $(ECO_FAULT_TB))
+
+eco-bench-verilator: ## every bench run and the fault runs on the patched copy, in Verilator
+	@status=0; \
+	$(MAKE) --no-print-directory eco-bench-verilator-main || status=1; \
+	$(MAKE) --no-print-directory eco-bench-verilator-fault || status=1; \
+	exit $$status
+
+# One Verilator build of a bench top: build folder, top, files
+define eco_verilate
+	@mkdir -p $(1)
+	$(VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $(BENCH_OPTS) --top-module $(2) \
+	  -Mdir $(1) -o bench $(3) > $(1)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(1)/build.log | head -n 20; exit 1; }
+endef
+
+eco-bench-verilator-main: $(ECO_STAMP)
+	$(call eco_verilate,$(ECO_BUILD)/verilator,$(BENCH_TOP),$(ECO_FILES))
+	$(call bench_runs,$(ECO_BUILD)/verilator,$(ECO_BUILD)/verilator/bench)
+
+eco-bench-verilator-fault: BENCH_RUNS = $(ECO_FAULT_RUNS)
+eco-bench-verilator-fault: $(ECO_STAMP)
+	$(call eco_verilate,$(ECO_BUILD)/verilator_fault,$(ECO_FAULT_TOP),$(ECO_FAULT_TB))
+	$(call bench_runs,$(ECO_BUILD)/verilator_fault,$(ECO_BUILD)/verilator_fault/bench)
+
+# STROBE CONE
+# The step check rests on wr_valid depending on these partition inputs
+# alone. The query lists the inputs in its cone through every register; a
+# partition copy whose seq_start register also reads seq_last must fail it.
+YOSYS          ?= yosys
+ECO_PAIR_RTL   := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/siso_pair.json"))["files"])')
+ECO_CONE_PORTS := clk rst_n seq_size seq_start
+
+# Partition inputs in the cone of wr_valid: sources, output file
+define eco_cone
+	$(YOSYS) -q -p 'read_verilog -sv $(1); hierarchy -top siso_pair; proc; flatten; opt_clean; tee -q -o $(2).raw select -list w:wr_valid %ci* w:* %i i:* %i'
+	sed 's|^siso_pair/||' $(2).raw | sort | tr '\n' ' ' | sed 's/ $$//' > $(2)
+	test -s $(2)
+	echo "wr_valid cone: $$(cat $(2))"
+endef
+
+.PHONY: eco-strobe-cone eco-strobe-cone-negative
+
+eco-strobe-cone: ## partition inputs in the cone of wr_valid, which must be clk, rst_n, seq_size and seq_start
+	@mkdir -p $(ECO_BUILD)/cone
+	$(call eco_cone,$(ECO_PAIR_RTL),$(ECO_BUILD)/cone/wr_valid.txt)
+	test "$$(cat $(ECO_BUILD)/cone/wr_valid.txt)" = "$(ECO_CONE_PORTS)"
+
+eco-strobe-cone-negative:
+	@mkdir -p $(ECO_BUILD)/cone/faulted
+	sed 's/seq_start_q <= seq_start;/seq_start_q <= seq_start \& ~seq_last;/' rtl/siso_pair.v > $(ECO_BUILD)/cone/faulted/siso_pair.v
+	! grep -q 'seq_start_q <= seq_start;' $(ECO_BUILD)/cone/faulted/siso_pair.v
+	$(call eco_cone,$(filter-out rtl/siso_pair.v,$(ECO_PAIR_RTL)) $(ECO_BUILD)/cone/faulted/siso_pair.v,$(ECO_BUILD)/cone/faulted/wr_valid.txt)
+	test "$$(cat $(ECO_BUILD)/cone/faulted/wr_valid.txt)" != "$(ECO_CONE_PORTS)"

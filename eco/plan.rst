@@ -135,8 +135,9 @@ microns, and the long run starts at that buffer.
 Reset and scan
 ==============
 
-* The spare flop's reset pin is already on the top's synchronized core reset,
-  the same net that resets every other ``clk`` register. ``rst_n`` clears the
+* The flag takes a spare flop in ``clk``, never one in ``pclk``. Its reset
+  pin is already on the top's synchronized core reset, the same net that
+  resets every other ``clk`` register. ``rst_n`` clears the
   flag asynchronously at its assertion, and the release is synchronous, so the
   recovery and removal checks that hold for the other top flops hold for it.
   ``presetn`` does not reach it.
@@ -162,9 +163,11 @@ in the channel between ``u_pair1`` and ``u_pair2``, the runs are about
 about 2,100 um (Manhattan) from the read register.
 
 OpenROAD's platform values for the kit give an average signal wire of about
-2.1 ohm and 0.17 fF per micron. A run of 1,140 um is then about 200 fF and 2.4 kohm, which a spare buffer can
-drive (0.5 RC is 0.24 ns). A run of 2,300 um would pass the 0.3 pF maximum
-of a single-strength cell, so runs beyond about 1.2 mm get a repeater.
+2.1 ohm and 0.17 fF per micron. A run of 1,140 um is then about 200 fF and
+2.4 kohm (0.5 RC is 0.24 ns). A run of 2,300 um, about 400 fF, would pass the
+0.3 pF maximum of the single-strength gates and of the partition's output
+buffer, so every long run is driven by a spare buffer and no gate output
+drives more than about 1.2 mm.
 
 .. list-table::
    :header-rows: 1

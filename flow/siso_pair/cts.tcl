@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/settings.tcl
 set_thread_count $pair_threads
 source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
@@ -13,6 +14,7 @@ timing_setup
 set_extraction_rules_file $rc_rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $pair_routing -]
+puts "spares: [keep_spares] kept from repair"
 
 # CLOCK TREE
 estimate_parasitics -placement

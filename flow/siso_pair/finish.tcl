@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/settings.tcl
 set_thread_count $pair_threads
 source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
@@ -81,7 +82,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr counts clock
   }
 }
-puts "cells: [dict get $counts cells] placed, [dict get $counts fill] fill"
+lassign [spare_summary] spares ties diodes spare_text
+puts "cells: [dict get $counts cells] placed, [expr {[dict get $counts cells] - $spares - $ties - $diodes}] of the function and $spare_text; [dict get $counts fill] fill"
 
 # CHECKS
-finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}]]
+finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}] [check_spares $pair_name]]

@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $pair_threads
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/scan_stitch.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
@@ -16,6 +17,11 @@ set_routing_layers -signal [join $pair_routing -]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $pair_place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+# After global placement, so that the core stays sized by the function's
+# cells, and before stitching, so that the spare flops join the chains.
+insert_spares $pair_name
 
 # SCAN CHAINS
 stitch_partition_chains $pair_scan_chains

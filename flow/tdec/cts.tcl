@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/top_views.tcl
 source [file dirname [info script]]/../common/top_clock.tcl
 source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
@@ -16,7 +17,7 @@ timing_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $top_routing -]
 set block [ord::get_db_block]
-puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]"
+puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches], spares kept: [keep_spares]"
 
 set pairs [partitions]
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common/top_views.tcl
 source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
@@ -32,10 +33,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr cells
   }
 }
-puts "final: $cells cells, $fill fill cells"
+lassign [spare_summary] spares ties diodes spare_text
+puts "final: $cells cells, [expr {$cells - $spares - $ties - $diodes}] of the function and $spare_text; $fill fill cells"
 
 write_def $results/final.def
 write_verilog $results/final.v
 
 # CHECKS
-finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}]]
+finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}] [check_spares tdec]]

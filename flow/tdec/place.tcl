@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/scan_stitch.tcl
+source [file dirname [info script]]/../common/spares.tcl
 
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
@@ -39,6 +40,12 @@ puts "neighbour nets: $neighbour_nets"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+# After global placement, so that the die stays at its outline goal and
+# the placer is not drawn to them, and before stitching, so that the spare
+# flops of both domains join the chains.
+insert_spares tdec
 
 # SCAN CHAINS
 # The partitions' chains are already joined in the netlist, west to east.

@@ -2,6 +2,8 @@
 # floorplan and scan targets. A failed item makes the exit status 1.
 
 source [file dirname [info script]]/../flow/common/settings.tcl
+source [file dirname [info script]]/../flow/common/scan_stitch.tcl
+source [file dirname [info script]]/../flow/common/spares.tcl
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
@@ -437,6 +439,177 @@ if {$stage eq "place"} {
   item scan:chains [expr {[llength $broken] == 0 && $in_chains == $scan}] \
     [format "%d chains hold %d of %d scan flops and pass %d partitions, %.1f mm between flops (broken: %s)" \
       $chains $in_chains $scan $crossings [expr {$length / $dbu / 1000.0}] $broken]
+}
+
+# SPARES
+# Counted by kind and by standard-cell region once placed; every region
+# holds a whole group, every unit one nearby, and every spare is wired as
+# planned: gate inputs and flop D on the group's ties, outputs open, flops
+# in the chains on their domain's clock, reset and scan enable.
+if {$stage eq "place"} {
+  set regions [spare_regions]
+  set gate_kinds [dict keys $spare_gates]
+  set group_kinds [concat $gate_kinds flop]
+  set diode [dict get $spare_diodes $level]
+  if {$diode} {
+    lappend group_kinds diode
+  }
+
+  set counts {}
+  set others 0
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+      dict incr counts [spare_kind $inst]
+      lappend spares $inst
+    } elseif {![string match sg13g2_fill_* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      incr others
+    }
+  }
+  set groups {}
+  foreach inst $spares {
+    dict set groups [spare_group_of $inst] 1
+  }
+  set function 0
+  set missing {}
+  set text {}
+  foreach kind [concat $group_kinds tie] {
+    set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    lappend text "$count $kind"
+    if {$kind ne "tie" && $kind ne "diode"} {
+      incr function $count
+    }
+    if {$kind ne "tie" && $count != [dict size $groups]} {
+      lappend missing $kind
+    }
+  }
+  set share [expr {100.0 * $function / max(1, $others)}]
+  item spares:kinds [expr {[dict size $groups] > 0 && [llength $missing] == 0 && $share >= 0.8 && $share <= 1.5}] \
+    [format "%d groups: %s; %d spares, %.2f%% of the other %d cells, planned about 1%% (short of a group each: %s)" \
+      [dict size $groups] [join $text {, }] $function $share $others $missing]
+
+  # Each spare in the region that holds its centre, else the nearest one
+  set in_region {}
+  foreach inst $spares {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance ""
+    set index 0
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1
+      set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict incr in_region "$best [spare_kind $inst]"
+  }
+  set empty {}
+  set text {}
+  set index 0
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    set least ""
+    foreach kind $group_kinds {
+      set count [expr {[dict exists $in_region "$index $kind"] ? [dict get $in_region "$index $kind"] : 0}]
+      set least [expr {$least eq "" ? $count : min($least, $count)}]
+    }
+    lappend text [format "%d at %.0f,%.0f-%.0f,%.0f" $least [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+    if {$least == 0} {
+      lappend empty $index
+    }
+    incr index
+  }
+  item spares:regions [expr {[llength $regions] > 0 && [llength $empty] == 0}] \
+    "[llength $regions] standard-cell regions, whole groups in each: [join $text {; }] (without: $empty)"
+
+  # Units: a group no further from the unit's centre than the nearest
+  # standard-cell point is, plus a margin for the ring and legalizing
+  set far {}
+  set text {}
+  set width [expr {round([spare_group_width $diode] * $dbu)}]
+  dict for {unit spec} [dict get $spare_units $level] {
+    lassign $spec patterns count domain
+    lassign [unit_centre $patterns] cells x y
+    lassign [nearest_in_regions $regions $x $y $width] px py
+    set allowed [expr {abs($px - $x) + abs($py - $y) + round(($spare_unit_radius + 60.0) * $dbu)}]
+    set nearest ""
+    foreach inst $spares {
+      if {[spare_kind $inst] ne "flop"} {
+        continue
+      }
+      lassign [$inst getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      set nearest [expr {$nearest eq "" ? $distance : min($nearest, $distance)}]
+    }
+    lappend text [expr {$nearest eq "" ? "$unit none" : [format "%s %.0f um" $unit [microns $nearest]]}]
+    if {$nearest eq "" || $nearest > $allowed} {
+      lappend far $unit
+    }
+  }
+  item spares:units [expr {[llength $far] == 0}] "nearest spare flop to each unit's centre: [join $text {, }] (too far: $far)"
+
+  # Wiring
+  set domains {}
+  foreach port [dict get $spare_domains $level] {
+    dict set domains $port [net_root [lindex [domain_nets $port] 1]]
+  }
+  set wrong {}
+  set by_domain {}
+  foreach inst $spares {
+    set kind [spare_kind $inst]
+    set name [$inst getName]
+    if {[dict exists $spare_gates $kind] && [[$inst getMaster] getName] ne [dict get $spare_gates $kind]} {
+      lappend wrong "$name [[$inst getMaster] getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $spare_gates $kind] || $kind eq "diode"} {
+        if {[$iterm isOutputSignal] || $kind eq "diode"} {
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend wrong "$name/$pin connected"
+          }
+          continue
+        }
+      } elseif {$kind eq "tie"} {
+        if {$net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+          lappend wrong "$name fanout"
+        }
+        continue
+      } elseif {$kind ne "flop" || $pin ne "D"} {
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || ![is_spare [$driver getInst]] || [spare_kind [$driver getInst]] ne "tie"} {
+        lappend wrong "$name/$pin untied"
+      }
+    }
+    if {$kind eq "flop"} {
+      set port [clock_port_of $inst]
+      set reset [[$inst findITerm RESET_B] getNet]
+      if {![dict exists $domains $port] || $reset eq "NULL" || [net_root $reset] ne [dict get $domains $port]} {
+        lappend wrong "$name clock $port, reset off its domain's"
+      } else {
+        dict incr by_domain $port
+      }
+    }
+  }
+  set short {}
+  foreach port [dict keys $domains] {
+    if {![dict exists $by_domain $port]} {
+      lappend short $port
+    }
+  }
+  item spares:wiring [expr {[llength $spares] > 0 && [llength $wrong] == 0 && [llength $short] == 0}] \
+    "spare flops by domain: [join [lmap {port count} $by_domain {list $port $count}] {, }]; gates tied with outputs open ([llength $wrong] off: [lrange $wrong 0 4]; domains without: $short)"
 }
 
 puts "check_floorplan $level $stage: $passed passed, $failed failed"

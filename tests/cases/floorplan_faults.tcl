@@ -60,3 +60,24 @@ foreach obstruction [$fault_block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+# Spares taken out of one standard-cell region (spares:regions): between
+# the parity banks in the partition, west of the bank band at the top
+set fault_edge_x ""
+set fault_edge_y ""
+foreach inst [$fault_block getInsts] {
+  if {[[$inst getMaster] getName] in {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}} {
+    set box [$inst getBBox]
+    set fault_edge_x [expr {$fault_edge_x eq "" ? [$box xMin] : min($fault_edge_x, [$box xMin])}]
+    set fault_edge_y [expr {$fault_edge_y eq "" ? [$box yMin] : min($fault_edge_y, [$box yMin])}]
+  }
+}
+foreach inst [$fault_block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {($level eq "siso_pair" && $y >= $fault_edge_y) || ($level eq "tdec" && $x < $fault_edge_x)} {
+    odb::dbInst_destroy $inst
+  }
+}

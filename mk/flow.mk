@@ -65,20 +65,29 @@ $(PAIR_DIR)/final.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/finish.t
 
 $(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(PAIR_DIR)/siso_pair_fast.spef $(PAIR_DIR)/clock.txt: $(PAIR_DIR)/final.def
 
-# Timing views for the top, each corner in a session of its own: the slow
-# and fast views from the extraction scaled to their corner, the typical one
-# from the extraction at nominal RC.
+# Timing views for the top, each mode and corner in a session of its own:
+# the slow and fast views from the extraction scaled to their corner, the
+# typical one from the extraction at nominal RC.
 PAIR_TYP_LIB := $(PAIR_DIR)/siso_pair_typ_1p20V_25C.lib
+PAIR_SHIFT_SDC := constraints/siso_pair.shift.sdc
+PAIR_SHIFT_SLOW_LIB := $(PAIR_DIR)/siso_pair_shift_slow_1p08V_125C.lib
+PAIR_SHIFT_TYP_LIB := $(PAIR_DIR)/siso_pair_shift_typ_1p20V_25C.lib
+PAIR_SHIFT_FAST_LIB := $(PAIR_DIR)/siso_pair_shift_fast_1p32V_m40C.lib
+PAIR_SHIFT_VIEWS := $(PAIR_SHIFT_SLOW_LIB) $(PAIR_SHIFT_TYP_LIB) $(PAIR_SHIFT_FAST_LIB)
 
-views-siso_pair: $(PAIR_VIEWS) $(PAIR_FAST_LIB) $(PAIR_TYP_LIB) ## Partition abstract and Liberty views at the slow, typical and fast corners
+views-siso_pair: $(PAIR_VIEWS) $(PAIR_FAST_LIB) $(PAIR_TYP_LIB) $(PAIR_SHIFT_VIEWS) ## Partition abstract and Liberty views of both modes at the slow, typical and fast corners
 
+# pair_view VIEW, corner, mode, SDC, log name
 define pair_view
-$(1): $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl flow/common/settings.tcl $(PAIR_SDC)
-	SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR) CORNER=$(2) $(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/view_$(2).log 2>&1 || { tail -20 $(PAIR_DIR)/view_$(2).log; exit 1; }
+$(1): $(PAIR_DIR)/final.def flow/siso_pair/timing_view.tcl flow/common/settings.tcl $(4)
+	MODE=$(3) SDC=$(4) RESULTS=$(PAIR_DIR) CORNER=$(2) $(PNR) flow/siso_pair/timing_view.tcl > $(PAIR_DIR)/$(5).log 2>&1 || { tail -20 $(PAIR_DIR)/$(5).log; exit 1; }
 endef
-$(eval $(call pair_view,$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib,slow))
-$(eval $(call pair_view,$(PAIR_TYP_LIB),typ))
-$(eval $(call pair_view,$(PAIR_FAST_LIB),fast))
+$(eval $(call pair_view,$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib,slow,func,$(PAIR_SDC),view_slow))
+$(eval $(call pair_view,$(PAIR_TYP_LIB),typ,func,$(PAIR_SDC),view_typ))
+$(eval $(call pair_view,$(PAIR_FAST_LIB),fast,func,$(PAIR_SDC),view_fast))
+$(eval $(call pair_view,$(PAIR_SHIFT_SLOW_LIB),slow,shift,$(PAIR_SHIFT_SDC),view_shift_slow))
+$(eval $(call pair_view,$(PAIR_SHIFT_TYP_LIB),typ,shift,$(PAIR_SHIFT_SDC),view_shift_typ))
+$(eval $(call pair_view,$(PAIR_SHIFT_FAST_LIB),fast,shift,$(PAIR_SHIFT_SDC),view_shift_fast))
 
 # GDS
 # The layout viewer streams the final DEF and puts in the cells' and the
@@ -133,7 +142,7 @@ runs/tdec_place.png: $(TOP_DIR)/place.def flow/common/picture.tcl
 # faulted copy of the placed partition must fail on every planned item.
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 FAULT_CASE      := tests/cases/floorplan_faults.tcl
-FAULT_ITEMS     := routing:settings routing:pins pins:sides pins:facing macros:parity scan:flops
+FAULT_ITEMS     := routing:settings routing:pins pins:sides pins:facing macros:parity scan:flops spares:regions
 
 check-floorplan: check-floorplan-siso_pair check-floorplan-tdec ## Floorplan and scan targets at both levels
 

@@ -17,7 +17,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
 +* STATUS[4], step fault, is set by any ``clk`` cycle in which the four
 +  partitions' write strobes (``wr_valid``) differ, and stays 1 until the core
-+  reset. It shows the fault one ``clk`` edge after that cycle. In operation
++  reset. It is set at the ``clk`` edge that ends that cycle. In operation
 +  the strobes never differ (see Cycle timing under Partition interface), so
 +  the bit reads 0 unless a partition's control has failed. The bit changes
 +  nothing else: the block in progress and the blocks after it are decoded and

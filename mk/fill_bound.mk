@@ -19,7 +19,7 @@ FILL_SHAPES_ENV := -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd laye
 own_pair_spef_fill = $(FILL_PAIR_DIR)/siso_pair_fill_$(1).spef
 own_top_spef_fill = $(FILL_TOP_DIR)/tdec_fill_$(1).spef
 
-.PHONY: fill-bound fill-bound-siso_pair fill-bound-tdec fill-bound-negative own-checks-fill-bound
+.PHONY: fill-bound fill-bound-siso_pair fill-bound-tdec fill-bound-views fill-bound-negative own-checks-fill-bound
 
 fill-bound: fill-bound-siso_pair fill-bound-tdec ## Both levels extracted with their fill as ground wires
 
@@ -40,6 +40,23 @@ fill-bound-tdec: fill-bound-siso_pair ## Top extracted with its fill and the par
 	$(call fill_run,$(FILL_TOP_DIR)/fill_shapes.log,$(FILL_TOP_GDS),taskset -c $(FILL_CPUS) klayout -zz -r scripts/fill_shapes.py -rd gds=$(FILL_TOP_GDS) -rd out=$(FILL_TOP_DIR)/fill_shapes.txt $(FILL_SHAPES_ENV))
 	$(call fill_run,$(FILL_TOP_DIR)/fill_bound.log,$(TOP_DIR)/final.def,DEF=$(TOP_DIR)/final.def FILL=$(FILL_TOP_DIR)/fill_shapes.txt PAIR_FILL=$(FILL_PAIR_DIR)/fill_shapes.txt \
 	  PAIR_LEF=$(TOP_DIR)/siso_pair.lef PAIR_LIB=$(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib PAIR_FAST_LIB=$(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib RESULTS=$(FILL_TOP_DIR) $(FILL_PNR) scripts/fill_bound.tcl)
+
+# The partition's Liberty views of both modes at the slow, typical and fast
+# corners from the bound's parasitics, for the top's sign-off at the bound
+# (pair_views). The view script reads its DEF and parasitics by their flow
+# names from one folder, so these are linked there.
+FILL_VIEWS := $(FILL_PAIR_DIR)/fill_views
+
+fill-bound-views: ## Partition views of both modes at the three corners from the bound's parasitics
+	@mkdir -p $(FILL_VIEWS)
+	@test -f $(FILL_PAIR_DIR)/siso_pair_fill_slow.spef || { echo "FAIL fill bound views: run fill-bound-siso_pair first"; exit 1; }
+	@ln -sfn $(abspath $(PAIR_DIR)/final.def) $(FILL_VIEWS)/final.def
+	@for corner in slow fast nominal; do ln -sfn $(abspath $(FILL_PAIR_DIR))/siso_pair_fill_$$corner.spef $(FILL_VIEWS)/siso_pair_$$corner.spef; done
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  MODE=$$mode RESULTS=$(FILL_VIEWS) CORNER=$$corner $(FILL_PNR) flow/siso_pair/timing_view.tcl > $(FILL_VIEWS)/view_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(FILL_VIEWS)/view_$${mode}_$$corner.log; exit 1; }; \
+	  tail -1 $(FILL_VIEWS)/view_$${mode}_$$corner.log; \
+	done; done
 
 # The own timing checks on the parasitics of the bound, each with its log
 # in FILL_OWN_DIR.

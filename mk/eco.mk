@@ -72,6 +72,35 @@ eco-bench-verilator-fault: $(ECO_STAMP)
 	$(call eco_verilate,$(ECO_BUILD)/verilator_fault,$(ECO_FAULT_TOP),$(ECO_FAULT_TB))
 	$(call bench_runs,$(ECO_BUILD)/verilator_fault,$(ECO_BUILD)/verilator_fault/bench)
 
+# FAULT RUN MUTANTS
+# The sign-off mutants run on a flattened copy in which the partition nets
+# have no names, so the fault runs can't take part there. These mutants of
+# the compare must each fail the fault run, which passes unmutated.
+ECO_MUTANTS := all0 all1 all2 all3 any0 any1 any2 any3 never_set no_reset
+
+.PHONY: eco-fault-mutants
+
+eco-fault-mutants: eco-bench-fault ## the fault run must catch each partition left out of the compare, a flag never set and a flag that no reset clears
+	@status=0; \
+	for mutant in $(ECO_MUTANTS); do \
+	  dir=$(ECO_BUILD)/mutants/$$mutant; \
+	  mkdir -p $$dir; \
+	  case $$mutant in \
+	    all*) expr="/wire step_all/s/pair_wr_valid\[$${mutant#all}\]/1'b1/" ;; \
+	    any*) expr="/wire step_any/s/pair_wr_valid\[$${mutant#any}\]/1'b0/" ;; \
+	    never_set) expr="s/step_fault <= 1'b1;/step_fault <= 1'b0;/" ;; \
+	    *) expr="s/step_fault <= 1'b0;/step_fault <= step_fault;/" ;; \
+	  esac; \
+	  sed "$$expr" $(ECO_SRC)/rtl/tdec.v > $$dir/tdec.v; \
+	  if cmp -s $$dir/tdec.v $(ECO_SRC)/rtl/tdec.v; then echo "$$mutant: not applied"; status=1; continue; fi; \
+	  $(SIM) --cache $$dir/cache $(BENCH_OPTS) --top $(ECO_FAULT_TOP) $(filter-out $(ECO_SRC)/rtl/tdec.v,$(ECO_FAULT_TB)) $$dir/tdec.v \
+	    +test=step_fault +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/run.log | tail -n 1); \
+	  printf '%-10s %s\n' "$$mutant" "$${result:-no verdict}"; \
+	  case "$$result" in "BENCH FAIL"*) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
 # STROBE CONE
 # The step check rests on wr_valid depending on these partition inputs
 # alone. The query lists the inputs in its cone through every register; a

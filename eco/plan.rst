@@ -210,9 +210,14 @@ Verification
   STATUS[4] = 1, in some episodes checks that the bit survives the rest of the
   block or ``presetn``, and reads 0 after an ``rst_n`` of minimum length, with an
   access in the first cycle after that reset.
-* The sign-off bench may not reach inside the design, so the ECO's sign-off
-  configuration lists the fault runs as an extra bench. Coverage and mutants
-  count them, but not at a release.
+* The sign-off bench may not reach inside the design, so the fault runs
+  stand outside it. As an extra bench they would count for coverage, but the
+  sign-off mutants run on a flattened copy whose partition nets have no
+  names, where the fault bench does not build. The ECO's sign-off
+  configuration therefore leaves them out, and ``make eco-fault-mutants``
+  holds them to the compare instead: each of ten mutants (each partition
+  left out of the AND, each left out of the OR, a flag never set, a flag that
+  no reset clears) must fail the fault run, which passes unmutated.
 * The equivalence check proves the ECO netlist equal to the patched RTL, with
   the spare flop taken as ``step_fault``.
 

@@ -128,7 +128,7 @@ diff -ruN a/tb/tdec_tb.sv b/tb/tdec_tb.sv
    task automatic wait_player();
      while (player_busy) next_clk();
    endtask
-@@ -1512,6 +1541,82 @@
+@@ -1565,6 +1594,82 @@
      expect_counters(blocks_out, 0, 0, 0);
    endtask
  
@@ -211,7 +211,7 @@ diff -ruN a/tb/tdec_tb.sv b/tb/tdec_tb.sv
    // MAIN
    initial begin
      real value;
-@@ -1569,8 +1674,10 @@
+@@ -1622,8 +1727,10 @@
        "reset_core": test_reset(R_CORE);
        "reset_apb": test_reset(R_APB);
        "reset_both": test_reset(R_BOTH);

@@ -105,7 +105,11 @@ foreach corner {slow fast} {
 # far more room than the partition's budgets. Every clocked partition input
 # is held to its budget of 6.0 ns after the partitions' mean clock arrival,
 # so that repair also mends a slow top path that the views would pass.
-set budget_limit [expr {[dict get $pair_insertion slow] + 6.0}]
+# The diodes at the partition pins and the extracted wires add up to about
+# 0.2 ns to these paths after repair, so they are held 0.35 ns inside the
+# budget.
+set budget_margin 0.35
+set budget_limit [expr {[dict get $pair_insertion slow] + 6.0 - $budget_margin}]
 set pin_sum 0.0
 foreach pair $pairs {
   set pin_sum [expr {$pin_sum + [clock_arrival [get_pins $pair/clk] slow]}]
@@ -122,6 +126,27 @@ foreach pair $pairs {
 }
 set_max_delay $budget_limit -to $budget_pins
 puts [format "budgets: %d partition inputs held to %.3f ns" [llength $budget_pins] $budget_limit]
+
+# PARTITION OUTPUT BUDGETS
+# The views give each partition output its real arrival, earlier than the
+# 3.7 ns that its budget of 6.3 ns leaves, so repair would pass a top path
+# that is slow against the budget. For the repair alone each clocked output
+# arc is set to the budget's arrival, with the same margin, at the slow
+# corner.
+set output_arc [expr {[dict get $pair_insertion slow] + 10.0 - 6.3 + $budget_margin}]
+set output_arcs 0
+foreach pair $pairs {
+  foreach pin [get_pins $pair/*] {
+    set name [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] ne "output" || [string match scan_out* $name]} {
+      continue
+    }
+    if {![catch {set_assigned_delay -cell -max -scene slow -from [get_pins $pair/clk] -to $pin $output_arc}]} {
+      incr output_arcs
+    }
+  }
+}
+puts [format "budgets: %d partition output arcs set to %.3f ns for repair" $output_arcs $output_arc]
 
 # TIMING REPAIR
 # Setup at the slow corner, then hold at both; the hold cells that end on

@@ -93,6 +93,13 @@ drives the D pin of ``u_apb_regs.result_data[4]`` in the released netlist.
 The whole change is 3 NAND2, 3 NOR2, 4 MUX2 and one scan flop, plus the
 buffers that the wiring needs (see Timing budget).
 
+The spare stage of release 1.0.1 puts one gate of each kind and one scan
+flop in every group, and one group above each partition's north pin field,
+whose flops are in ``clk``. Those four groups hold 4 NAND2, 4 NOR2, 4 MUX2
+and 4 buffers, enough for the compare, the flag and a buffer at each pin.
+The two read-path multiplexers take a group beside the APB registers, whose
+flop is in ``pclk`` and stays unused.
+
 In the routed top of release 1.0, ``sel`` exists as one net. It is the output
 of a NOR2B that feeds the STATUS terms of ``result_data[0]`` to
 ``result_data[3]`` (the terms with ``loading`` and ``header_wait``), and it is

@@ -55,13 +55,13 @@ define gather
 	cp $(5)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 	cp $(5)/$(1)_nominal.spef $(HANDOFF)/$(1)/$(1)_typ.spef
 	cp $(5)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(SDC_OUT)/$(1)/*.sdc $(HANDOFF)/$(1)/
 	$(PYTHON) scripts/pin_order.py $(3) $(HANDOFF)/$(1)/$(1)_pins.txt
 	$(PYTHON) scripts/budget_table.py $(1) $(3) $(HANDOFF)/$(1)/$(1)_budgets.txt
 	$(PYTHON) scripts/throughput.py $(1) $(HANDOFF)/$(1)/$(1)_throughput.txt
 endef
 
-handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) ## every hand-off view and table of both levels in build/handoff
+handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) handoff-sdc ## every hand-off view and table of both levels in build/handoff
 	rm -rf $(HANDOFF)/siso_pair $(HANDOFF)/tdec
 	$(call gather,siso_pair,$(PAIR_DIR)/siso_pair.gds,$(TOP_PAIR_LEF),$(PAIR_DIR)/final.v,$(PAIR_DIR))
 	$(call gather,tdec,$(TOP_DIR)/final.gds,$(TOP_DIR)/tdec.lef,$(TOP_DIR)/final.v,$(TOP_DIR))

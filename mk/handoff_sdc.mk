@@ -22,10 +22,9 @@ SDC_SPEF_fast_1p32V_m40C := fast
 sdc_spef = $(SDC_DIR_$(1))/$(1)_$(SDC_SPEF_$(2)).spef
 
 # Sign-off's name of a level's mode and corner, and the partition's view
-# that the top reads there. Once the top's shift mode has corners of its own
-# for the partition's shift views, set SDC_CORNER_PREFIX_tdec_shift to
-# shift_ (shift_slow_1p08V_125C and so on).
-SDC_CORNER_PREFIX_tdec_shift ?=
+# that the top reads there. The top's shift mode has corners of its own
+# (shift_slow_1p08V_125C and so on) for the partition's shift views.
+SDC_CORNER_PREFIX_tdec_shift ?= shift_
 sdc_corner = $(SDC_CORNER_PREFIX_$(1)_$(2))$(3)
 sdc_pair_lib = $(PAIR_DIR)/siso_pair_$(call sdc_corner,$(1),$(2),$(3)).lib
 

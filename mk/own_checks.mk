@@ -3,12 +3,13 @@
 # stage of both levels (final by default). They read the layout's outputs and
 # never rebuild them. Each check prints PASS or FAIL lines with its figures
 # and fails on a miss or on an input it cannot read.
-OWN_DIR     := $(BUILD)/own
+OWN_SPEF_SET ?=
+OWN_DIR     := $(BUILD)/own$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET))
 OWN_CPUS    ?= 8-9
 OWN_PNR     := taskset -c $(OWN_CPUS) $(PNR)
 OWN_SIM     := taskset -c $(OWN_CPUS) $(SIM)
 OWN_STAGE   ?= final
-OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets
+OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets handoff-sdc-check
 
 OWN_PAIR_DEF  := $(PAIR_DIR)/$(OWN_STAGE).def
 OWN_TOP_DEF   := $(TOP_DIR)/$(OWN_STAGE).def
@@ -61,10 +62,16 @@ own-views:
 # Both levels in one hierarchy with each level's parasitics, one session for
 # each mode and corner.
 # The top's own file of a corner is taken where its flow has written one
-# after the stage's DEF, else the extraction of own-views.
+# after the stage's DEF, else the extraction of own-views. Another set of
+# parasitics, named by OWN_SPEF_SET, gives both levels' files by corner as
+# own_top_spef_SET and own_pair_spef_SET (the fill bound's in fill_bound.mk);
+# its logs go to their own folder.
 own_top_spef = $(firstword $(shell test $(TOP_DIR)/tdec_$(1).spef -nt $(OWN_TOP_DEF) 2>/dev/null && echo $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
-OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_top_spef,$(2)) \
-               PAIR_SPEF=$(PAIR_DIR)/siso_pair_$(2).spef MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc
+own_pair_spef = $(PAIR_DIR)/siso_pair_$(1).spef
+own_set_top_spef = $(call own_top_spef$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET)),$(1))
+own_set_pair_spef = $(call own_pair_spef$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET)),$(1))
+OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_set_top_spef,$(2)) \
+               PAIR_SPEF=$(call own_set_pair_spef,$(2)) MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc
 
 flat-timing: own-views ## Setup and hold of both levels flat, both modes and corners, with hops between partitions
 	@status=0; \
@@ -175,7 +182,7 @@ one-partition-negative: own-views ## Must fail: the third placement a modified c
 # every placement. The top's parasitics are taken from its flow only when
 # they are newer than its DEF, else from the extraction of own-views.
 own_fresh_spef = $(firstword $(shell test $(TOP_DIR)/tdec_$(1).spef -nt $(OWN_TOP_DEF) 2>/dev/null && echo $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
-OWN_BUDGET_ENV = $(call OWN_FLAT_ENV,$(1),$(2)) TOP_SPEF=$(call own_fresh_spef,$(2))
+OWN_BUDGET_ENV = $(call OWN_FLAT_ENV,$(1),$(2)) TOP_SPEF=$(if $(OWN_SPEF_SET),$(call own_set_top_spef,$(2)),$(call own_fresh_spef,$(2)))
 OWN_BUDGET_RUNS := func_slow func_fast shift_slow shift_fast
 
 pair-budgets: own-views ## Arrival and required times at every partition pin of the four placements against the partition's budgets
@@ -228,6 +235,7 @@ OWN_EXPECT_round-trip  := FAIL round trip
 OWN_EXPECT_xprop       := FAIL xprop
 OWN_EXPECT_scan-shift  := FAIL chain
 OWN_EXPECT_one-partition := FAIL one partition gds
+OWN_EXPECT_handoff-sdc-check := FAIL handoff sdc siso_pair func slow_1p08V_125C plain
 OWN_EXPECT_pair-budgets := FAIL pair budgets func slow u_pair2 ld
 
 own-checks-negative: ## Every negative case must fail its check, on the item it aims at

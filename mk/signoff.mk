@@ -10,6 +10,7 @@ signoff: ## every level to GDS, the sign-off of each and the own checks
 	@status=0; \
 	$(MAKE) signoff-siso_pair || status=1; \
 	$(MAKE) signoff-tdec || status=1; \
+	$(MAKE) handoff-sdc || status=1; \
 	$(MAKE) own-checks || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo all steps passed || echo some steps failed)"; \
 	exit $$status

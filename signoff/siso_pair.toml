@@ -18,9 +18,14 @@ sdc = ["constraints/siso_pair.func.sdc"]
 name = "shift"
 sdc = ["constraints/siso_pair.shift.sdc"]
 
+# The layout that sign-off extracts; the fill bound gives its own copy with
+# -D pair_def=build/siso_pair/fill_bound.def.
+[vars]
+pair_def = "build/siso_pair/final.def"
+
 [files]
 synth = "build/siso_pair/synth.v"
-def = "build/siso_pair/final.def"
+def = "$pair_def"
 gds = "build/siso_pair/siso_pair.gds"
 
 # PORT BUDGETS

@@ -13,7 +13,7 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 name = "siso_pair"
 lef = "build/tdec/siso_pair.lef"            # the partition's abstract without obstruction slivers inside its pins
 gds = "build/siso_pair/siso_pair.gds"
-lib = { slow_1p08V_125C = "build/siso_pair/siso_pair_slow_1p08V_125C.lib", typ_1p20V_25C = "build/siso_pair/siso_pair_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/siso_pair/siso_pair_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/siso_pair/siso_pair_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/siso_pair/siso_pair_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/siso_pair/siso_pair_shift_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "$pair_views/siso_pair_slow_1p08V_125C.lib", typ_1p20V_25C = "$pair_views/siso_pair_typ_1p20V_25C.lib", fast_1p32V_m40C = "$pair_views/siso_pair_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "$pair_views/siso_pair_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "$pair_views/siso_pair_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "$pair_views/siso_pair_shift_fast_1p32V_m40C.lib" }
 
 # CORNERS AND MODES
 # The partition's Liberty is chosen by corner, the same in every mode, so the
@@ -58,9 +58,16 @@ name = "shift"
 sdc = ["constraints/tdec.shift.sdc"]
 corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
+# The layout that sign-off extracts and the partition's timing views; the
+# fill bound gives its own of both with -D top_def=build/tdec/fill_bound.def
+# -D pair_views=build/siso_pair/fill_views.
+[vars]
+top_def = "build/tdec/final.def"
+pair_views = "build/siso_pair"
+
 [files]
 synth = "build/tdec/synth.v"
-def = "build/tdec/final.def"
+def = "$top_def"
 gds = "build/tdec/final.gds"
 
 [[crossing]]

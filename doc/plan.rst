@@ -649,6 +649,198 @@ Test
   stitched netlists: 896 or 897 flops a partition chain, 4,118 to 4,123 in
   top chains 0 to 7 and 85 in chain 8.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a change after tape-out can be made
+in metal alone. They stand in groups, and every group holds one cell of each
+kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - kind
+     - cell
+     - connection
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - inputs tied low, output open
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - inputs tied low, output open
+   * - inverter
+     - ``sg13g2_inv_1``
+     - input tied low, output open
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - inputs tied low, output open
+   * - buffer
+     - ``sg13g2_buf_4``
+     - input tied low, output open
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - D tied low, in a scan chain on its domain's clock, reset and scan
+       enable
+   * - antenna diode, top only
+     - ``sg13g2_antennanp``
+     - unconnected
+   * - tie
+     - ``sg13g2_tielo``, two
+     - the group's ten tied inputs, at most eight on each
+
+The flop is the reset scan flop that most of the design's registers use. At
+the top every group also holds a diode, because a new net from a partition
+pin needs one beside the gate it drives. The partition's abstract carries no
+antenna figures, so the top's flow places such diodes by its own rule, and a
+metal-only change cannot add a cell. Spares are named
+``spare_<place>_<n>_<kind>``, where the place is a control unit or the grid.
+
+Count
+-----
+
+We aim at about 1% of the level's routed cells, six functional spares to a
+group. That spaces the grid groups about 150 um apart in the partition and
+about 300 um at the top, so a new connection stays short, and it costs about
+1% of the cell area. Against the routed counts of the closure run (34,612 and
+19,687 cells) that gives 58 groups in the partition and 33 at the top. The
+grid is refined until it holds at least its share, which gave the partition
+one group more. The counts below are those of the finish stage of the spare
+build at 8a24226.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 10 10 14 24
+
+   * - level
+     - groups
+     - spares (each kind)
+     - ties
+     - diodes
+     - area (um2)
+     - spare flops
+   * - ``siso_pair``
+     - 59
+     - 354 (59)
+     - 118
+     - 0
+     - about 7,700
+     - 59 in ``clk``
+   * - ``tdec``
+     - 33
+     - 198 (33)
+     - 66
+     - 33
+     - about 4,500
+     - 30 in ``clk`` with the core reset, 3 in ``pclk`` with the APB reset
+
+The cell counts that the finish stages report give spares and ties apart
+from the function's cells.
+
+Placement
+---------
+
+The spares are added after global placement and before scan stitching, so
+the outlines do not change (partition 719.04 x 2139.48 um, top
+4238.40 x 3231.90 um). A standard-cell region is a rectangle of rows clear of
+macros, halos and blockages. Strips under 20 um tall or 1,000 um2 in area get
+no group. The partition has two regions (below the parity banks and between
+them) and the top has 13. The grid gives every region a share of the groups
+by its area, and at least one.
+
+Further groups stand beside the control units, found by instance name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - unit
+     - groups
+     - domain
+     - nearest spare flop to the unit's centre
+   * - engine 0 control (slot counter, step schedule)
+     - 4
+     - ``clk``
+     - 29 um
+   * - engine 1 control
+     - 4
+     - ``clk``
+     - 14 um
+   * - ``apb_regs``
+     - 3
+     - ``pclk``
+     - 20 um
+   * - ``sequencer``
+     - 2
+     - ``clk``
+     - 29 um
+   * - ``llr_input``
+     - 2
+     - ``clk``
+     - 30 um
+   * - ``dec_output``
+     - 2
+     - ``clk``
+     - 27 um
+   * - ``bank_net``
+     - 2
+     - ``clk``
+     - 100 um
+   * - ``wr_valid`` pin of each partition
+     - 1 each
+     - ``clk``
+     - 16 to 19 um
+
+The distances come from the floorplan check of the spare build at 8a24226.
+The centre of ``bank_net``'s cells falls inside ``u_bank3``, so its nearest
+spares stand on the rows beside that bank. The groups above the ``wr_valid``
+pins serve changes that compare or combine the partitions' strobes.
+
+Chains and trees
+----------------
+
+A spare flop is a register like any other from the moment it is placed. The
+chains are stitched by location after the spares are in, and the clock trees
+and the top's scan enable tree are built afterwards, so every spare flop has
+its clock, reset and scan enable from the start. Its reset is the net that
+most of its domain's registers use (``rst_n`` in the partition, the core or
+APB reset after its test multiplexer at the top). Only D is tied, so a change
+rewires D and Q alone and no tree gains a load. The scan shift check still
+counts every scan flop in a chain. On the spare build the partition's
+chains hold 903 or 904 flops each, 7,229 scan flops with the 59 spares.
+
+Every stage that repairs marks the spare gates and ties as not to be
+touched, and leaves the flops free for the tree builder, which stops at such
+a sink. The finish stages fail if a group has lost a cell, a gate has changed
+its cell or a spare flop is no longer a scan flop.
+
+Floorplan check
+---------------
+
+The floorplan check counts the spares of the placed level by kind and by
+region, and fails on any of these items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - fails when
+   * - ``spares:kinds``
+     - a group lacks a kind, or the functional spares are outside 0.8% to
+       1.5% of the other cells
+   * - ``spares:regions``
+     - a standard-cell region holds no whole group
+   * - ``spares:units``
+     - a control unit has no spare flop near its centre
+   * - ``spares:wiring``
+     - a gate input or flop D is off the group's ties, an output drives a
+       load, a flop is off its domain's clock or reset, or a domain has no
+       spare flop
+
+The faulted partition of ``make test-check-floorplan`` loses the spares
+between its parity banks and must fail ``spares:regions``.
+
 Modes and corners
 =================
 

@@ -12,6 +12,8 @@ streams and registers are in the interface specification.
 
 Unless another run is named, figures come from the closure run, one
 ``make signoff`` from a clean checkout at commit 8e64ae6 (runs/closure.rst).
+The spare cells, fill, shift-mode views and standalone SDCs came after that
+run, and their figures name their own runs.
 
 Outline and keep-out
 ====================
@@ -86,7 +88,8 @@ Port budgets
 ``LEVEL_budgets.txt`` lists, for every port and mode, the input or output
 delay that the level's SDC sets beside the limit of its sign-off
 configuration. Delays count from the mean clock arrival at the level's
-registers. Ports are driven by ``sg13g2_buf_4`` and load 15 fF.
+registers, which the hand-off SDCs resolve into delays from the clock port
+(see Hand-off views). Ports are driven by ``sg13g2_buf_4`` and load 15 fF.
 
 .. list-table:: ``tdec``, ``func`` mode
    :header-rows: 1
@@ -231,6 +234,39 @@ Test
   of both clocks.
 * Every SRAM port is disabled while ``scan_en`` is 1, so the banks are not
   tested through the chains. Their BIST pins are tied off.
+* The spare flops sit in the chains like any other register (see Spare
+  cells), so the chains of a build with spares are longer than the figures
+  above. On the spare build at 8a24226 the partition's chains hold 903 or
+  904 flops each, and the top's 30 spare flops in ``clk`` and 3 in ``pclk``
+  join chains 0 to 7 and chain 8.
+
+Spare cells
+===========
+
+Both levels carry spare cells for a change in metal alone. They stand in
+groups of a two-input NAND, a two-input NOR, an inverter, a 2:1 mux, a
+buffer and a reset scan flop, with two ties. At the top every group also
+holds an antenna diode. The kinds, counts and places are given in the design
+plan (Spare cells). Every spare's instance name begins with ``spare_``
+(``spare_<place>_<n>_<kind>``, the place a control unit or the grid), so a
+change finds them by name.
+
+A change at the top uses the top's spares. The partition's spares serve a
+change of the partition itself, which changes all four placements alike,
+since they are one cell. A change may use:
+
+* any spare gate, whose inputs are tied low and whose output is open;
+* a spare flop, by D and Q only. Its clock, reset and scan enable stay on
+  their trees, and it stays in its chain, so Q keeps the next flop's scan
+  input as a load and the chain lengths do not change. A flop in ``clk``
+  has the core reset, one in ``pclk`` the APB reset, and the ``pclk`` flops
+  stand beside ``apb_regs``;
+* at the top, the group's diode, for a new net from a partition pin. The
+  partition's abstract carries no antenna figures, so such a net needs a
+  diode beside the gate it drives, as the top's own flow places them.
+
+Every cell stays where it stands. No spare flop's clock, reset or scan
+enable is rewired, because its tree would gain a load.
 
 Power
 =====
@@ -282,8 +318,52 @@ Performance
 Power is estimated from a simulation without cell delays, so glitch power
 is left out.
 
+Fill
+====
+
+The partition carries its own fill of Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 (between its straps). Its metal fill stays 10 um inside its
+outline, and its abstract obstructs that area on every layer it fills, which
+leaves the band along the edge to the top's wiring. The top fills around the
+partitions, and over them on TopMetal2 only. Nothing is filled in the
+keep-out. Density is judged on the top's merged GDS, which holds the
+partitions, and its figures per layer will come from the tape-out run
+(release 1.0.1 run record).
+
 Sign-off
 ========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - configuration
+     - use
+   * - ``signoff/siso_pair.toml``
+     - sign-off of the partition, density off
+   * - ``signoff/tdec.common.toml``
+     - the top's body (design, macros, corners, modes, limits), included by
+       the two below
+   * - ``signoff/tdec.toml``
+     - sign-off of the top, the kit's extra DRC rules and density off
+   * - ``signoff/tdec_tapeout.toml``
+     - tape-out DRC of the filled top (``--only drc``), extra rules and
+       density on
+
+The partition draws no TopMetal2, so its own run cannot meet the kit's
+global TopMetal2 density rule (TM2.c) whatever it fills. Its density is
+judged in the top's merged GDS. A file that includes another cannot set a
+key again that the included file sets, so the top's body stands in an
+include of its own and each of the two top configurations sets the deck keys
+itself. The sign-off run leaves the extra rules to the tape-out run, since
+they take 93 minutes or more, and density to the filled top.
+
+The top's shift mode has corners of its own (``shift_slow_1p08V_125C``,
+``shift_typ_1p20V_25C``, ``shift_fast_1p32V_m40C``) on the kit's cell
+Liberty and RC of the functional corners. The partition's Liberty is chosen
+by corner name, so these corners let the shift mode read the partition's
+shift views while the functional mode reads its functional ones. Each mode
+lists its own three corners, and the functional ones come first.
 
 Both levels are signed off: the closure run gave SIGNOFF PASS in the whole
 sign-off run of each, and every own check passed (flat timing in both modes
@@ -299,6 +379,10 @@ each placement). These were not checked:
 * timing at the typical corner rests on the partitions' typical views, and
   power is estimated at the typical corner only;
 * the SRAMs' fast views are at -55 C, the nearest the kit ships to -40 C.
+
+Release 1.0.1 adds spares and fill to both levels, and the tape-out
+configuration runs the kit's extra rules and density on the filled top.
+Their results will stand in the release 1.0.1 run record.
 
 Hand-off views
 ==============
@@ -332,6 +416,15 @@ Hand-off views
    * - ``LEVEL_fast_1p32V_m40C.lib``
      - timing view, ``func`` mode
      - fast, from the fast SPEF
+   * - ``LEVEL_shift_slow_1p08V_125C.lib``
+     - timing view, ``shift`` mode
+     - slow, from the slow SPEF
+   * - ``LEVEL_shift_typ_1p20V_25C.lib``
+     - timing view, ``shift`` mode
+     - typical, from the nominal SPEF
+   * - ``LEVEL_shift_fast_1p32V_m40C.lib``
+     - timing view, ``shift`` mode
+     - fast, from the fast SPEF
    * - ``LEVEL_slow.spef``
      - parasitics
      - nominal extraction, capacitance x 1.12
@@ -341,9 +434,10 @@ Hand-off views
    * - ``LEVEL_fast.spef``
      - parasitics
      - nominal extraction, capacitance x 0.88
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints by mode
-     - as committed
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - standalone constraints by mode and corner
+     - ``make handoff-sdc``, from the final DEF, parasitics and views of the
+       corner
    * - ``LEVEL_pins.txt``
      - pin order
      - from ``LEVEL.lef``
@@ -354,6 +448,44 @@ Hand-off views
      - measured throughput
      - from the recorded figures and the workload case
 
-The Liberty views cover ``func`` mode only. The SDCs read the sign-off
-helper that places port delays at the mean clock arrival, so they need it
-and a clock tree to be read as written.
+Timing views
+------------
+
+Each Liberty view is written from the level's SDC of its mode, with one
+corner loaded and without the SDC's port driver, which would otherwise count
+into every arc. The shift views time the scan ports at 25 MHz, with 40 ns on
+``clk`` and ``pclk`` and ``test_mode`` held at 1. The top's shift views carry
+setup arcs on ``scan_en``, which ``func`` holds at 0, and time ``rst_n`` and
+``presetn`` against both clocks. The partition's views of both modes are
+written with ``scan_en`` free, so they carry the same arcs. The top reads
+the partition's views of the mode and corner that it times, in its sign-off
+and in its own views.
+
+Constraints
+-----------
+
+The committed SDCs count every port budget from the mean clock arrival at
+the level's registers, which only the sign-off helper finds on a routed
+tree. The hand-off therefore carries one SDC for each level, mode and corner
+(``siso_pair.func.slow_1p08V_125C.sdc`` and so on), in place of the
+committed ones. Each begins with a comment that names its generator, the
+commit and its inputs, and holds only SDC commands with literal values.
+
+Port delays count from the clock edge at the level's clock port. A ``-max``
+delay is the budget plus the late arrival at the register nearest the mean,
+and a ``-min`` delay the budget plus the early arrival (taken off at
+outputs), so both carry the 5% derate as in sign-off. The arrivals stand in
+a comment above the port delays. The files also set propagated clocks, the
+uncertainty (0.3 ns setup, 0.05 ns hold), the 5% early and late derates on
+cells and nets, and on-chip variation. Recovery, removal and clock-gating
+checks are settings of the timer, not of the SDC, and must be turned on.
+
+The files serve to time a level from its own netlist and parasitics. A level
+used as a macro is timed by its Liberty view. ``make handoff-sdc-check``
+reads each file alone with the level's hand-off netlist and parasitics, the
+partition's view at the top, and the kit's and SRAMs' Liberty. It fails on
+anything but plain SDC, an object that matches nothing, an unconstrained
+endpoint, or a worst slack more than 1% of the period from the sign-off
+figure of that mode and corner. The hand-off parasitics are the flow's
+extraction, while sign-off extracts its own, so the two slacks differ a
+little.

@@ -280,3 +280,135 @@ Later findings
        budget.
      - budget check of the four placements (``make pair-budgets``), in
        ``make own-checks``
+
+Review of release 1.0.1
+=======================
+
+The plan of release 1.0.1 (spares, fill and density, the kit's whole DRC
+deck, shift-mode views and standalone hand-off SDCs) was reviewed by reading,
+against the requirements and the released design, before the work started.
+The rows below name the test or run that covers each fix. Where that is the
+release 1.0.1 run record, the run is still to come, and no result is claimed
+here. Rows P5 and P9 concern the metal-only change that follows release
+1.0.1 and are recorded with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A spare flop kept out of the chains fails the scan shift check, which
+       counts every scan flop in a chain. A plain flop cannot join a chain
+       in metal, and hanging a tied spare's clock, reset or scan enable on
+       its tree later adds a ninth load to trees built at a fanout of eight.
+     - serious
+     - Spare scan flops are added after global placement and before
+       stitching, so they sit in the chains on their domain's clock, reset
+       and scan enable trees from the start, in ``clk`` with the core reset
+       and in ``pclk`` with the APB reset at the top. Only D is tied, and a
+       change rewires D and Q alone.
+     - ``make scan-shift``, which counts every scan flop in a chain. On the
+       spare build at 8a24226 the partition's chains held 903 or 904 flops,
+       all 7,229 scan flops. The floorplan check's items ``spares:kinds``,
+       ``spares:regions``, ``spares:units`` and ``spares:wiring``, and
+       ``make test-check-floorplan``, whose faulted partition loses the
+       spares between its parity banks and must fail ``spares:regions``.
+       Release 1.0.1 run record
+   * - P2
+     - The partition draws no TopMetal2, so its own density run fails the
+       kit's global TopMetal2 rule (TM2.c, 0% against 25%) whatever it
+       fills.
+     - serious
+     - The partition fills what it draws (Activ, GatPoly, Metal1 to Metal5,
+       and TopMetal1 between its straps), and its abstract obstructs its
+       metal fill, so the top, which routes on TopMetal1, keeps clear of it.
+       Its sign-off
+       configuration keeps density off with that reason, and density is
+       judged on the top's merged GDS, which holds the partitions.
+     - tape-out DRC run of ``signoff/tdec_tapeout.toml`` with density on the
+       filled top, release 1.0.1 run record
+   * - P3
+     - Windows of 800 um that overlap the empty keep-out fail AFil.g2 and
+       M1Fil.h to M5Fil.h, not AFil.g2 alone. Two lie wholly or nearly
+       inside the keep-out, and one beside it is about half keep-out and
+       half ``u_pair0``.
+     - serious
+     - Every window that overlaps the keep-out stands in signoff/pending
+       under the tape-out configuration's name, with its coverage and
+       cause. Every other window and every global rule must pass.
+     - tape-out DRC run of ``signoff/tdec_tapeout.toml`` with density, its
+       windows listed in the release 1.0.1 run record
+   * - P4
+     - ``extra_rules = false`` in the top's sign-off configuration holds in
+       every run of that file, and a file that includes it cannot set the
+       key again, so an ``--only drc`` run would leave out the extra rules
+       and read clean.
+     - serious
+     - The top's body is moved to ``signoff/tdec.common.toml``.
+       ``signoff/tdec.toml`` includes it and keeps the extra rules and
+       density off with their reasons, and ``signoff/tdec_tapeout.toml``
+       includes it and turns both on. The budget table and the
+       one-partition check follow included files.
+     - the include structure of ``signoff/tdec.common.toml``, which the
+       sign-off command enforces (it refuses a file that includes
+       ``signoff/tdec.toml`` and sets ``extra_rules`` again). The tape-out
+       DRC run, whose record quotes the deck's lines that show both rule
+       sets ran, release 1.0.1 run record
+   * - P6
+     - The kit's filler macros fill only inside a seal ring's holes, so they
+       give a block no fill.
+     - minor
+     - The project's own fill, flow/common/fill.py, with the kit's fill rule
+       values for the size, width, spacing and clearance of each layer's
+       pieces. It never fills the keep-out.
+     - density per layer of the tape-out DRC run, release 1.0.1 run record
+   * - P7
+     - The partition's Liberty is chosen by corner, the same in every mode,
+       so the top cannot read the partition's shift views without corners of
+       its own for shift mode.
+     - minor
+     - The top's shift mode has its own corners on the kit's cell Liberty
+       and RC of the functional ones. The partition's Liberty is keyed by
+       all six corner names, and each mode lists its three corners.
+     - timing runs of ``signoff/tdec.toml`` (``--only timing``) at 1f6a4c5
+       and after the change. The worst shift slacks at the partition pins
+       were the same before and after at every corner, because the
+       partition's functional views were already written with ``scan_en``
+       free: scan hop into a partition 17.215 ns setup (slow) and 0.834 ns
+       hold (fast), hop out to the lock-up latch 17.926 ns setup and
+       0.355 ns hold, ``scan_en`` at the partition pins 6.208 ns (slow)
+       within its 10 ns bound
+   * - P8
+     - The fill bound was to be checked on slack alone, while the partition
+       clock pins are 0.090 ns apart against 0.1 ns and partition hold is
+       +0.030 ns. The first bound run, on the release 1.0 layouts with a
+       development fill, kept setup and hold slack positive at both levels
+       but put the partition clock pins 0.126 ns apart, ``u_pair0``'s
+       ``wr_valid`` 0.239 ns past its budget and 308.2 fF on ``u_pair3``'s
+       ``scan_out[6]`` against the 300 fF limit.
+     - minor
+     - Each level's final DEF is extracted with its fill in as wires of
+       VSS, which couple more than floating fill, and the run fails when no
+       net's capacitance rose. Port-register skew with the partition clock
+       pins, the partition budgets at the four placements and flat timing
+       are rerun on the bound's parasitics, and the sign-off timing runs on
+       the bound's DEF with the partition's views written from it.
+     - ``make own-checks-fill-bound``, the sign-off timing run of both
+       levels at the bound (``--only timing``), ``make fill-bound-negative``.
+       Fill bound figures in the release 1.0.1 run record
+   * - P10
+     - A commit cannot name its own hash, so "the release is this commit"
+       cannot be written in it, and release 1.0 was named by a tag that
+       the delivered repository does not hold.
+     - minor
+     - The README and each release record name the commit whose layouts
+       were built and signed off, and define the release as the
+       documents-only commit on it. Release 1.0's entry is corrected the
+       same way.
+     - the README and the release records of 1.0 and 1.0.1, release 1.0.1
+       run record

@@ -91,23 +91,38 @@ $(eval $(call pair_view,$(PAIR_SHIFT_FAST_LIB),fast,shift,$(PAIR_SHIFT_SDC),view
 
 # GDS
 # The layout viewer streams the final DEF and puts in the cells' and the
-# parity banks' own layouts; pins land on the kit's pin datatype.
+# parity banks' own layouts; pins land on the kit's pin datatype. The fill
+# step adds the partition's fill to its top cell and writes the fill alone
+# beside it. Metal fill keeps PAIR_FILL_EDGE inside the outline, where the
+# top's abstract (flow/tdec/pair_lef.tcl) obstructs it, so the two agree.
 KIT_FLOW  := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PAIR_LEFS := $(KIT_FLOW)/lef/sg13g2_tech.lef $(KIT_FLOW)/lef/sg13g2_stdcell.lef $(KIT_FLOW)/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
 PAIR_CELL_GDS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x16_c2_bm_bist.gds
+PAIR_FILL_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+PAIR_FILL_EDGE   := 10
+PAIR_FILL_ARGS   := -rd top=siso_pair -rd layers="$(PAIR_FILL_LAYERS)" -rd edge=$(PAIR_FILL_EDGE) -rd bounded=TopMetal1
 
-gds-siso_pair: $(PAIR_DIR)/siso_pair.gds ## Partition GDS
+gds-siso_pair: $(PAIR_DIR)/siso_pair.gds ## Partition GDS with its fill, and the fill alone
 
-# The merge stamps the GDS with its date, so it is redone only when the
-# content of its inputs changed: a partition GDS written again after the top
-# merged it would no longer match the top's copy.
-$(PAIR_DIR)/siso_pair.gds: $(PAIR_DIR)/final.def flow/common/merge_gds.py
+# The merge stamps the GDS with its date, so it and the fill are redone only
+# when the content of their inputs changed: a partition GDS written again
+# after the top merged it would no longer match the top's copy.
+$(PAIR_DIR)/merged.gds: $(PAIR_DIR)/final.def flow/common/merge_gds.py
 	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,merge,siso_pair))" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
 	klayout -zz -r flow/common/merge_gds.py -rd def_file=$< -rd out=$@ -rd top=siso_pair \
 	  -rd lefs="$(PAIR_LEFS)" -rd gds="$(PAIR_CELL_GDS)" -rd map=$(KIT_FLOW)/sg13g2.map > $(PAIR_DIR)/gds.log 2>&1 || { tail -20 $(PAIR_DIR)/gds.log; exit 1; }; \
 	$(call stage_signature,merge,siso_pair) > $@.sig
 	@tail -1 $(PAIR_DIR)/gds.log
+
+$(PAIR_DIR)/siso_pair.gds: $(PAIR_DIR)/merged.gds $(PAIR_DIR)/final.def flow/common/fill.py
+	@if [ -f $@ ] && [ -f $(PAIR_DIR)/fill.gds ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,fill,$(PAIR_FILL_ARGS)))" ]; then touch $@ $(PAIR_DIR)/fill.gds; echo "$@: inputs unchanged"; exit 0; fi; \
+	klayout -zz -r flow/common/fill.py -rd gds=$< -rd def_file=$(PAIR_DIR)/final.def $(PAIR_FILL_ARGS) \
+	  -rd out=$@ -rd fill_out=$(PAIR_DIR)/fill.gds > $(PAIR_DIR)/fill.log 2>&1 || { tail -20 $(PAIR_DIR)/fill.log; rm -f $@; exit 1; }; \
+	$(call stage_signature,fill,$(PAIR_FILL_ARGS)) > $@.sig
+	@grep -E '^fill' $(PAIR_DIR)/fill.log
+
+$(PAIR_DIR)/fill.gds: $(PAIR_DIR)/siso_pair.gds
 
 $(TOP_DIR)/floorplan.def: $(TOP_NETLIST) $(PAIR_VIEWS) flow/tdec/floorplan.tcl flow/tdec/pdn.tcl $(FLOW_COMMON)
 	$(call run_stage,NETLIST=$(TOP_NETLIST) RESULTS=$(TOP_DIR) PAIR_LEF=$(word 1,$(PAIR_VIEWS)) PAIR_LIB=$(word 2,$(PAIR_VIEWS)),flow/tdec/floorplan.tcl)

@@ -34,7 +34,7 @@ route-tdec: $(TOP_DIR)/route.def ## Top global and detailed route
 
 finish-tdec: $(TOP_DIR)/final.def ## Top fill and final DEF
 
-gds-tdec: $(TOP_DIR)/final.gds ## Top GDS with the partition, banks and kit cells merged in
+gds-tdec: $(TOP_DIR)/final.gds ## Top GDS with the filled partition, banks and kit cells merged in, and its own fill
 
 picture-tdec: runs/tdec_route.png ## Small picture of the routed top
 
@@ -67,24 +67,36 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/route.def $(TOP_PAIR_VIEWS) flow/tdec/finish.tc
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/finish.tcl)
 	@grep -E '^(final|stage checks)' $(basename $@).log
 
-# GDS MERGE
+# GDS MERGE AND FILL
 # By the open layout viewer: the DEF read with absolute LEF paths, then the
-# layouts of the kit's cells, the banks and the partition.
+# layouts of the kit's cells, the banks and the filled partition. The fill
+# step adds the top's fill around the partitions, over them on TopMetal2
+# only and never in the keep-out, and writes the fill alone beside it.
 KIT_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LLR_MACRO    := RM_IHPSG13_2P_1024x32_c2_bm_bist
 PAIR_GDS     ?= $(PAIR_DIR)/siso_pair.gds
 TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LLR_MACRO).lef $(abspath $(TOP_PAIR_LEF))
 TOP_LAYOUTS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LLR_MACRO).gds $(abspath $(PAIR_GDS))
+TOP_FILL_ARGS := -rd top=tdec -rd layers="Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 
 # The partition's GDS is taken as it stands, never rebuilt from here.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/tdec/gds.py $(TOP_PAIR_LEF)
+$(TOP_DIR)/merged.gds: $(TOP_DIR)/final.def flow/tdec/gds.py $(TOP_PAIR_LEF)
 	@test -f $(PAIR_GDS) || { echo "no partition GDS at $(PAIR_GDS)"; exit 1; }
 	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$({ $(call stage_signature,merge,tdec); sha256sum < $(PAIR_GDS); } | sha256sum)" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
 	klayout -zz -r flow/tdec/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def_file=$(abspath $<) \
 	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd top=tdec -rd out=$(abspath $@) > $(TOP_DIR)/gds.log 2>&1 || { tail $(TOP_DIR)/gds.log; rm -f $@; exit 1; }; \
 	{ $(call stage_signature,merge,tdec); sha256sum < $(PAIR_GDS); } | sha256sum > $@.sig
 	@grep -E '^gds' $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/merged.gds $(TOP_DIR)/final.def flow/common/fill.py
+	@if [ -f $@ ] && [ -f $(TOP_DIR)/fill.gds ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,fill,$(TOP_FILL_ARGS)))" ]; then touch $@ $(TOP_DIR)/fill.gds; echo "$@: inputs unchanged"; exit 0; fi; \
+	klayout -zz -r flow/common/fill.py -rd gds=$< -rd def_file=$(TOP_DIR)/final.def $(TOP_FILL_ARGS) \
+	  -rd out=$@ -rd fill_out=$(TOP_DIR)/fill.gds > $(TOP_DIR)/fill.log 2>&1 || { tail -20 $(TOP_DIR)/fill.log; rm -f $@; exit 1; }; \
+	$(call stage_signature,fill,$(TOP_FILL_ARGS)) > $@.sig
+	@grep -E '^fill' $(TOP_DIR)/fill.log
+
+$(TOP_DIR)/fill.gds: $(TOP_DIR)/final.gds
 
 runs/tdec_route.png: $(TOP_DIR)/final.def flow/common/top_picture.tcl
 	DEF=$< PICTURE=$(TOP_DIR)/route.png RESOLUTION=8 PAIR_LEF=$(TOP_PAIR_LEF) $(LAYOUT_VIEWER) flow/common/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail $(TOP_DIR)/picture_route.log; exit 1; }

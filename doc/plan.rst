@@ -882,16 +882,15 @@ Size
    * - ``siso_pair``
      - 18,000
      - 36,000
-     - about 28,000 at W = 16: 28,047 synthesized (7,170 flops), 34,612
+     - about 28,000 at W = 16: 28,045 synthesized (7,170 flops), 34,612
        placed and routed
    * - ``tdec`` own logic
      - 12,000, plus hold cells if needed
      - 24,000
-     - about 13,000: 13,184 synthesized (4,363 flops), 19,687 placed and
-       routed
+     - about 13,000: 13,172 synthesized, 19,687 placed and routed
 
-The routed counts come from the closure run's layouts (commit 8e64ae6) and
-include the clock trees, the scan enable tree, repair and hold cells, but no
+The synthesized and routed counts come from the closure run (commit
+8e64ae6) and include the clock trees, the scan enable tree, repair and hold cells, but no
 filler.
 
 W was set after the first synthesis, within 16 to 24, to bring the partition

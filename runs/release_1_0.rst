@@ -15,10 +15,12 @@ top). Nothing was pending. A
 release of over 10,000 cells leaves out the kit's extra DRC rules, and both
 runs printed so.
 
-The release commit is the one that adds this record and names release 1.0
-in the README, tagged ``v1.0``. Since 8e64ae6 only documents, pictures and
-the recorded figures have changed, so a clean checkout of the release
-commit builds the same layouts.
+The layouts signed off are those built from 8e64ae6. The release is the
+documents-only commit on top of it that adds this record and names release
+1.0 in the README (73894e9); a commit cannot name its own hash. Since
+8e64ae6 only documents, pictures and the recorded figures have changed, so
+a clean checkout of the release commit builds the same layouts. The
+repository carries no tags.
 
 Open after the release:
 

@@ -78,8 +78,16 @@ The top's ``record`` check failed on figures that moved with the spares
 (``excepted_endpoints`` 10,258 against 10,126 recorded); the figures are
 recorded again by the next ``make signoff``. The top was then routed again
 with the partition's metal fill obstructed in its abstract, which took the
-top's hold cells from 521 to 763; that layout has not had a whole sign-off
-run yet.
+top's hold cells from 521 to 763. The partition with its fill (2c50b1f) and
+that top then gave::
+
+    SIGNOFF PASS siso_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL tdec (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+            fail cell_area_um2: 4.2531e+05, recorded as 4.142e+05 (within 8.28e+03)
+            fail excepted_endpoints: 10258, recorded as 10126 (within 0.02)
+
+The top's setup slack is +1.140 ns, hold +0.032 ns, power 243.5 mW; every
+check but the figure record passes, ``levels`` included.
 
 Fill and density
 ----------------
@@ -119,9 +127,22 @@ Meeting the rule needs the rows cleared of filler cells where no logic
 stands, so that Activ fill can go there. That is a change of the finish
 stages that has not been made.
 
-The tape-out run of ``signoff/tdec_tapeout.toml`` (kit's extra rules and
-density) has not finished on this build; its keep-out windows and deck
-lines are still to be recorded.
+The tape-out run of ``signoff/tdec_tapeout.toml`` (``--only drc``, four
+threads, 46 minutes) on this filled top ran the main deck, the extra rules
+in five parts and the density deck; its log shows them::
+
+    IHP-SG13G2 Klayout DRC maximum runset output at: .../drc/extra0.lyrdb
+    IHP-SG13G2 Klayout DRC Density runset output at: .../drc/density.lyrdb
+    OPEN  drc          3 of 10 items passed, 2755 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/AFil.g2: 8 of '... Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.'
+            fail rule/M1Fil.h: 6 of ..., M2Fil.h: 6, M3Fil.h: 6, M4Fil.h: 6, M5Fil.h: 4
+    SIGNOFF PARTIAL tdec_tapeout (not signed off): 0 passed; open: drc
+
+The main and extra rules found nothing. Every local window that fails
+overlaps the monitor keep-out (0 to 1,171.8 um in x and y), which must stay
+empty; their coverage stands in the pending list. The global Activ rule
+fails as above.
 
 Fill and timing
 ---------------
@@ -202,7 +223,6 @@ Not run or not met
 
 * ``make signoff`` from a clean checkout, ``make release`` and ``make
   handoff`` of release 1.0.1;
-* the tape-out DRC run with the extra rules and density;
 * the global Activ density (31.84% against 35%);
 * the sign-off command's timing and electrical checks at the fill bound on
   the development build.

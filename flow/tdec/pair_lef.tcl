@@ -6,8 +6,8 @@
 # Run as: tclsh pair_lef.tcl IN.lef OUT.lef
 lassign $argv source_path target_path
 set margin 0.05
-# The partition's metal fill stays this far inside its outline (the edge of
-# its GDS rule), which leaves the band along the edge to the top's wiring.
+# The partition's metal fill stays this far inside its outline (PAIR_FILL_EDGE
+# of its GDS rule), which leaves the band along the edge to the top's wiring.
 set fill_edge 10.0
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 

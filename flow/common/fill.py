@@ -12,8 +12,8 @@ import pya
 # from its neighbours and clear from every drawn shape of the layer (for
 # the device layers, from every cell). Values from the kit's fill rules:
 #   Activ    AFil.a 5.0 max, AFil.a1 1.0 min width, AFil.c 1.1 to Cont and
-#            GatPoly (above AFil.c1, d, e); a 1.2 slot holds open areas to
-#            63%, under AFil.g3 (65% in 800 um)
+#            GatPoly (above AFil.c1, d, e); a 1.4 slot holds open areas to
+#            59%, under AFil.g3 (65% in 800 um)
 #   GatPoly  GFil.a 5.0 max, GFil.b 0.7 min width, GFil.c 0.8 space,
 #            GFil.d and e 1.1
 #   Metal    MFil.a2 5.0 max, MFil.a1 1.0 min width, MFil.c 0.42; a 1.0 slot
@@ -23,7 +23,7 @@ import pya
 # The platform's 1.0 from drawn metal left the partition's Metal2 near 22%,
 # far under Mn.j (35%), so metal keeps 0.6, over the 0.42 of MFil.c.
 RULES = {
-    "Activ":     dict(number=1,   device=True,  width=1.0, cell=4.6,  slot=1.2, clear=1.1),
+    "Activ":     dict(number=1,   device=True,  width=1.0, cell=4.6,  slot=1.4, clear=1.1),
     "GatPoly":   dict(number=5,   device=True,  width=0.7, cell=4.6,  slot=1.0, clear=1.1),
     "Metal1":    dict(number=8,   device=False, width=1.0, cell=5.0,  slot=1.0, clear=0.6),
     "Metal2":    dict(number=10,  device=False, width=1.0, cell=5.0,  slot=1.0, clear=0.6),

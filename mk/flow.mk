@@ -7,7 +7,7 @@ TOP_SDC      ?= constraints/tdec.func.sdc
 TOP_DIR      ?= $(BUILD)/tdec
 FLOW_COMMON  := $(wildcard flow/common/*.tcl)
 PAIR_SETTINGS := flow/siso_pair/settings.tcl
-PAIR_COMMON  := $(addprefix flow/common/,settings.tcl views.tcl checks.tcl supply.tcl scan_swap.tcl scan_stitch.tcl spares.tcl)
+PAIR_COMMON  := $(addprefix flow/common/,settings.tcl views.tcl checks.tcl supply.tcl scan_swap.tcl scan_stitch.tcl spares.tcl rows.tcl)
 PAIR_VIEWS   := $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
 PAIR_FAST_LIB := $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 

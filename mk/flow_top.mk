@@ -8,7 +8,7 @@ PAIR_FAST_LIB ?= $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 TOP_PAIR_LEF  := $(TOP_DIR)/siso_pair.lef
 TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
 TOP_PAIR_VIEWS = $(TOP_PAIR_LEF) $(word 2,$(PAIR_VIEWS)) $(PAIR_FAST_LIB) $(PAIR_DIR)/clock.txt
-TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl flow/common/spares.tcl
+TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl flow/common/spares.tcl flow/common/rows.tcl
 
 # As run_stage, on the pinned cores: a stage is run again only when the
 # content of its inputs or its command line changed.

@@ -12,8 +12,8 @@ import pya
 # from its neighbours and clear from every drawn shape of the layer (for
 # the device layers, from every cell). Values from the kit's fill rules:
 #   Activ    AFil.a 5.0 max, AFil.a1 1.0 min width, AFil.c 1.1 to Cont and
-#            GatPoly (above AFil.c1, d, e); a 1.4 slot holds open areas to
-#            59%, under AFil.g3 (65% in 800 um)
+#            GatPoly (above AFil.c1, d, e); 4.9 pieces and a 1.2 slot
+#            hold open areas to 65%, the AFil.g3 maximum in 800 um
 #   GatPoly  GFil.a 5.0 max, GFil.b 0.7 min width, GFil.c 0.8 space,
 #            GFil.d and e 1.1
 #   Metal    MFil.a2 5.0 max, MFil.a1 1.0 min width, MFil.c 0.42; a 1.0 slot
@@ -23,7 +23,7 @@ import pya
 # The platform's 1.0 from drawn metal left the partition's Metal2 near 22%,
 # far under Mn.j (35%), so metal keeps 0.6, over the 0.42 of MFil.c.
 RULES = {
-    "Activ":     dict(number=1,   device=True,  width=1.0, cell=4.6,  slot=1.4, clear=1.1),
+    "Activ":     dict(number=1,   device=True,  width=1.0, cell=4.9,  slot=1.2, clear=1.1),
     "GatPoly":   dict(number=5,   device=True,  width=0.7, cell=4.6,  slot=1.0, clear=1.1),
     "Metal1":    dict(number=8,   device=False, width=1.0, cell=5.0,  slot=1.0, clear=0.6),
     "Metal2":    dict(number=10,  device=False, width=1.0, cell=5.0,  slot=1.0, clear=0.6),
@@ -183,6 +183,37 @@ def rectangles(region, rule):
     return result
 
 
+# GATE STRIPES
+# The Activ fill leaves too little room for poly fill to reach the global
+# GatPoly density, so poly fill also crosses each rectangle of Activ fill,
+# as the kit's own fill pattern does: stripes 1.0 um wide and 0.8 apart
+# (GFil.c), 0.3 inside the rectangle's lower and upper edges, with end caps
+# of 0.2 (GFil.j asks 0.18), so that the slot between Activ rectangles
+# must be 1.2 or more. A stripe whose
+# ends come within the device clearance of a cell or drawn shape, or within
+# 0.8 of other poly fill, is left out.
+STRIPE = dict(width=1.0, space=0.8, inside=0.3, cap=0.2)
+
+
+def gate_stripes(activ_fill, obstacles, poly_fill):
+    width, space, inside, cap = (units(STRIPE[key]) for key in ("width", "space", "inside", "cap"))
+    candidates = pya.Region()
+    for polygon in activ_fill.each():
+        if not polygon.is_box():
+            continue
+        box = polygon.bbox()
+        count = (box.height() - 2 * inside + space) // (width + space)
+        if count < 1:
+            continue
+        total = count * width + (count - 1) * space
+        bottom = box.bottom + (box.height() - total) // 2 // units(0.005) * units(0.005)
+        for stripe in range(count):
+            y = bottom + stripe * (width + space)
+            candidates.insert(pya.Box(box.left - cap, y, box.right + cap, y + width))
+    blocked = obstacles.sized(units(RULES["GatPoly"]["clear"])) + poly_fill.sized(space)
+    return candidates.not_interacting(blocked)
+
+
 # FILL BY LAYER
 fill_shapes = {}
 device_fill = pya.Region()
@@ -194,9 +225,11 @@ for name in fill_layers:
         obstacles = cells.dup()
         for number in DEVICE_LAYERS + (TRANS,):
             for index in indexes(number):
-                obstacles.insert(top_cell.shapes(index))
-        # Poly fill keeps the device clearance from the Activ fill, so that
-        # the two never cross.
+                if layout.get_info(index).datatype != FILL_DATATYPE:
+                    obstacles.insert(top_cell.shapes(index))
+        clear_of_cells = obstacles.dup()
+        # Poly fill in the open keeps the device clearance from the Activ
+        # fill. It crosses the Activ fill only as gate stripes, below.
         obstacles += device_fill
         area = pya.Region(outline)
     else:
@@ -225,6 +258,10 @@ for name in fill_layers:
     markers = (pieces.width_check(units(rule["width"])).polygons(1) +
                pieces.space_check(units(rule["slot"])).polygons(1))
     placed = pieces.not_interacting(markers) + rectangles(pieces.interacting(markers), rule)
+    if name == "GatPoly":
+        stripes = gate_stripes(fill_shapes.get("Activ", pya.Region()), clear_of_cells + keepout, placed)
+        print("fill GatPoly: %d stripes across the Activ fill, %.0f um2" % (stripes.count(), stripes.area() * dbu * dbu))
+        placed += stripes
     top_cell.shapes(layout.layer(rule["number"], FILL_DATATYPE)).insert(placed)
     if rule["device"]:
         device_fill += placed
@@ -241,8 +278,9 @@ for name, placed in fill_shapes.items():
     rule = RULES[name]
     if not placed.width_check(units(rule["width"])).is_empty():
         raise RuntimeError("%s fill under %.2f um wide" % (name, rule["width"]))
-    if not placed.space_check(units(rule["slot"])).is_empty():
-        raise RuntimeError("%s fill under %.2f um apart" % (name, rule["slot"]))
+    space = STRIPE["space"] if name == "GatPoly" else rule["slot"]
+    if not placed.space_check(units(space)).is_empty():
+        raise RuntimeError("%s fill under %.2f um apart" % (name, space))
     if not (placed & keepout).is_empty():
         raise RuntimeError("%s fill in the keep-out" % name)
     if RULES[name]["device"] and not (placed & cells).is_empty():

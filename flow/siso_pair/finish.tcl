@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $pair_threads
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/../common/rows.tcl
 
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
@@ -17,6 +18,8 @@ set_extraction_rules_file $rc_rules
 # FILL
 # Fill cells alone: the kit's decap cells break Metal1 spacing (M1.b).
 filler_placement $fill_cells
+lassign [open_rows 10.0 1.92] opened opened_area
+puts [format "open rows: %d filler cells taken out, %.3f mm2" $opened [expr {$opened_area / 1e6}]]
 source [file dirname [info script]]/../common/supply.tcl
 check_placement -verbose
 

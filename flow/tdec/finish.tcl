@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common/top_views.tcl
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/../common/rows.tcl
 
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
@@ -20,6 +21,12 @@ timing_setup
 # Filler cells only: the kit's decap cells break a Metal1 spacing rule
 # beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# OPEN ROWS
+# Runs of 10 um or more, four sites kept at each end
+lassign [open_rows 10.0 1.92] opened opened_area
+puts [format "open rows: %d filler cells taken out, %.3f mm2" $opened [expr {$opened_area / 1e6}]]
+
 source [file dirname [info script]]/../common/supply.tcl
 check_placement
 

@@ -78,7 +78,13 @@ LLR_MACRO    := RM_IHPSG13_2P_1024x32_c2_bm_bist
 PAIR_GDS     ?= $(PAIR_DIR)/siso_pair.gds
 TOP_LEFS     := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LLR_MACRO).lef $(abspath $(TOP_PAIR_LEF))
 TOP_LAYOUTS  := $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(LLR_MACRO).gds $(abspath $(PAIR_GDS))
-TOP_FILL_ARGS := -rd top=tdec -rd layers="Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
+# Metal fill keeps out of the 30.24 um margin between the core and the east
+# edge, where the wires from u_pair3's east pins run north for up to 2 mm:
+# at the fill bound, fill there took its scan_out[7] net past the 300 fF of
+# the partition's output buffer. The other margins keep their fill, which
+# the windows beside the keep-out need.
+TOP_FILL_EDGE := 0 0 30.24 0
+TOP_FILL_ARGS := -rd top=tdec -rd layers="Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" -rd edge="$(TOP_FILL_EDGE)"
 
 # The partition's GDS is taken as it stands, never rebuilt from here.
 $(TOP_DIR)/merged.gds: $(TOP_DIR)/final.def flow/tdec/gds.py $(TOP_PAIR_LEF)

@@ -4,7 +4,8 @@ import pya
 
 # Run as: klayout -zz -r fill.py -rd gds=IN -rd def_file=DEF -rd top=NAME
 #         -rd layers="Activ GatPoly Metal1 ..." -rd out=GDS -rd fill_out=GDS
-#         [-rd edge=UM] [-rd bounded="TopMetal1"]
+#         [-rd edge="UM" or "WEST SOUTH EAST NORTH"] [-rd bounded="TopMetal1"]
+#         [-rd device_from=GDS]
 
 # FILL RULES
 # The free area of each layer is cut into pieces by a grid of slots: a
@@ -51,7 +52,11 @@ top_cell = layout.cell(top)
 if top_cell is None:
     raise RuntimeError("no top cell " + top)
 dbu = layout.dbu
-edge = float(globals().get("edge", 0.0))
+# Metal fill keeps this far inside the outline, on every side or on each
+edge = [float(value) for value in str(globals().get("edge", "0")).split()]
+edge = edge * 4 if len(edge) == 1 else edge
+if len(edge) != 4:
+    raise RuntimeError("edge takes one value or four")
 bounded = globals().get("bounded", "").split()
 fill_layers = layers.split()
 for name in fill_layers + bounded:
@@ -97,10 +102,20 @@ if all(name in blocked for name in ROUTING):
 del definition
 
 # INSTANCES
+# Device fill keeps clear of every instance, vias included; a cell proper,
+# for the check below, is one that draws a device layer.
 cells = pya.Region()
+device_cells = pya.Region()
+draws_devices = {}
 macros = []
 for instance in top_cell.each_inst():
     cells.insert(instance.bbox())
+    index = instance.cell.cell_index()
+    if index not in draws_devices:
+        draws_devices[index] = any(not instance.cell.bbox(layer).empty() for layer in layout.layer_indexes()
+                                   if layout.get_info(layer).layer in DEVICE_LAYERS)
+    if draws_devices[index]:
+        device_cells.insert(instance.bbox())
     box = instance.cell.bbox()
     if box.width() * dbu * box.height() * dbu >= MACRO_AREA:
         macros.append(instance)
@@ -217,10 +232,34 @@ def gate_stripes(activ_fill, obstacles, poly_fill):
 # FILL BY LAYER
 fill_shapes = {}
 device_fill = pya.Region()
+# A metal-only change keeps the device fill of the layout it changes:
+# with device_from, the Activ and GatPoly fill are that file's, as they
+# stand, and only the metal fill is made again.
+kept_device_fill = {}
+if globals().get("device_from"):
+    kept = pya.Layout()
+    kept.read(device_from)
+    for name in fill_layers:
+        if RULES[name]["device"]:
+            region = pya.Region()
+            for index in kept.layer_indexes():
+                info = kept.get_info(index)
+                if info.layer == RULES[name]["number"] and info.datatype == FILL_DATATYPE:
+                    region.insert(kept.top_cell().begin_shapes_rec(index))
+            kept_device_fill[name] = region
+
 for name in fill_layers:
     layer_started = time.time()
     rule = RULES[name]
     clear = units(rule["clear"])
+    if name in kept_device_fill:
+        placed = kept_device_fill[name]
+        top_cell.shapes(layout.layer(rule["number"], FILL_DATATYPE)).insert(placed)
+        device_fill += placed
+        fill_shapes[name] = placed
+        print("fill %s: %d shapes, %.0f um2, %.2f%% of the outline, kept from %s" % (
+            name, placed.count(), placed.area() * dbu * dbu, 100.0 * placed.area() / outline.area(), device_from))
+        continue
     if rule["device"]:
         obstacles = cells.dup()
         for number in DEVICE_LAYERS + (TRANS,):
@@ -247,7 +286,8 @@ for name in fill_layers:
         for instance in macros:
             if draws(instance.cell, rule["number"]):
                 obstacles.insert(instance.bbox())
-        area = pya.Region(outline.enlarged(-units(edge), -units(edge)))
+        west, south, east, north = (units(value) for value in edge)
+        area = pya.Region(pya.Box(outline.left + west, outline.bottom + south, outline.right - east, outline.top - north))
         if name in bounded:
             area &= pya.Region(own)
     obstacles += keepout
@@ -283,7 +323,7 @@ for name, placed in fill_shapes.items():
         raise RuntimeError("%s fill under %.2f um apart" % (name, space))
     if not (placed & keepout).is_empty():
         raise RuntimeError("%s fill in the keep-out" % name)
-    if RULES[name]["device"] and not (placed & cells).is_empty():
+    if RULES[name]["device"] and not (placed & device_cells).is_empty():
         raise RuntimeError("%s fill over a cell" % name)
     for polygon in placed.each():
         if any(point.x % grid or point.y % grid for point in polygon.each_point_hull()):

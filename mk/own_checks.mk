@@ -169,12 +169,13 @@ scan-shift-negative: own-views ## Must fail: one partition chain cut
 # against what the partition wrote, compared by content.
 OWN_ONE_ARGS = --top-def $(OWN_TOP_DEF) --top-gds $(TOP_DIR)/final.gds --top-lef $(TOP_PAIR_LEF) --top-netlist $(OWN_TOP_V) \
                --pair-gds $(PAIR_DIR)/siso_pair.gds --pair-lef $(OWN_PAIR_LEF) --pair-netlist $(OWN_PAIR_V) \
-               --pair-written $(PAIR_DIR)/$(OWN_STAGE).v --pair-libs $(wildcard $(PAIR_DIR)/siso_pair_*.lib) --signoff signoff/tdec.toml
+               --pair-written $(PAIR_DIR)/$(OWN_STAGE).v --pair-libs $(wildcard $(PAIR_DIR)/siso_pair_*.lib) --signoff signoff/tdec.toml \
+               --fill-edge $(PAIR_FILL_EDGE) --fill-layers $(filter Metal% TopMetal%,$(PAIR_FILL_LAYERS))
 
 one-partition: own-views ## One partition cell, abstract, Liberty views and netlist at all four placements
 	$(call own_verdict,$(OWN_DIR)/one_partition.log,taskset -c $(OWN_CPUS) $(PYTHON) scripts/one_partition.py $(OWN_ONE_ARGS))
 
-one-partition-negative: own-views ## Must fail: the third placement a modified copy, one abstract pin moved
+one-partition-negative: own-views ## Must fail: the third placement a modified copy, one abstract pin moved, an obstruction added in the edge band
 	$(call own_verdict,$(OWN_DIR)/one_partition_negative.log,taskset -c $(OWN_CPUS) $(PYTHON) scripts/one_partition.py $(OWN_ONE_ARGS) --faults tests/cases/partition_copy.py)
 
 # PARTITION BUDGETS

@@ -21,6 +21,9 @@ parser.add_argument("--pair-written", required=True, help="the netlist the parti
 parser.add_argument("--pair-libs", required=True, nargs="+", help="Liberty views the partition wrote")
 parser.add_argument("--signoff", required=True, help="the top's sign-off configuration")
 parser.add_argument("--faults", default="", help="Python file that spoils the inputs once read")
+parser.add_argument("--fill-edge", type=float, default=None,
+                    help="the partition's metal fill stands this far inside its outline")
+parser.add_argument("--fill-layers", nargs="*", default=[], help="the layers of the partition's metal fill")
 args = parser.parse_args()
 name = args.partition
 failed = False
@@ -188,7 +191,13 @@ item(top_header == pair_header and order_same and not changed and len(top_pins) 
          "same geometry and properties" if not changed and top_header == pair_header else
          "differ in %s" % (" ".join(changed[:5]) or "size, class or origin")))
 
-# The top's copy may only drop obstructions inside pins of the same layer.
+# The top's copy may only drop obstructions inside pins of the same layer,
+# and add obstructions over the partition's metal fill, which its own
+# abstract leaves out: on a fill layer, inside the outline less the fill's
+# edge band.
+size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", pair_header, re.M)
+width, height = (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0)
+fill_box = None if args.fill_edge is None else (args.fill_edge, args.fill_edge, width - args.fill_edge, height - args.fill_edge)
 shapes = {}
 for pin, body in pair_pins:
     for layer, *box in pin_rectangles(body):
@@ -196,17 +205,23 @@ for pin, body in pair_pins:
 margin = 0.05
 remaining = list(pair_obstructions)
 extra = []
+fill_added = []
 for rectangle in top_obstructions:
+    layer, x0, y0, x1, y1 = rectangle
     if rectangle in remaining:
         remaining.remove(rectangle)
+    elif fill_box and layer in args.fill_layers and x0 >= fill_box[0] - margin and y0 >= fill_box[1] - margin \
+            and x1 <= fill_box[2] + margin and y1 <= fill_box[3] + margin:
+        fill_added.append(rectangle)
     else:
         extra.append(rectangle)
 outside = [(layer, x0, y0, x1, y1) for layer, x0, y0, x1, y1 in remaining
            if not any(x0 >= px0 - margin and y0 >= py0 - margin and x1 <= px1 + margin and y1 <= py1 + margin
                       for px0, py0, px1, py1 in shapes.get(layer, []))]
 item(not extra and not outside,
-     "lef obstructions: %d of %d kept, %d dropped all inside pins%s" % (
-         len(top_obstructions) - len(extra), len(pair_obstructions), len(remaining) - len(outside),
+     "lef obstructions: %d of %d kept, %d dropped all inside pins, %d over the fill added%s" % (
+         len(top_obstructions) - len(extra) - len(fill_added), len(pair_obstructions), len(remaining) - len(outside),
+         len(fill_added),
          "" if not extra and not outside else ", %d added, %d dropped outside pins (%s)" % (
              len(extra), len(outside), (extra + outside)[:2])))
 lef_signals = {pin: re.search(r"DIRECTION (\w+)", body).group(1).lower() for pin, body in pair_pins
@@ -215,17 +230,23 @@ lef_signals = {pin: re.search(r"DIRECTION (\w+)", body).group(1).lower() for pin
 
 # LIBERTY VIEWS
 # Macro entries of the configuration and of every file it includes
+# and the [vars] that their paths name
 def macro_entries(path):
     configuration = tomllib.loads(Path(path).read_text())
     entries = configuration.get("macro", [])
+    variables = dict(configuration.get("vars", {}))
     included = configuration.get("include", [])
     for included_path in [included] if isinstance(included, str) else included:
-        entries = entries + macro_entries(included_path)
-    return entries
+        more_entries, more_variables = macro_entries(included_path)
+        entries = entries + more_entries
+        variables.update(more_variables)
+    return entries, variables
 
 
-macro = [entry for entry in macro_entries(args.signoff) if entry.get("name") == name]
-read_libs = list(macro[0].get("lib", {}).values()) if len(macro) == 1 else []
+entries, variables = macro_entries(args.signoff)
+macro = [entry for entry in entries if entry.get("name") == name]
+read_libs = [re.sub(r"\$(\w+)", lambda match: variables.get(match.group(1), match.group(0)), path)
+             for path in (macro[0].get("lib", {}).values() if len(macro) == 1 else [])]
 written = {digest(Path(path).read_bytes()): path for path in args.pair_libs}
 unmatched = []
 for path in read_libs:

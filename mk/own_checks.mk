@@ -178,6 +178,19 @@ one-partition: own-views ## One partition cell, abstract, Liberty views and netl
 one-partition-negative: own-views ## Must fail: the third placement a modified copy, one abstract pin moved, an obstruction added in the edge band
 	$(call own_verdict,$(OWN_DIR)/one_partition_negative.log,taskset -c $(OWN_CPUS) $(PYTHON) scripts/one_partition.py $(OWN_ONE_ARGS) --faults tests/cases/partition_copy.py)
 
+# PIN GRID
+# The kit's SRAMs draw some Metal1 pin shapes off the 5 nm grid inside their
+# own cells. Every Metal1 pin shape of both levels outside those cells must
+# lie on the grid.
+.PHONY: pin-grid pin-grid-negative
+
+pin-grid: ## Every Metal1 pin shape of both levels outside the kit's SRAMs on the 5 nm grid
+	$(call own_verdict,$(OWN_DIR)/pin_grid_siso_pair.log,taskset -c $(OWN_CPUS) klayout -zz -r scripts/pin_grid.py -rd gds=$(PAIR_DIR)/siso_pair.gds -rd top=siso_pair)
+	$(call own_verdict,$(OWN_DIR)/pin_grid_tdec.log,taskset -c $(OWN_CPUS) klayout -zz -r scripts/pin_grid.py -rd gds=$(TOP_DIR)/final.gds -rd top=tdec)
+
+pin-grid-negative: ## Must fail: a Metal1 pin shape of the top 1 nm off the grid
+	$(call own_verdict,$(OWN_DIR)/pin_grid_negative.log,taskset -c $(OWN_CPUS) klayout -zz -r scripts/pin_grid.py -rd gds=$(TOP_DIR)/final.gds -rd top=tdec -rd faults=tests/cases/pin_off_grid.py)
+
 # PARTITION BUDGETS
 # The flat view of flat-timing against the partition's own port budgets at
 # every placement. The top's parasitics are taken from its flow only when

@@ -287,10 +287,10 @@ Review of release 1.0.1
 The plan of release 1.0.1 (spares, fill and density, the kit's whole DRC
 deck, shift-mode views and standalone hand-off SDCs) was reviewed by reading,
 against the requirements and the released design, before the work started.
-The rows below name the test or run that covers each fix. Where that is the
-release 1.0.1 run record, the run is still to come, and no result is claimed
-here. Rows P5 and P9 concern the metal-only change that follows release
-1.0.1 and are recorded with it.
+The rows below name the test or run that covers each fix, with its result
+on the release 1.0.1 build at 9bbfa66 (runs/release_1_0_1.rst). Rows P5 and
+P9 concern the metal-only change that follows release 1.0.1 and are
+recorded with it.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,8 @@ here. Rows P5 and P9 concern the metal-only change that follows release
        ``spares:regions``, ``spares:units`` and ``spares:wiring``, and
        ``make test-check-floorplan``, whose faulted partition loses the
        spares between its parity banks and must fail ``spares:regions``.
-       Release 1.0.1 run record
+       On the release build the chains held all 7,229 scan flops of the
+       partition and all 33,312 of the top, spare flops included
    * - P2
      - The partition draws no TopMetal2, so its own density run fails the
        kit's global TopMetal2 rule (TM2.c, 0% against 25%) whatever it
@@ -331,7 +332,8 @@ here. Rows P5 and P9 concern the metal-only change that follows release
        configuration keeps density off with that reason, and density is
        judged on the top's merged GDS, which holds the partitions.
      - tape-out DRC run of ``signoff/tdec_tapeout.toml`` with density on the
-       filled top, release 1.0.1 run record
+       filled top: TopMetal2 at 43.52% and every other global rule met on
+       the release build
    * - P3
      - Windows of 800 um that overlap the empty keep-out fail AFil.g2 and
        M1Fil.h to M5Fil.h, not AFil.g2 alone. Two lie wholly or nearly
@@ -341,8 +343,10 @@ here. Rows P5 and P9 concern the metal-only change that follows release
      - Every window that overlaps the keep-out stands in signoff/pending
        under the tape-out configuration's name, with its coverage and
        cause. Every other window and every global rule must pass.
-     - tape-out DRC run of ``signoff/tdec_tapeout.toml`` with density, its
-       windows listed in the release 1.0.1 run record
+     - tape-out DRC run of ``signoff/tdec_tapeout.toml`` with density: on
+       the release build only windows over the keep-out fail (six for Activ
+       and for each of Metal1 to Metal4, four for Metal5), each in
+       signoff/pending with its coverage
    * - P4
      - ``extra_rules = false`` in the top's sign-off configuration holds in
        every run of that file, and a file that includes it cannot set the
@@ -366,7 +370,11 @@ here. Rows P5 and P9 concern the metal-only change that follows release
      - The project's own fill, flow/common/fill.py, with the kit's fill rule
        values for the size, width, spacing and clearance of each layer's
        pieces. It never fills the keep-out.
-     - density per layer of the tape-out DRC run, release 1.0.1 run record
+     - density per layer of the tape-out DRC run. The kit's filler cells
+       carry Activ and GatPoly, but rows filled end to end left Activ at
+       31.84% on the development build; with long filler runs taken out and
+       Activ fill with poly stripes in them, the release build reads Activ
+       36.47% and GatPoly 18.41%
    * - P7
      - The partition's Liberty is chosen by corner, the same in every mode,
        so the top cannot read the partition's shift views without corners of
@@ -400,7 +408,11 @@ here. Rows P5 and P9 concern the metal-only change that follows release
        the bound's DEF with the partition's views written from it.
      - ``make own-checks-fill-bound``, the sign-off timing run of both
        levels at the bound (``--only timing``), ``make fill-bound-negative``.
-       Fill bound figures in the release 1.0.1 run record
+       On the first build with fill the sign-off found 320 fF on
+       ``u_pair3``'s ``scan_out[7]`` at the bound; with the top's metal
+       fill kept out of the east margin, every item holds at the bound on
+       the release build (partition +0.953 / +0.038 ns, top +0.684 /
+       +0.059 ns, clock pins 0.051 / 0.060 ns, budgets +0.118 / +0.045 ns)
    * - P10
      - A commit cannot name its own hash, so "the release is this commit"
        cannot be written in it, and release 1.0 was named by a tag that
@@ -410,5 +422,4 @@ here. Rows P5 and P9 concern the metal-only change that follows release
        were built and signed off, and define the release as the
        documents-only commit on it. Release 1.0's entry is corrected the
        same way.
-     - the README and the release records of 1.0 and 1.0.1, release 1.0.1
-       run record
+     - the README and the release records of 1.0 and 1.0.1

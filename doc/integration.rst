@@ -10,10 +10,9 @@ give what the chip needs to place, connect, time and test it. We keep the
 figures that still change (clocks, power, slack) with their sources. Ports,
 streams and registers are in the interface specification.
 
-Unless another run is named, figures come from the closure run, one
-``make signoff`` from a clean checkout at commit 8e64ae6 (runs/closure.rst).
-The spare cells, fill, shift-mode views and standalone SDCs came after that
-run, and their figures name their own runs.
+Unless another run is named, figures come from the build of release 1.0.1,
+one ``make signoff`` from a clean checkout at commit 9bbfa66, and the
+tape-out DRC run on it (runs/release_1_0_1.rst).
 
 Outline and keep-out
 ====================
@@ -157,7 +156,7 @@ delay is the time that the top keeps (the period less what the partition
 uses). The sign-off configuration of the partition gives the least that its
 SDCs may demand, so both modes meet it. ``make pair-budgets`` holds the top
 to this one set at all four placements, in both modes at both corners; the
-worst margins in the closure run were +0.205 ns setup and +0.112 ns hold.
+worst margins were +0.224 ns setup and +0.136 ns hold.
 
 Clocks
 ======
@@ -171,24 +170,24 @@ Clocks
      - fast
      - source
    * - ``clk`` registers of the top, mean insertion (spread)
-     - 2.766 ns (0.122)
-     - 1.318 ns (0.067)
+     - 2.973 ns (0.100)
+     - 1.428 ns (0.115)
      - top clock stage, placement wires
    * - ``pclk`` registers, mean insertion (spread)
-     - 0.893 ns (0.014)
-     - 0.402 ns (0.008)
+     - 0.836 ns (0.008)
+     - 0.382 ns (0.009)
      - top clock stage, placement wires
    * - partition clock pins
-     - 1.227 to 1.317 ns
-     - 0.522 to 0.574 ns
+     - 1.730 to 1.781 ns
+     - 0.740 to 0.793 ns
      - own port-skew check, extracted wires
    * - partition clock arrival at its registers, from its pin
-     - 1.527 ns
-     - 0.619 ns
+     - 1.343 ns
+     - 0.559 ns
      - the partition's clock figures, extracted wires
    * - bank clock lead on the mean top register
-     - 1.074 to 1.214 ns
-     - 0.435 to 0.493 ns
+     - 1.035 to 1.290 ns
+     - 0.413 to 0.489 ns
      - top clock stage, placement wires
 
 The top's tree takes each partition clock pin as a sink with the insertion
@@ -235,10 +234,11 @@ Test
 * Every SRAM port is disabled while ``scan_en`` is 1, so the banks are not
   tested through the chains. Their BIST pins are tied off.
 * The spare flops sit in the chains like any other register (see Spare
-  cells), so the chains of a build with spares are longer than the figures
-  above. On the spare build at 8a24226 the partition's chains hold 903 or
-  904 flops each, and the top's 30 spare flops in ``clk`` and 3 in ``pclk``
-  join chains 0 to 7 and chain 8.
+  cells). In release 1.0.1 the partition's chains hold 903 or 904 flops
+  each (7,229 in all), and the top's chains 0 to 7 hold 4,150 to 4,155
+  flops and chain 8 holds 88, with the top's 30 spare flops in ``clk`` and
+  3 in ``pclk`` (33,312 in all, scan shift simulation of the stitched
+  netlists).
 
 Spare cells
 ===========
@@ -262,8 +262,11 @@ since they are one cell. A change may use:
   has the core reset, one in ``pclk`` the APB reset, and the ``pclk`` flops
   stand beside ``apb_regs``;
 * at the top, the group's diode, for a new net from a partition pin. The
-  partition's abstract carries no antenna figures, so such a net needs a
-  diode beside the gate it drives, as the top's own flow places them.
+  top's flow places a diode beside every top gate that a partition drives,
+  and a new net from a partition pin needs one beside the gate it drives.
+
+Release 1.0.1 holds 354 spares in 59 groups in the partition and 198 in 33
+groups at the top, with 118 and 66 ties and 33 diodes at the top.
 
 Every cell stays where it stands. No spare flop's clock, reset or scan
 enable is rewired, because its tree would gain a load.
@@ -288,7 +291,7 @@ Power
    * - static drop limit
      - 3% in all, 1.5% to each level
    * - static drop, ``siso_pair``
-     - 0.027% VDD, 0.028% VSS
+     - 0.028% VDD, 0.025% VSS
    * - static drop, ``tdec``
      - 0.098% VDD, 0.082% VSS
 
@@ -304,15 +307,15 @@ Performance
      - source
    * - throughput, K = 6,144, six iterations
      - 57.2 Mbps (10,737 cycles a block at 100 MHz)
-     - closure run, bench workload test
+     - bench workload test
    * - power, whole macro, typical corner, bench workload
-     - 243.7 mW
-     - closure run, top
+     - 243.5 mW
+     - sign-off of the top
    * - of which the four partitions
-     - 4 x 34.54 mW
-     - closure run, partition
+     - 4 x 34.33 mW
+     - sign-off of the partition
    * - top without partitions
-     - 105.6 mW
+     - 106.2 mW
      - the two above
 
 Power is estimated from a simulation without cell delays, so glitch power
@@ -326,9 +329,47 @@ TopMetal1 (between its straps). Its metal fill stays 10 um inside its
 outline, and its abstract obstructs that area on every layer it fills, which
 leaves the band along the edge to the top's wiring. The top fills around the
 partitions, and over them on TopMetal2 only. Nothing is filled in the
-keep-out. Density is judged on the top's merged GDS, which holds the
-partitions, and its figures per layer will come from the tape-out run
-(release 1.0.1 run record).
+keep-out, and the top's metal fill keeps out of the 30.24 um margin along
+its east edge, where the wires from ``u_pair3``'s east pins run. The
+standard-cell rows of both levels are open where no logic stands (runs of
+filler cells of 10 um or more are taken out), and Activ fill with poly
+stripes across it fills them. The macro's fill is complete, so the chip's
+fill keeps out of its outline, the east margin included: fill there took
+the ``scan_out[7]`` net of ``u_pair3`` past its 300 fF limit at the bound.
+
+Density is judged on the top's merged GDS, which holds the partitions. The
+tape-out run gave these global densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - rule
+   * - Activ
+     - 36.47%
+     - 35% to 55% (AFil.g, AFil.g1)
+   * - GatPoly
+     - 18.41%
+     - 15% or more (GFil.g)
+   * - Metal1 to Metal5
+     - 37.50, 37.45, 39.27, 40.47, 50.41%
+     - 35% to 60% (Mn.j, Mn.k)
+   * - TopMetal1, TopMetal2
+     - 34.05, 43.52%
+     - 25% to 70% (TM1.c and d, TM2.c and d)
+
+The 800 um windows that overlap the monitor keep-out, which must stay empty,
+miss the local minimums of 25%: six for Activ and for each of Metal1 to
+Metal4, and four for Metal5 (figures in signoff/pending). At chip level
+the monitor's own layout and the chip's fill around the macro decide those
+windows.
+
+The fill is in the GDS alone, so the sign-off extraction does not see it.
+Its effect on timing was bounded by an extraction with the fill as ground
+wires: setup and hold, port-register skew, the partition clock pins, the
+partition budgets, flat timing and the electrical limits all hold at the
+bound (runs/release_1_0_1.rst, Fill and timing).
 
 Sign-off
 ========
@@ -365,24 +406,20 @@ by corner name, so these corners let the shift mode read the partition's
 shift views while the functional mode reads its functional ones. Each mode
 lists its own three corners, and the functional ones come first.
 
-Both levels are signed off: the closure run gave SIGNOFF PASS in the whole
-sign-off run of each, and every own check passed (flat timing in both modes
-at both corners, port-register skew, partition clock pins, channels,
-utilization, keep-out, read round trip, four-state run, scan shift through
-every chain, one partition at four placements, and the partition budgets at
-each placement). These were not checked:
+Both levels are signed off: the build of release 1.0.1 gave SIGNOFF PASS
+in the whole sign-off run of each, and every own check passed (flat timing
+in both modes at both corners, port-register skew, partition clock pins,
+channels, utilization, keep-out, read round trip, four-state run, scan
+shift through every chain, one partition at four placements, the partition
+budgets at each placement and the standalone hand-off SDCs). The tape-out
+run of the filled top found nothing in the kit's main and extra rules and
+met every global density rule; only the windows over the keep-out miss.
+These were not checked:
 
-* metal density and fill at either level;
-* the kit's extra DRC rules at the top, left out above 10,000 cells as a
-  release run does (they gave 0 errors on the top's first whole run, on the
-  layout of e0837a0);
 * timing at the typical corner rests on the partitions' typical views, and
   power is estimated at the typical corner only;
+* the fill's coupling as floating metal (it is bounded as ground);
 * the SRAMs' fast views are at -55 C, the nearest the kit ships to -40 C.
-
-Release 1.0.1 adds spares and fill to both levels, and the tape-out
-configuration runs the kit's extra rules and density on the filled top.
-Their results will stand in the release 1.0.1 run record.
 
 Hand-off views
 ==============

@@ -142,8 +142,8 @@ cells belong to stages that the run did not reach.
      - 0 on real tracks
      - 0
      - 4238.40 x 3231.90 die, 19,687 cells
-   * - `release 1.0.1 development build <release_1_0_1.rst>`_: spares
-       and fill, whole sign-off run
+   * - release 1.0.1 development build: spares and fill, whole sign-off
+       run
      - 2c50b1f
      - siso_pair
      - GDS, SIGNOFF PASS
@@ -153,8 +153,8 @@ cells belong to stages that the run did not reach.
      - 0
      - 0, extra rules included
      - 719.04 x 2139.48 die, 35,153 cells (354 spares)
-   * - `release 1.0.1 development build <release_1_0_1.rst>`_: spares
-       and fill, whole sign-off run and tape-out DRC run
+   * - release 1.0.1 development build: spares and fill, whole sign-off
+       run and tape-out DRC run
      - 2c50b1f
      - tdec
      - GDS, SIGNOFF FAIL on the figure record only; tape-out run open on
@@ -164,6 +164,28 @@ cells belong to stages that the run did not reach.
      - +0.032
      - 0
      - 0 in the main and extra rules; density items pending
+     - 4238.40 x 3231.90 die, 20,463 cells (198 spares)
+   * - `release 1.0.1 <release_1_0_1.rst>`_: ``make signoff`` from a clean
+       checkout, release run
+     - 9bbfa66
+     - siso_pair
+     - GDS, SIGNOFF PASS, release run SIGNOFF PASS
+     - +1.199
+     - 0
+     - +0.044
+     - 0
+     - 0, extra rules included
+     - 719.04 x 2139.48 die, 35,153 cells (354 spares)
+   * - `release 1.0.1 <release_1_0_1.rst>`_: ``make signoff`` from a clean
+       checkout, tape-out DRC run, release run
+     - 9bbfa66
+     - tdec
+     - GDS, SIGNOFF PASS; tape-out run clean in the main and extra rules outside the kit's SRAMs; release run SIGNOFF PASS
+     - +1.140
+     - 0
+     - +0.032
+     - 0
+     - 0 in the main and extra rules; keep-out density windows pending
      - 4238.40 x 3231.90 die, 20,463 cells (198 spares)
 
 Records
@@ -182,6 +204,7 @@ Records
   the closure layouts.
 * `verification.rst <verification.rst>`_: coverage and mutants of the
   testbench at both levels, and the tests added for them.
-* `release_1_0_1.rst <release_1_0_1.rst>`_: the development build of
-  release 1.0.1 with spares and fill, the fill's timing bound and the
-  tape-out DRC run.
+* `release_1_0_1.rst <release_1_0_1.rst>`_: release 1.0.1 from one ``make
+  signoff`` on a clean checkout: spares, fill and density, the fill's timing
+  bound, the tape-out DRC run, shift views, standalone SDCs and the release
+  runs.

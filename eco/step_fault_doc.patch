@@ -11,23 +11,70 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x00C
       - BLOCKS
       - RO
-@@ -359,6 +360,15 @@
+@@ -358,10 +359,62 @@
+ * STATUS[3], header expected, is 1 after reset and from each tail beat until
    the next header. It is 0 while a block loads and while the beats after a
    rejected header are consumed.
- 
 +* STATUS[4], step fault, is set by any ``clk`` cycle in which the four
 +  partitions' write strobes (``wr_valid``) differ, and stays 1 until the core
 +  reset. It is set at the ``clk`` edge that ends that cycle. In operation
 +  the strobes never differ (see Cycle timing under Partition interface), so
-+  the bit reads 0 unless a partition's control has failed. The bit changes
-+  nothing else: the block in progress and the blocks after it are decoded and
-+  output as before, with whatever results the partition that is out of step
-+  gives.
-+
++  the bit reads 0 unless a partition's control has failed. The bit drives
++  nothing in the design.
+ 
  STATUS[0] and STATUS[2] can both be 1. STATUS[1] is never 1 together with
  STATUS[0] or STATUS[2].
  
-@@ -491,6 +501,11 @@
++Step faults
++-----------
++
++The write-back of every half-iteration is timed by ``u_pair0``'s ``wr_valid``
++alone. The strobes of ``u_pair1`` to ``u_pair3`` reach only the step check,
++so a slip of one of them sets STATUS[4] and changes nothing else. A slip of
++``u_pair0`` reaches the write-back as well. The table gives the outcome of a
++single missing strobe (0 in one of the S cycles in which the others are 1)
++and of a single extra one (1 in a cycle in which the others are 0). E, S and
++W are those of Cycle timing under Partition interface, and an extra strobe
++is placed by the edge at which it leaves the output register.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 30 20 50
++
++   * - slip
++     - STATUS
++     - streams and results
++   * - ``u_pair1``, ``u_pair2`` or ``u_pair3``, missing or extra strobe
++     - bit 4 set, the other bits as without the slip
++     - the block in progress and the blocks after it are decoded and output
++       as before, with correct data
++   * - ``u_pair0``, missing strobe
++     - 0x1A (step fault, header expected, decoding) until ``rst_n``
++     - the write-back waits for the missing strobe, so the half-iteration
++       never ends and decoding stops. ``dec_valid`` and ``llr_ready`` stay
++       0, so no beat is output and no header is taken, and BLOCKS does not
++       count the block. The APB side works as before
++   * - ``u_pair0``, extra strobe at an edge from E+min(W,S)-3 to E+3W+7
++     - bit 4 set. The other bits change as without the slip, but one cycle
++       earlier from the end of that half-iteration on
++     - the extra strobe is taken as the half-iteration's first write. The
++       first place in that half-iteration's write order takes whatever the
++       engines' outputs hold, every result is written one place later, and
++       the last one is lost. The block is output with its S beats and
++       ``dec_last``, but its data can be wrong. Later blocks are decoded as
++       before
++   * - ``u_pair0``, extra strobe at any other edge
++     - bit 4 set, the other bits as without the slip
++     - no write is pending, so the block is decoded and output as before
++
++An ``rst_n`` of minimum length clears STATUS[4] and ends a stopped decoding,
++whose block is lost. The next block is then decoded as usual (see Outcomes
++around resets).
++
+ APB access
+ ==========
+ 
+@@ -491,6 +544,11 @@
         of a later block
     * - ``presetn`` alone during traffic
       - no effect on the streams, registers or decoding
@@ -39,7 +86,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Shared resources and ordering
  =============================
-@@ -701,9 +716,26 @@
+@@ -701,9 +759,27 @@
  ``wr_valid`` is 1 with ``wr_ext*`` and ``wr_hard*`` on S consecutive edges,
  one per step, in window order and, within a window, from its highest offset
  down to its lowest (window 0 gives offsets min(W,S)-1 down to 0, then window 1
@@ -63,16 +110,17 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  ``presetn``, which they do not see.
 +
 +No partition is ever without work while another writes, because every engine
-+has S steps (at least 5) in every half-iteration. The strobes can only differ
-+while ``scan_en`` = 1, in scan capture, or before the first core reset after
-+power-up. The top compares them in every ``clk`` cycle (STATUS[4]).
++has S steps (at least 5) in every half-iteration. Unless a partition has
++failed, the strobes can only differ while ``scan_en`` = 1, in scan capture,
++or before the first core reset after power-up. The top compares them in
++every ``clk`` cycle (STATUS[4], see Step faults under Registers).
  
  A parity load is captured in the input register at edge L. The parity banks'
  port registers take it at L+1 and the SRAMs write word ``ld_addr`` at L+2.
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -156,6 +156,31 @@
+@@ -156,6 +156,35 @@
  bit w & 31, masked to that bit. LOAD writes {8'b0, Ls} with mask 0x3FFF, which
  clears the extrinsic.
  
@@ -93,8 +141,12 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +  strobes. If they differ, a flop sets STATUS[4] (step fault) and holds it.
 +  The flop is in ``clk`` and is reset asynchronously by the synchronized core
 +  reset, like every other register of the top, so only ``rst_n`` clears it.
-+* Nothing else reacts. The write-back still follows pair 0's strobe, and the
-+  block in progress goes on.
++* The flag drives nothing. The write-back still follows pair 0's strobe, so
++  a slip of pair 1, 2 or 3 changes no result. A missing strobe of pair 0
++  leaves a write pending, which stops decoding until ``rst_n``. An extra one
++  that comes while the first write of a half-iteration is pending moves that
++  half-iteration's writes by one place, so the block can be output with wrong
++  data (see Step faults in the interface specification).
 +
 +The strobes come straight from the partitions' output registers, so the
 +compare and the flop have the 6.0 ns that every partition output leaves the

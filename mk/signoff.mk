@@ -1,17 +1,22 @@
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS, the sign-off command on the
-# partition and then the top, and the project's own checks. Every step runs
-# even after a failure, and the target fails if any did.
+# partition and then the top, and the project's own checks; then the
+# metal-only ECO on that top, its sign-off, its own checks and its
+# equivalence. Every step runs even after a failure, and the target fails
+# if any did.
 SIGNOFF_THREADS := 8
 
 .PHONY: signoff signoff-siso_pair signoff-tdec
 
-signoff: ## every level to GDS, the sign-off of each and the own checks
+signoff: ## every level to GDS, the sign-off of each and the own checks, then the ECO of release 1.1 on that top
 	@status=0; \
 	$(MAKE) signoff-siso_pair || status=1; \
 	$(MAKE) signoff-tdec || status=1; \
 	$(MAKE) handoff-sdc || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) eco-equiv eco-equiv-negative || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo all steps passed || echo some steps failed)"; \
 	exit $$status
 

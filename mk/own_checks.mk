@@ -9,7 +9,7 @@ OWN_CPUS    ?= 8-9
 OWN_PNR     := taskset -c $(OWN_CPUS) $(PNR)
 OWN_SIM     := taskset -c $(OWN_CPUS) $(SIM)
 OWN_STAGE   ?= final
-OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets handoff-sdc-check
+OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets handoff-sdc-check pin-grid
 
 OWN_PAIR_DEF  := $(PAIR_DIR)/$(OWN_STAGE).def
 OWN_TOP_DEF   := $(TOP_DIR)/$(OWN_STAGE).def
@@ -251,6 +251,7 @@ OWN_EXPECT_scan-shift  := FAIL chain
 OWN_EXPECT_one-partition := FAIL one partition gds
 OWN_EXPECT_handoff-sdc-check := FAIL handoff sdc siso_pair func slow_1p08V_125C plain
 OWN_EXPECT_pair-budgets := FAIL pair budgets func slow u_pair2 ld
+OWN_EXPECT_pin-grid    := FAIL pin grid
 
 own-checks-negative: ## Every negative case must fail its check, on the item it aims at
 	@mkdir -p $(OWN_DIR); missed=""; \

@@ -27,12 +27,14 @@ signoff-tdec: gds-siso_pair views-siso_pair gds-tdec ## the top to GDS and its w
 	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --record
 
 # RELEASE
-# The release bars of both levels, on the layouts that make signoff built;
+# The release bars of both levels and of the ECO top, on the layouts that
+# make signoff built;
 # nothing may be open.
 .PHONY: release
 
-release: ## release runs of both levels on the built layouts
+release: ## release runs of both levels and of the ECO top (release 1.1) on the built layouts
 	@status=0; \
 	$(SIGNOFF) run signoff/siso_pair.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/siso_pair || status=1; \
 	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/tdec || status=1; \
+	$(SIGNOFF) run signoff/tdec_eco.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/tdec_eco || status=1; \
 	exit $$status

@@ -74,11 +74,58 @@ signoff-eco: $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_TOP_DIR)/final.gds ## the ECO top'
 
 # Own checks on the changed top: flat timing in both modes at both corners,
 # scan shift, the four-state run of the patched RTL, the partition budgets
-# at the four placements and the keep-out.
-ECO_OWN_CHECKS := flat-timing scan-shift xprop pair-budgets keepout
+# at the four placements, the keep-out and the Metal1 pin grid of the ECO's
+# GDS.
+ECO_OWN_CHECKS := flat-timing scan-shift xprop pair-budgets keepout pin-grid
 
-own-checks-eco: $(ECO_TOP_DIR)/final.def $(ECO_STAMP) ## flat timing, scan shift, four-state run, partition budgets and keep-out on the ECO top
+own-checks-eco: $(ECO_TOP_DIR)/final.def $(ECO_STAMP) ## flat timing, scan shift, four-state run, partition budgets, keep-out and pin grid on the ECO top
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check TOP_DIR=$(ECO_TOP_DIR) OWN_DIR=$(BUILD)/own_eco OWN_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" || status=1; \
 	done; exit $$status
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The partition's views are release 1.0.1's. The top's abstract,
+# parasitics and timing views are made again from the ECO's DEF, each mode
+# and corner in a session of its own, as for the released top. Its SDCs are
+# release 1.0.1's: the ECO keeps the clock tree, so the port delays that they
+# resolve from it are the same.
+ECO_VIEWS_ENV  := RESULTS=$(ECO_TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
+ECO_VIEW_FILES := $(addprefix $(ECO_TOP_DIR)/,tdec.lef tdec_nominal.spef tdec_slow.spef tdec_fast.spef)
+ECO_FUNC_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/tdec_$(corner).lib)
+ECO_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/tdec_shift_$(corner).lib)
+
+.PHONY: handoff views-eco
+
+views-eco: $(ECO_FUNC_LIBS) $(ECO_SHIFT_LIBS) ## the ECO top's abstract, parasitics and timing views of both modes at the slow, typical and fast corners
+
+$(ECO_VIEW_FILES) &: $(ECO_TOP_DIR)/final.def flow/tdec/views.tcl flow/parasitics.tcl $(TOP_COMMON)
+	$(ECO_VIEWS_ENV) $(TOP_PNR) flow/tdec/views.tcl > $(ECO_TOP_DIR)/views.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/views.log; exit 1; }
+
+# eco_view LIB, CORNER, EXTRACTION, PARTITION VIEW, MODE, SDC, PARTITION VIEWS
+define eco_view
+$(1): $(ECO_TOP_DIR)/tdec_$(3).spef $(4) flow/tdec/timing_view.tcl flow/common/top_views.tcl $(6)
+	$(ECO_VIEWS_ENV) $(7) MODE=$(5) SDC=$(6) CORNER=$(2) $(TOP_PNR) flow/tdec/timing_view.tcl > $(ECO_TOP_DIR)/view_$(5)_$(2).log 2>&1 || { tail -20 $(ECO_TOP_DIR)/view_$(5)_$(2).log; exit 1; }
+endef
+ECO_SHIFT_PAIR := PAIR_LIB=$(PAIR_SHIFT_SLOW_LIB) PAIR_TYP_LIB=$(PAIR_SHIFT_TYP_LIB) PAIR_FAST_LIB=$(PAIR_SHIFT_FAST_LIB)
+$(eval $(call eco_view,$(word 1,$(ECO_FUNC_LIBS)),slow,slow,$(word 2,$(PAIR_VIEWS)),func,$(TOP_SDC),PAIR_TYP_LIB=$(PAIR_TYP_LIB)))
+$(eval $(call eco_view,$(word 2,$(ECO_FUNC_LIBS)),typ,nominal,$(PAIR_TYP_LIB),func,$(TOP_SDC),PAIR_TYP_LIB=$(PAIR_TYP_LIB)))
+$(eval $(call eco_view,$(word 3,$(ECO_FUNC_LIBS)),fast,fast,$(PAIR_FAST_LIB),func,$(TOP_SDC),PAIR_TYP_LIB=$(PAIR_TYP_LIB)))
+$(eval $(call eco_view,$(word 1,$(ECO_SHIFT_LIBS)),slow,slow,$(PAIR_SHIFT_SLOW_LIB),shift,$(TOP_SHIFT_SDC),$(ECO_SHIFT_PAIR)))
+$(eval $(call eco_view,$(word 2,$(ECO_SHIFT_LIBS)),typ,nominal,$(PAIR_SHIFT_TYP_LIB),shift,$(TOP_SHIFT_SDC),$(ECO_SHIFT_PAIR)))
+$(eval $(call eco_view,$(word 3,$(ECO_SHIFT_LIBS)),fast,fast,$(PAIR_SHIFT_FAST_LIB),shift,$(TOP_SHIFT_SDC),$(ECO_SHIFT_PAIR)))
+
+handoff: gds-siso_pair views-siso_pair $(PAIR_DIR)/siso_pair_nominal.spef eco-gds views-eco $(HANDOFF_SCRIPTS) handoff-sdc ## every hand-off view and table of release 1.1 in build/handoff: the released partition and the ECO top
+	rm -rf $(HANDOFF)/siso_pair $(HANDOFF)/tdec
+	$(call gather,siso_pair,$(PAIR_DIR)/siso_pair.gds,$(TOP_PAIR_LEF),$(PAIR_DIR)/final.v,$(PAIR_DIR))
+	$(call gather,tdec,$(ECO_TOP_DIR)/final.gds,$(ECO_TOP_DIR)/tdec.lef,$(ECO_TOP_DIR)/final.v,$(ECO_TOP_DIR))
+	cp $(ECO_TOP_DIR)/spares_used.txt $(HANDOFF)/tdec/tdec_spares_used.txt
+	@ls -l $(HANDOFF)/siso_pair $(HANDOFF)/tdec
+
+# TAPE-OUT RUN OF RELEASE 1.1
+# The kit's extra rules and density rules on the ECO's filled GDS; four
+# threads, since the run takes about 27 GB.
+.PHONY: tapeout-eco
+
+tapeout-eco: $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_TOP_DIR)/final.gds ## tape-out DRC run of the ECO top, with the kit's extra and density rules
+	$(SIGNOFF) run signoff/tdec_eco_tapeout.toml --only drc -j 4 --out $(BUILD)/tapeout/tdec_eco

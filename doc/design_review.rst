@@ -423,3 +423,192 @@ recorded with it.
        documents-only commit on it. Release 1.0's entry is corrected the
        same way.
      - the README and the release records of 1.0 and 1.0.1
+
+Review of the step fault ECO
+============================
+
+The plan of the step fault ECO (eco/plan.rst and the three patches) was
+reviewed by reading, against the requirements, the specification, the RTL
+and the routed top of release 1.0.1, with small simulator runs of the
+patched copy (the fault run, two main runs and thirteen mutants), before
+the ECO stage was written. The electrical figures below are the review's
+own estimates from the kit's Liberty and the platform's wire values; the
+run figures come from the ECO build named in runs/release_1_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan put the compare in the channel between ``u_pair1`` and
+       ``u_pair2``, from the four groups above the pin fields. No spare
+       group stands in any channel (the nearest lie about 320 um away),
+       each group has one gate of each kind, so the three NAND2 and three
+       NOR2 come from at least three groups 759 um apart, and the flag's
+       Q had no buffer for its 2.1 mm run (about 371 fF, 2.9 ns of slew).
+     - serious
+     - The compare is split between the groups at the four ``wr_valid``
+       pins: strobe buffers at ``u_pair0`` and ``u_pair2``, the pair
+       terms at ``u_pair1`` and ``u_pair3``, all, any and differ at
+       ``u_pair2``, hold, flag and flag buffer in the grid group 230 um
+       north of it, the STATUS term and read register input in the groups
+       beside the APB registers; every run is about 760 um, 230 um or the
+       buffered 1,500 um (plan, Gates and Timing budget).
+     - the ECO stage's log, which lists the 18 spares and their places,
+       and the slew, capacitance and timing items of the ECO's sign-off
+       run; the stage reports the compare path at +4.707 ns setup (slow)
+       and the STATUS path at +6.701 ns
+   * - E2
+     - The specification's patch said that the block in progress and the
+       blocks after it decode as before. A missing ``u_pair0`` strobe
+       starves the write generator (``busy`` clears only on the last
+       write), so decoding stops until ``rst_n``; the review's run with
+       the block left running failed with no transfer for 60,000 cycles.
+     - serious
+     - The interface specification's Step faults table gives each case as
+       the simulations show it: a missing ``u_pair0`` strobe stops
+       decoding with STATUS 0x1A until ``rst_n``, an extra one while the
+       first write of a half-iteration is pending shifts that
+       half-iteration's writes, one outside that window changes nothing,
+       and a slip of ``u_pair1`` to ``u_pair3`` changes no result.
+     - the fault runs of ``make eco-bench`` and
+       ``make eco-bench-verilator``: three ``u_pair0`` episodes check the
+       three outcomes of the table
+   * - E3
+     - The plan's section on the physical implementation was empty: no
+       query for spares, fill, antennas, frozen check, routing of the new
+       nets only, sign-off configuration or make target, while the router
+       may move neighbours (top hold +0.032 ns), a diode cell would break
+       frozen placement and the fill is made after the merge.
+     - serious
+     - The section is written (plan, Physical implementation): only the
+       new and changed nets are routed again, no cell is added, spare
+       diodes instead of antenna repair, device fill kept shape for shape
+       and metal fill made again, the ECO configurations with a
+       ``[frozen]`` table, and ``make signoff`` building the ECO after
+       release 1.0.1.
+     - the ECO's sign-off run: ``frozen`` (no cell added, removed or
+       moved; base layers, clock tree, pins and outline kept; the
+       rerouted nets counted), antenna, routing, DRC, LVS, timing in both
+       modes at every corner; ``make own-checks-eco``
+   * - E4
+     - The main bench read STATUS[4] only at the end of a run, so a false
+       fire before the last ``rst_n`` of a reset run went unseen, and the
+       agreement monitor ran only in the fault runs and compared with
+       ``!=``, which an X strobe passes.
+     - minor
+     - ``step_fault_tb`` runs every main run's arguments as well as the
+       fault runs, its monitors compare with ``!==``, and the bench fails
+       whenever the flag is 1 outside a forced episode, falls before the
+       core reset, or STATUS[4] reads 1 outside an episode.
+     - ``make eco-bench`` and ``make eco-bench-verilator``, all main runs
+       and both fault runs
+   * - E5
+     - ``u_pair0``'s ``wr_valid`` is the write-back strobe, with +0.118 ns
+       of budget margin at the fill bound; a 1,140 um branch on its pin
+       net adds about 200 fF to the partition's output buffer and about
+       0.7 ns to the pin. The plan's view figures were not those of the
+       release 1.0.1 view.
+     - minor
+     - ``u_pair0``'s pin net gets only the input of the spare buffer of
+       the group at its pin; the long run starts at that buffer. The plan
+       quotes the 1.0.1 view (2.39, 3.07 and 3.59 ns at 23, 180 and
+       300 fF).
+     - the partition budgets at the four placements in
+       ``make own-checks-eco`` (pair-budgets on the ECO top)
+   * - E6
+     - The mutants left out a flag cleared by ``presetn``, the bit in the
+       wrong STATUS place, an inverted strobe and a flag stuck at 1.
+     - minor
+     - The four are added, 14 mutants in all, each of which must fail the
+       fault run that passes unmutated. They stay a make target, not the
+       sign-off's fault entries, since the sign-off bench may not reach
+       inside the design to force a strobe.
+     - ``make eco-fault-mutants``
+   * - E7
+     - The spare wiring (multiplexer pin order, which input is which
+       strobe, the cut at the read register) is never simulated; the
+       fault bench runs on RTL only.
+     - minor
+     - The ECO's routed netlist is proven equal to the patched RTL, with
+       the partitions compared at their pins, and the released netlist
+       must fail against it. The fault bench is not run on the ECO
+       netlist (the flag's and the sequencer's nets have other names
+       there); that stays open as a weakness.
+     - ``make eco-equiv`` and ``make eco-equiv-negative``; no gate-level
+       fault run
+   * - E8
+     - The released spare check (finish stage, floorplan check
+       ``spares:wiring``) fails on any used spare, so it would fail on the
+       ECO database.
+     - minor
+     - The released check stays for the released database. The ECO stage
+       writes the list of used spares (``spares_used.txt``), which goes
+       into the hand-off; no own check compares the used spares with the
+       planned connections, and that is listed as a weakness.
+     - the ECO stage's log and list; equivalence of the ECO netlist
+   * - E9
+     - The rule of about 1.2 mm a gate output breaks the 2.5 ns slew limit
+       for a single-strength NOR2 (about 2.7 ns) and for a ``buf_4`` over
+       2.4 mm or more.
+     - minor
+     - NOR2 runs stay under 900 um, NAND2 and MUX2 runs under 1,200 um and
+       each buffered run under 1,600 um (plan, Timing budget).
+     - the slew and capacitance items of the ECO's sign-off run
+   * - E10
+     - The STATUS select was to be found by structure; four other NOR2B
+       cells stand in the same cone, and the plan's places were release
+       1.0's.
+     - minor
+     - The stage evaluates every net in the first eight levels after the
+       ``hold_addr`` and ``hold_write`` registers from the cells' Liberty
+       functions over all 2,048 values, takes the one that is 1 exactly
+       for a read of address 2, and stops if none is. Places come from the
+       1.0.1 database.
+     - the ECO stage's log (select ``_08912_``, driven by ``_17707_``, 2,048
+       values checked); ``make eco-equiv``
+   * - E11
+     - A sign-off mutant on the compare or the flag's reset survives the
+       main runs, which force no fault, and the flag's set branch is
+       never reached by them.
+     - minor
+     - The plan says so; the 14 mutants of ``make eco-fault-mutants`` cover
+       the behaviour, and the sign-off's bars allow a few survivors, which
+       the run lists.
+     - the mutants and coverage items of the ECO's sign-off run, with
+       their survivors in its report
+   * - P1
+     - (ECO half) The ECO must rewire only D and Q of a spare scan flop in
+       a chain, and add no load to a clock, reset or scan enable tree.
+     - serious
+     - The flag is ``spare_grid_8_flop``, a ``clk`` scan flop in a top
+       chain; the stage rewires its D and Q only.
+     - ``frozen`` (clock tree kept) and the electrical items of the ECO's
+       sign-off run; ``make scan-shift`` on the ECO top in
+       ``make own-checks-eco``
+   * - P5
+     - A new net from a partition's ``wr_valid`` to a distant compare
+       would carry a long run of thin metal on one gate input, an antenna
+       ratio near 1,900 against 200; a diode cell would break frozen
+       placement. (The partition abstract of release 1.0.1 does carry
+       antenna figures: ``wr_valid`` has a diffusion area on Metal4.)
+     - serious
+     - Each strobe first meets a gate or buffer of the group at its pin
+       (a stub of 25 to 42 um, a ratio of 16 to 27 by the review's
+       figures), and each partition output that drives a top gate gets
+       the spare diode of that gate's group.
+     - the antenna and ``frozen`` items of the ECO's sign-off run, and
+       the router's antenna check in the ECO stage
+   * - P9
+     - A fault run that forces one partition's strobe lets a mutant that
+       drops another partition from the compare survive.
+     - minor
+     - The fault runs force each of the four strobes in turn, high while
+       the strobes are low and low while they are high.
+     - ``make eco-bench`` and the eight AND and OR mutants of
+       ``make eco-fault-mutants``, each of which fails the fault run

@@ -338,8 +338,11 @@ The ECO's sign-off configuration (``signoff/tdec_eco.toml``) includes the
 top's body and its locked limits unchanged, reads the patched copy of the
 sources, and has a ``[frozen]`` table that starts from release 1.0.1's
 final DEF and keeps the base layers, the placement, the clock tree, the
-pins and the outline, with goals of no cell added, removed or moved. As a
-tape-out database it runs the kit's extra rules and density rules.
+pins and the outline, with goals of no cell added, removed or moved. It
+judges the kit's main deck, as the top's sign-off configuration does; the
+tape-out configuration of the ECO (``signoff/tdec_eco_tapeout.toml``,
+``make tapeout-eco``) runs the kit's extra rules and density rules on the
+same GDS.
 ``make signoff`` builds release 1.0.1, signs it off, and then builds the
 ECO, runs its whole sign-off with ``--record`` and the own checks on the
 changed top.

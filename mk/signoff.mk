@@ -15,6 +15,7 @@ signoff: ## every level to GDS, the sign-off of each and the own checks, then th
 	$(MAKE) handoff-sdc || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) views-eco eco-handoff-sdc || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) eco-equiv eco-equiv-negative || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo all steps passed || echo some steps failed)"; \

@@ -74,22 +74,35 @@ signoff-eco: $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_TOP_DIR)/final.gds ## the ECO top'
 
 # Own checks on the changed top: flat timing in both modes at both corners,
 # scan shift, the four-state run of the patched RTL, the partition budgets
-# at the four placements, the keep-out and the Metal1 pin grid of the ECO's
-# GDS.
-ECO_OWN_CHECKS := flat-timing scan-shift xprop pair-budgets keepout pin-grid
+# at the four placements, the keep-out, the Metal1 pin grid of the ECO's
+# GDS and its standalone SDCs against the ECO's sign-off figures.
+ECO_OWN_CHECKS := flat-timing scan-shift xprop pair-budgets keepout pin-grid handoff-sdc-check
 
-own-checks-eco: $(ECO_TOP_DIR)/final.def $(ECO_STAMP) ## flat timing, scan shift, four-state run, partition budgets, keep-out and pin grid on the ECO top
+own-checks-eco: $(ECO_TOP_DIR)/final.def $(ECO_STAMP) ## flat timing, scan shift, four-state run, partition budgets, keep-out, pin grid and hand-off SDCs on the ECO top
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check TOP_DIR=$(ECO_TOP_DIR) OWN_DIR=$(BUILD)/own_eco OWN_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" || status=1; \
+	  $(MAKE) --no-print-directory $$check TOP_DIR=$(ECO_TOP_DIR) OWN_DIR=$(BUILD)/own_eco OWN_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" \
+	    SDC_OUT=$(ECO_SDC_OUT) SDC_REPORT_tdec=$(BUILD)/signoff/tdec_eco/report.json || status=1; \
 	done; exit $$status
+
+# WIRES OF THE CHANGE
+# Routed length by layer of every net that the ECO made or whose wiring
+# differs from release 1.0.1's, new nets and the neighbours that the
+# detailed router moved.
+.PHONY: eco-wires
+
+eco-wires: $(ECO_TOP_DIR)/wires.txt ## routed length by layer of the ECO's new and changed nets
+
+$(ECO_TOP_DIR)/wires.txt: $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def scripts/eco_wires.py
+	$(PYTHON) scripts/eco_wires.py $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def $@
 
 # HAND-OFF VIEWS OF RELEASE 1.1
 # The partition's views are release 1.0.1's. The top's abstract,
-# parasitics and timing views are made again from the ECO's DEF, each mode
-# and corner in a session of its own, as for the released top. Its SDCs are
-# release 1.0.1's: the ECO keeps the clock tree, so the port delays that they
-# resolve from it are the same.
+# parasitics, timing views and standalone SDCs are made again from the
+# ECO's DEF, each mode and corner in a session of its own, as for the
+# released top: the router moved a few wires of clock nets beside the new
+# ones, so the clock arrivals that the SDCs resolve may differ in the last
+# picosecond.
 ECO_VIEWS_ENV  := RESULTS=$(ECO_TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
 ECO_VIEW_FILES := $(addprefix $(ECO_TOP_DIR)/,tdec.lef tdec_nominal.spef tdec_slow.spef tdec_fast.spef)
 ECO_FUNC_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/tdec_$(corner).lib)
@@ -115,11 +128,44 @@ $(eval $(call eco_view,$(word 1,$(ECO_SHIFT_LIBS)),slow,slow,$(PAIR_SHIFT_SLOW_L
 $(eval $(call eco_view,$(word 2,$(ECO_SHIFT_LIBS)),typ,nominal,$(PAIR_SHIFT_TYP_LIB),shift,$(TOP_SHIFT_SDC),$(ECO_SHIFT_PAIR)))
 $(eval $(call eco_view,$(word 3,$(ECO_SHIFT_LIBS)),fast,fast,$(PAIR_SHIFT_FAST_LIB),shift,$(TOP_SHIFT_SDC),$(ECO_SHIFT_PAIR)))
 
-handoff: gds-siso_pair views-siso_pair $(PAIR_DIR)/siso_pair_nominal.spef eco-gds views-eco $(HANDOFF_SCRIPTS) handoff-sdc ## every hand-off view and table of release 1.1 in build/handoff: the released partition and the ECO top
+# Standalone SDCs of the ECO top by mode and corner, in a folder of their
+# own beside the partition's released ones, so that the hand-off SDC check
+# reads both levels there.
+ECO_SDC_OUT   := $(BUILD)/sdc_eco
+ECO_SDC_FILES := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(ECO_SDC_OUT)/tdec/tdec.$(mode).$(corner).sdc))
+ECO_PAIR_SDC_FILES := $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(ECO_SDC_OUT)/siso_pair/siso_pair.$(mode).$(corner).sdc))
+
+.PHONY: eco-handoff-sdc
+
+eco-handoff-sdc: $(ECO_SDC_FILES) $(ECO_PAIR_SDC_FILES) ## standalone SDCs of the ECO top by mode and corner, with the partition's released ones
+	@ls $(ECO_SDC_FILES)
+
+$(ECO_SDC_OUT)/siso_pair/%.sdc: $(SDC_OUT)/siso_pair/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# mode, corner
+define eco_sdc
+$(ECO_SDC_OUT)/tdec/tdec.$(1).$(2).sdc: constraints/tdec.$(1).sdc scripts/handoff_sdc.tcl flow/common/settings.tcl \
+    $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/tdec_$(SDC_SPEF_$(2)).spef $(TOP_PAIR_LEF) $(call sdc_pair_lib,tdec,$(1),$(2))
+	@mkdir -p $$(dir $$@)
+	@LEVEL=tdec MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc DEF=$(ECO_TOP_DIR)/final.def SPEF=$(ECO_TOP_DIR)/tdec_$(SDC_SPEF_$(2)).spef \
+	  PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(call sdc_pair_lib,tdec,$(1),$(2)) OUTPUT=$$@ COMMIT=$(SDC_COMMIT) \
+	  $(SDC_PNR) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
+	@grep '^arrival:' $$(basename $$@).log
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(eval $(call eco_sdc,$(mode),$(corner)))))
+
+handoff: gds-siso_pair views-siso_pair $(PAIR_DIR)/siso_pair_nominal.spef eco-gds views-eco eco-wires $(HANDOFF_SCRIPTS) eco-handoff-sdc ## every hand-off view and table of release 1.1 in build/handoff: the released partition and the ECO top
 	rm -rf $(HANDOFF)/siso_pair $(HANDOFF)/tdec
 	$(call gather,siso_pair,$(PAIR_DIR)/siso_pair.gds,$(TOP_PAIR_LEF),$(PAIR_DIR)/final.v,$(PAIR_DIR))
+	rm -f $(HANDOFF)/siso_pair/*.sdc
+	cp $(ECO_SDC_OUT)/siso_pair/*.sdc $(HANDOFF)/siso_pair/
 	$(call gather,tdec,$(ECO_TOP_DIR)/final.gds,$(ECO_TOP_DIR)/tdec.lef,$(ECO_TOP_DIR)/final.v,$(ECO_TOP_DIR))
+	rm -f $(HANDOFF)/tdec/*.sdc
+	cp $(ECO_SDC_OUT)/tdec/*.sdc $(HANDOFF)/tdec/
 	cp $(ECO_TOP_DIR)/spares_used.txt $(HANDOFF)/tdec/tdec_spares_used.txt
+	cp $(ECO_TOP_DIR)/wires.txt $(HANDOFF)/tdec/tdec_eco_wires.txt
 	@ls -l $(HANDOFF)/siso_pair $(HANDOFF)/tdec
 
 # TAPE-OUT RUN OF RELEASE 1.1

@@ -537,11 +537,16 @@ run figures come from the ECO build named in runs/release_1_1.rst.
      - minor
      - The ECO's routed netlist is proven equal to the patched RTL, with
        the partitions compared at their pins, and the released netlist
-       must fail against it. The fault bench is not run on the ECO
-       netlist (the flag's and the sequencer's nets have other names
-       there); that stays open as a weakness.
-     - ``make eco-equiv`` and ``make eco-equiv-negative``; no gate-level
-       fault run
+       must fail against it. The two fault runs also run on the ECO's
+       routed netlist, with the partitions from their RTL and the bench's
+       internal names mapped to the netlist's (``tb/step_fault_gate.svh``
+       of the ECO patches), at zero delay. The compare is symmetric, so
+       swapping two strobes between its inputs passes both the runs and
+       the proof.
+     - ``make eco-equiv`` and ``make eco-equiv-negative``;
+       ``make eco-gate-fault`` (both runs pass) and
+       ``make eco-gate-fault-negative`` (``u_pair2``'s strobe buffer moved
+       onto ``u_pair3``'s strobe must fail, and does)
    * - E8
      - The released spare check (finish stage, floorplan check
        ``spares:wiring``) fails on any used spare, so it would fail on the

@@ -12,7 +12,9 @@ streams and registers are in the interface specification.
 
 Unless another run is named, figures come from the build of release 1.0.1,
 one ``make signoff`` from a clean checkout at commit 9bbfa66, and the
-tape-out DRC run on it (runs/release_1_0_1.rst).
+tape-out DRC run on it (runs/release_1_0_1.rst). The layouts of release
+1.0.1 rebuilt bit for bit at ddef2e8, where release 1.1 was built
+(runs/release_1_1.rst).
 
 Outline and keep-out
 ====================
@@ -371,6 +373,39 @@ wires: setup and hold, port-register skew, the partition clock pins, the
 partition budgets, flat timing and the electrical limits all hold at the
 bound (runs/release_1_0_1.rst, Fill and timing).
 
+Release 1.1
+===========
+
+Release 1.1 adds a step check to the top as a metal-only change on the
+routed and filled top of release 1.0.1. Ports, pins, outline, clocks and the
+partition are unchanged, and the partition's GDS, abstract, views and
+netlist are release 1.0.1's.
+
+* STATUS[4] (step fault) is new. It is set in any ``clk`` cycle in which the
+  four partitions' ``wr_valid`` differ and stays 1 until ``rst_n``;
+  ``presetn`` alone leaves it. In operation it reads 0. The interface
+  specification of release 1.1 (Registers, and Step faults under Partition
+  interface) gives what each kind of slip does to the streams. Software
+  that reads STATUS should mask bit 4 where it only waits for bits 0 to 3,
+  and treat a 1 as a reason to reset the core.
+* The check uses 18 of the top's spares: 3 NAND2, 3 NOR2, 4 MUX2, 3
+  buffers, one scan flop in ``clk`` (``spare_grid_8_flop``, which stays in
+  its chain on its clock, reset and scan enable) and 4 antenna diodes.
+  ``tdec_spares_used.txt`` in the hand-off lists them; the other spares are
+  still free.
+* The top's GDS, final netlist, abstract, parasitics, Liberty views and
+  standalone SDCs are made again from the ECO's DEF. The pins and arcs of
+  the Liberty views are those of release 1.0.1; their values move by the
+  few wires that the router moved beside the new ones, and the SDCs' port
+  delays moved by 0.3 ps on the release build.
+* ``tdec_eco_wires.txt`` gives the routed length by layer of each new net
+  and of each net whose wiring the change moved.
+* A scan pattern set for release 1.0.1 needs the flag's new D logic in its
+  capture; the chains and their lengths are the same.
+
+``make handoff`` now writes release 1.1's views; ``make handoff-1_0_1``
+writes release 1.0.1's.
+
 Sign-off
 ========
 
@@ -384,12 +419,18 @@ Sign-off
      - sign-off of the partition, density off
    * - ``signoff/tdec.common.toml``
      - the top's body (design, macros, corners, modes, limits), included by
-       the two below
+       the two below and by the ECO's ``signoff/tdec_eco.common.toml``
    * - ``signoff/tdec.toml``
      - sign-off of the top, the kit's extra DRC rules and density off
    * - ``signoff/tdec_tapeout.toml``
      - tape-out DRC of the filled top (``--only drc``), extra rules and
        density on
+   * - ``signoff/tdec_eco.toml``
+     - sign-off of the release 1.1 top (the ECO), with its ``[frozen]``
+       table against release 1.0.1's final DEF, extra rules and density off
+   * - ``signoff/tdec_eco_tapeout.toml``
+     - tape-out DRC of the release 1.1 top (``--only drc``,
+       ``make tapeout-eco``), extra rules and density on
 
 The partition draws no TopMetal2, so its own run cannot meet the kit's
 global TopMetal2 density rule (TM2.c) whatever it fills. Its density is

@@ -187,6 +187,19 @@ cells belong to stages that the run did not reach.
      - 0
      - 0 in the main and extra rules; keep-out density windows pending
      - 4238.40 x 3231.90 die, 20,463 cells (198 spares)
+   * - `release 1.1 <release_1_1.rst>`_: metal-only ECO, ``make signoff``
+       from a clean checkout, tape-out DRC run, release run
+     - ddef2e8
+     - tdec (ECO)
+     - GDS, SIGNOFF PASS with ``frozen`` passing (0 cells added, removed or
+       moved, 137 nets rerouted); tape-out run clean in the main and extra
+       rules; release run SIGNOFF PASS
+     - +1.140
+     - 0
+     - +0.035
+     - 0
+     - 0 in the main and extra rules; keep-out density windows pending
+     - 4238.40 x 3231.90 die, 18 spares used
 
 Records
 -------
@@ -208,3 +221,6 @@ Records
   signoff`` on a clean checkout: spares, fill and density, the fill's timing
   bound, the tape-out DRC run, shift views, standalone SDCs and the release
   runs.
+* `release_1_1.rst <release_1_1.rst>`_: release 1.1, the step check as a
+  metal-only ECO on release 1.0.1's top: spares used, wires added, the
+  frozen check, timing before and after, and the tape-out and release runs.

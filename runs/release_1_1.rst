@@ -19,7 +19,8 @@ that build. The layouts of both levels of release 1.0.1 came out bit for
 bit those of its release build at 9bbfa66 (same checksums of the GDS and
 DEF). Between ddef2e8 and the release stand only records, the fault runs on
 the ECO netlist (a8f2c04), which read the built netlist, and the removal of
-one pending row (666b745).
+two pending rows (666b745 and the commit after this record's first
+version).
 
 Sign-off
 --------
@@ -183,7 +184,11 @@ the ECO's filled GDS::
 The kit's main and extra rules found nothing; the only open items are the
 keep-out windows of the pending list, as on release 1.0.1. The sign-off
 command of this run no longer counts the kit's own off-grid pin shapes
-inside the parity SRAMs, so that ``tool:`` row was removed. A first
+inside the parity SRAMs, so that ``tool:`` row was removed. The tape-out
+run of release 1.0.1's top (``signoff/tdec_tapeout.toml``, two threads, 35
+minutes) was repeated on the same build and read the same: only the
+keep-out windows open, and nothing under its ``metal1_pin_Offgrid`` row,
+which was removed as well. A first
 tape-out run on the development build (four threads, beside the top's
 sign-off) was stopped by the kernel's out-of-memory killer in one of its
 extra-rule parts and gave no verdict.

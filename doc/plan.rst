@@ -156,6 +156,35 @@ mask 0x3FC0. A hard decision of segment offset w goes to word 768 + (w >> 5),
 bit w & 31, masked to that bit. LOAD writes {8'b0, Ls} with mask 0x3FFF, which
 clears the extrinsic.
 
+Step check
+----------
+
+The write generator follows pair 0's ``wr_valid`` alone, so a partition whose
+control falls out of step (an upset in its slot counter or recursion control,
+for example) would have its results written with another partition's timing.
+The top therefore compares the four strobes:
+
+* A partition's ``wr_valid`` depends only on ``rst_n``, ``seq_start`` and
+  ``seq_size``, which all four take from the same nets of the top and capture
+  at the same edge. The strobes agree in every ``clk`` cycle after the core
+  reset, for every legal K and iteration count (see the partition's cycle
+  timing in the interface specification).
+* In every ``clk`` cycle the top forms the AND and the OR of the four
+  strobes. If they differ, a flop sets STATUS[4] (step fault) and holds it.
+  The flop is in ``clk`` and is reset asynchronously by the synchronized core
+  reset, like every other register of the top, so only ``rst_n`` clears it.
+* The flag drives nothing. The write-back still follows pair 0's strobe, so
+  a slip of pair 1, 2 or 3 changes no result. A missing strobe of pair 0
+  leaves a write pending, which stops decoding until ``rst_n``. An extra one
+  that comes while the first write of a half-iteration is pending moves that
+  half-iteration's writes by one place, so the block can be output with wrong
+  data (see Step faults in the interface specification).
+
+The strobes come straight from the partitions' output registers, so the
+compare and the flop have the 6.0 ns that every partition output leaves the
+receiver (see Partition budgets), across up to 2.3 mm between ``u_pair0``
+and ``u_pair3``.
+
 Throughput
 ==========
 

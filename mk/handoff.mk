@@ -7,14 +7,14 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_SLOW_LIB   := $(TOP_DIR)/tdec_slow_1p08V_125C.lib
 TOP_TYP_LIB    := $(TOP_DIR)/tdec_typ_1p20V_25C.lib
 TOP_FAST_LIB   := $(TOP_DIR)/tdec_fast_1p32V_m40C.lib
-TOP_SHIFT_SDC  := constraints/tdec.shift.sdc
+TOP_SHIFT_SDC  := constraints/tdec$(GRADE).shift.sdc
 TOP_SHIFT_SLOW_LIB := $(TOP_DIR)/tdec_shift_slow_1p08V_125C.lib
 TOP_SHIFT_TYP_LIB  := $(TOP_DIR)/tdec_shift_typ_1p20V_25C.lib
 TOP_SHIFT_FAST_LIB := $(TOP_DIR)/tdec_shift_fast_1p32V_m40C.lib
 TOP_VIEW_FILES := $(addprefix $(TOP_DIR)/,tdec.lef tdec_nominal.spef tdec_slow.spef tdec_fast.spef)
 HANDOFF_SCRIPTS := scripts/pin_order.py scripts/budget_table.py scripts/throughput.py
 
-.PHONY: handoff-1_0_1 views-tdec
+.PHONY: handoff views-tdec
 
 views-tdec: $(TOP_SLOW_LIB) $(TOP_TYP_LIB) $(TOP_FAST_LIB) $(TOP_SHIFT_SLOW_LIB) $(TOP_SHIFT_TYP_LIB) $(TOP_SHIFT_FAST_LIB) ## Top abstract, parasitics and timing views of both modes at the slow, typical and fast corners
 
@@ -61,8 +61,7 @@ define gather
 	$(PYTHON) scripts/throughput.py $(1) $(HANDOFF)/$(1)/$(1)_throughput.txt
 endef
 
-# Release 1.0.1's views; make handoff gives release 1.1's (ECO section).
-handoff-1_0_1: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) handoff-sdc ## the hand-off views and tables of release 1.0.1 in build/handoff
+handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) handoff-sdc ## the hand-off views and tables of both levels in build/handoff
 	rm -rf $(HANDOFF)/siso_pair $(HANDOFF)/tdec
 	$(call gather,siso_pair,$(PAIR_DIR)/siso_pair.gds,$(TOP_PAIR_LEF),$(PAIR_DIR)/final.v,$(PAIR_DIR))
 	$(call gather,tdec,$(TOP_DIR)/final.gds,$(TOP_DIR)/tdec.lef,$(TOP_DIR)/final.v,$(TOP_DIR))

@@ -1,23 +1,17 @@
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: both levels to GDS, the sign-off command on the
-# partition and then the top, and the project's own checks; then the
-# metal-only ECO on that top, its sign-off, its own checks and its
-# equivalence. Every step runs even after a failure, and the target fails
-# if any did.
+# partition and then the top, and the project's own checks. Every step runs
+# even after a failure, and the target fails if any did.
 SIGNOFF_THREADS := 8
 
 .PHONY: signoff signoff-siso_pair signoff-tdec
 
-signoff: ## every level to GDS, the sign-off of each and the own checks, then the ECO of release 1.1 on that top
+signoff: ## every level to GDS, the sign-off of each and the own checks
 	@status=0; \
 	$(MAKE) signoff-siso_pair || status=1; \
 	$(MAKE) signoff-tdec || status=1; \
 	$(MAKE) handoff-sdc || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) views-eco eco-handoff-sdc || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) eco-equiv eco-equiv-negative || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo all steps passed || echo some steps failed)"; \
 	exit $$status
 
@@ -28,14 +22,12 @@ signoff-tdec: gds-siso_pair views-siso_pair gds-tdec ## the top to GDS and its w
 	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --record
 
 # RELEASE
-# The release bars of both levels and of the ECO top, on the layouts that
-# make signoff built;
+# The release bars of both levels on the layouts that make signoff built;
 # nothing may be open.
 .PHONY: release
 
-release: ## release runs of both levels and of the ECO top (release 1.1) on the built layouts
+release: ## release runs of both levels on the built layouts
 	@status=0; \
 	$(SIGNOFF) run signoff/siso_pair.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/siso_pair || status=1; \
 	$(SIGNOFF) run signoff/tdec.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/tdec || status=1; \
-	$(SIGNOFF) run signoff/tdec_eco.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release/tdec_eco || status=1; \
 	exit $$status

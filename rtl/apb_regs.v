@@ -14,7 +14,7 @@ module apb_regs (
   output wire        pready,
   output wire        pslverr,
   output wire [3:0]  iter_count,
-  input  wire [3:0]  status,
+  input  wire [4:0]  status,
   input  wire        count_block,
   input  wire        count_reject,
   input  wire        count_drop,
@@ -199,7 +199,7 @@ module apb_regs (
       read_value = {28'd0, iter_q};
     end
     if (sel_status) begin
-      read_value = {28'd0, status};
+      read_value = {27'd0, status};
     end
     if (sel_blocks) begin
       read_value = {16'd0, blocks_q};

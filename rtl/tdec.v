@@ -519,6 +519,22 @@ module tdec (
     end
   endgenerate
 
+  // STEP CHECK
+  // The four partitions raise wr_valid in the same cycles for every block, so
+  // any difference means that one partition's control has slipped. The flag
+  // is held until the core reset; the block in progress is not stopped.
+  wire step_all = pair_wr_valid[0] & pair_wr_valid[1] & pair_wr_valid[2] & pair_wr_valid[3];
+  wire step_any = pair_wr_valid[0] | pair_wr_valid[1] | pair_wr_valid[2] | pair_wr_valid[3];
+  reg  step_fault;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      step_fault <= 1'b0;
+    end else if (step_any & ~step_all) begin
+      step_fault <= 1'b1;
+    end
+  end
+
   // REGISTERS
   // penable is not needed: an access is taken on psel and completes on pready.
   apb_regs u_apb_regs (
@@ -536,7 +552,7 @@ module tdec (
     .pready       (pready),
     .pslverr      (pslverr),
     .iter_count   (iter_count),
-    .status       ({header_wait, out_busy, decoding, loading}),
+    .status       ({step_fault, header_wait, out_busy, decoding, loading}),
     .count_block  (block_done),
     .count_reject (count_reject),
     .count_drop   (count_drop),

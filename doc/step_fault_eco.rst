@@ -2,6 +2,13 @@
 Step fault ECO plan
 =====================
 
+This is the plan by which release 1.1 was made, kept as the record of its
+spare-cell change. Release 2.0 takes the step fault check into the sources
+(``rtl/``, ``tb/``, ``tests/unit/`` and ``doc/``), so the patches, the ECO
+stage and its configurations are no longer on main. Release 1.1 is rebuilt
+from its commit as the README says, and its run record is the release 1.1
+record under ``runs/``.
+
 The top writes back the results of all eight engines with ``u_pair0``'s
 ``wr_valid`` alone, and the strobes of ``u_pair1`` to ``u_pair3`` are unread.
 Release 1.1 compares the four strobes in every ``clk`` cycle and sets a sticky

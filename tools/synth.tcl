@@ -56,7 +56,10 @@ if {$top eq "tdec"} {
     set_reset_inputs {rst_n presetn}
 }
 read_rtl -top $top {*}$parameters {*}$blackboxes $sources
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+# The grade's functional constraints, named by SYNTH_SDC
+set sdc constraints/$top.func.sdc
+if {[info exists env(SYNTH_SDC)]} { set sdc $env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -stages $reports/stages

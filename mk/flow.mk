@@ -1,9 +1,9 @@
 # FLOORPLAN AND PLACEMENT
 PAIR_NETLIST ?= $(BUILD)/siso_pair/synth.v
-PAIR_SDC     ?= constraints/siso_pair.func.sdc
+PAIR_SDC     ?= constraints/siso_pair$(GRADE).func.sdc
 PAIR_DIR     ?= $(BUILD)/siso_pair
 TOP_NETLIST  ?= $(BUILD)/tdec/synth.v
-TOP_SDC      ?= constraints/tdec.func.sdc
+TOP_SDC      ?= constraints/tdec$(GRADE).func.sdc
 TOP_DIR      ?= $(BUILD)/tdec
 FLOW_COMMON  := $(wildcard flow/common/*.tcl)
 PAIR_SETTINGS := flow/siso_pair/settings.tcl
@@ -69,7 +69,7 @@ $(PAIR_DIR)/final.v $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow.spef $(
 # the slow and fast views from the extraction scaled to their corner, the
 # typical one from the extraction at nominal RC.
 PAIR_TYP_LIB := $(PAIR_DIR)/siso_pair_typ_1p20V_25C.lib
-PAIR_SHIFT_SDC := constraints/siso_pair.shift.sdc
+PAIR_SHIFT_SDC := constraints/siso_pair$(GRADE).shift.sdc
 PAIR_SHIFT_SLOW_LIB := $(PAIR_DIR)/siso_pair_shift_slow_1p08V_125C.lib
 PAIR_SHIFT_TYP_LIB := $(PAIR_DIR)/siso_pair_shift_typ_1p20V_25C.lib
 PAIR_SHIFT_FAST_LIB := $(PAIR_DIR)/siso_pair_shift_fast_1p32V_m40C.lib

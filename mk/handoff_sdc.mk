@@ -35,10 +35,10 @@ handoff-sdc: $(SDC_FILES) ## Standalone SDC of both levels by mode and corner, p
 
 # level, mode, corner
 define handoff_sdc
-$(SDC_OUT)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl flow/common/settings.tcl \
+$(SDC_OUT)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1)$(GRADE).$(2).sdc scripts/handoff_sdc.tcl flow/common/settings.tcl \
     $(SDC_DIR_$(1))/final.def $(call sdc_spef,$(1),$(3)) $(if $(filter tdec,$(1)),$(TOP_PAIR_LEF) $(call sdc_pair_lib,$(1),$(2),$(3)))
 	@mkdir -p $$(dir $$@)
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).$(2).sdc DEF=$(SDC_DIR_$(1))/final.def SPEF=$(call sdc_spef,$(1),$(3)) \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1)$(GRADE).$(2).sdc DEF=$(SDC_DIR_$(1))/final.def SPEF=$(call sdc_spef,$(1),$(3)) \
 	  PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(call sdc_pair_lib,$(1),$(2),$(3)) OUTPUT=$$@ COMMIT=$(SDC_COMMIT) \
 	  $(SDC_PNR) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
 	@grep '^arrival:' $$(basename $$@).log
@@ -90,7 +90,7 @@ SDC_CASES := helper late unbound
 SDC_CASE_helper  := siso_pair func slow_1p08V_125C
 SDC_CASE_late    := siso_pair func slow_1p08V_125C
 SDC_CASE_unbound := tdec shift slow_1p08V_125C
-SDC_FAULT_helper  := constraints/siso_pair.func.sdc
+SDC_FAULT_helper  := constraints/siso_pair$(GRADE).func.sdc
 SDC_FAULT_late    := $(OWN_DIR)/handoff_sdc_late.sdc
 SDC_FAULT_unbound := $(OWN_DIR)/handoff_sdc_unbound.sdc
 SDC_SOURCE_late    := $(SDC_OUT)/siso_pair/siso_pair.func.slow_1p08V_125C.sdc

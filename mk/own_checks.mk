@@ -71,7 +71,7 @@ own_pair_spef = $(PAIR_DIR)/siso_pair_$(1).spef
 own_set_top_spef = $(call own_top_spef$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET)),$(1))
 own_set_pair_spef = $(call own_pair_spef$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET)),$(1))
 OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_set_top_spef,$(2)) \
-               PAIR_SPEF=$(call own_set_pair_spef,$(2)) MODE=$(1) CORNER=$(2) SDC=constraints/tdec.$(1).sdc
+               PAIR_SPEF=$(call own_set_pair_spef,$(2)) MODE=$(1) CORNER=$(2) SDC=constraints/tdec$(GRADE).$(1).sdc
 
 flat-timing: own-views ## Setup and hold of both levels flat, both modes and corners, with hops between partitions
 	@status=0; \
@@ -196,7 +196,11 @@ pin-grid-negative: ## Must fail: a Metal1 pin shape of the top 1 nm off the grid
 # every placement. The top's parasitics are taken from its flow only when
 # they are newer than its DEF, else from the extraction of own-views.
 own_fresh_spef = $(firstword $(shell test $(TOP_DIR)/tdec_$(1).spef -nt $(OWN_TOP_DEF) 2>/dev/null && echo $(TOP_DIR)/tdec_$(1).spef) $(OWN_TOP_SPEF)_$(1).spef)
-OWN_BUDGET_ENV = $(call OWN_FLAT_ENV,$(1),$(2)) TOP_SPEF=$(if $(OWN_SPEF_SET),$(call own_set_top_spef,$(2)),$(call own_fresh_spef,$(2)))
+# BUDGET_GRADE names the grade whose partition budgets the check holds the
+# placements to: the grade built by default, or the mission's with
+# BUDGET_GRADE= set empty.
+BUDGET_GRADE ?= $(GRADE)
+OWN_BUDGET_ENV = $(call OWN_FLAT_ENV,$(1),$(2)) PAIR_BUDGET_SDC=constraints/siso_pair$(BUDGET_GRADE).$(1).sdc TOP_SPEF=$(if $(OWN_SPEF_SET),$(call own_set_top_spef,$(2)),$(call own_fresh_spef,$(2)))
 OWN_BUDGET_RUNS := func_slow func_fast shift_slow shift_fast
 
 pair-budgets: own-views ## Arrival and required times at every partition pin of the four placements against the partition's budgets

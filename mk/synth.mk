@@ -13,10 +13,10 @@ synth-siso_pair: $(BUILD)/siso_pair/synth.v ## Synthesize the partition at the s
 synth-tdec: $(BUILD)/tdec/synth.v ## Synthesize the top, with the partition as a black box
 
 # Synthesis runs again only when the content of its inputs changed.
-$(BUILD)/siso_pair/synth.v $(BUILD)/tdec/synth.v: $(BUILD)/%/synth.v: $(SYNTH_RTL) constraints/%.func.sdc $(SYNTH_SCRIPT)
+$(BUILD)/siso_pair/synth.v $(BUILD)/tdec/synth.v: $(BUILD)/%/synth.v: $(SYNTH_RTL) constraints/%$(GRADE).func.sdc $(SYNTH_SCRIPT)
 	@mkdir -p $(SYNTH_REPORTS)/$*
 	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$(cat $^ | sha256sum | cut -c1-64)" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
-	set -o pipefail; $(SYNTH) $(SYNTH_SCRIPT) $* $@ $(SYNTH_REPORTS)/$* $(SYNTH_RTL) 2>&1 | tee $(SYNTH_REPORTS)/$*.log; \
+	set -o pipefail; SYNTH_SDC=constraints/$*$(GRADE).func.sdc $(SYNTH) $(SYNTH_SCRIPT) $* $@ $(SYNTH_REPORTS)/$* $(SYNTH_RTL) 2>&1 | tee $(SYNTH_REPORTS)/$*.log; \
 	cat $^ | sha256sum | cut -c1-64 > $@.sig
 	@cat $(SYNTH_REPORTS)/$*/results.txt
 

@@ -17,7 +17,11 @@ if {$parasitics} {
 # PARTITION BUDGETS
 # The partition's own SDC of the mode is evaluated with its timing commands
 # stubbed, so that the budgets here are exactly those it was closed against.
+# The grade's partition SDC of the mode, named by PAIR_BUDGET_SDC
 set pair_sdc [file join [file dirname [info script]] .. constraints siso_pair.$mode.sdc]
+if {[info exists ::env(PAIR_BUDGET_SDC)]} {
+  set pair_sdc $::env(PAIR_BUDGET_SDC)
+}
 set reader [interp create]
 $reader eval {
   set budgets {}

@@ -1,0 +1,77 @@
+# Worst setup path of each path class at the slow corner, on a placed or
+# clock-tree DEF of either level, with the wires estimated from placement.
+# Environment: LEVEL (siso_pair or tdec), DEF, SDC, STAGE (place or cts),
+# and for the top PAIR_LEF and PAIR_LIB. Prints one line a class:
+#   class NAME SLACK STARTPOINT -> ENDPOINT
+# and fails when a class finds no path.
+source [file dirname [info script]]/../flow/common/views.tcl
+
+set level [env_or LEVEL tdec]
+set stage [env_or STAGE place]
+
+# VIEWS AND LAYOUT
+if {$level eq "tdec"} {
+  read_views [list $llr_macro] [list $pair_name $::env(PAIR_LEF) $::env(PAIR_LIB)]
+} else {
+  read_views [list $parity_macro]
+}
+read_def $::env(DEF)
+timing_setup
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
+read_sdc $::env(SDC)
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# CLASSES
+proc registers {pattern} {
+  get_cells -quiet $pattern
+}
+
+if {$level eq "tdec"} {
+  set classes [list \
+    llr_bank_read      [list -from [registers {u_bank*.u_sram}]] \
+    qpp_write_head     [list -from [registers {u_qpp_agen.next_stage_q*}] -to [registers {u_qpp_agen.head_word_q*}]] \
+    pair0_wr_valid     [list -through [get_pins u_pair0/wr_valid]] \
+    partition_outputs  [list -from [registers {u_pair*}]] \
+    partition_inputs   [list -to [registers {u_pair*}]] \
+    scan_out           [list -to [get_ports scan_out*]] \
+    llr_ports          [list -from [get_ports {llr_valid llr_first llr_data* llr_size* llr_f1* llr_f2*}]] \
+    llr_ready          [list -to [get_ports llr_ready]] \
+    decoded_ports      [list -to [get_ports {dec_valid dec_last dec_data*}]] \
+    decoded_ready      [list -from [get_ports dec_ready]] \
+    apb_to_core        [list -from [get_clocks pclk] -to [get_clocks clk]] \
+    core_to_apb        [list -from [get_clocks clk] -to [get_clocks pclk]] \
+    all                {} ]
+} else {
+  set recursion [registers {u_engine*.alpha_q* u_engine*.beta_q* u_engine*.dummy_q*}]
+  set classes [list \
+    parity_bank_read   [list -from [registers {u_parity*.u_sram}]] \
+    acs_recursion      [list -from $recursion -to $recursion] \
+    inputs             [list -from [all_inputs]] \
+    outputs            [list -to [all_outputs]] \
+    wr_valid           [list -to [get_ports wr_valid]] \
+    all                {} ]
+}
+
+set missing 0
+foreach {name filter} $classes {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$filter]
+  if {[llength $paths] == 0} {
+    puts "class $name none"
+    incr missing
+    continue
+  }
+  set path [lindex $paths 0]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  puts [format "class %-18s %8.3f %s -> %s" $name [get_property $path slack] $from $to]
+}
+if {$missing} {
+  puts "path classes: $missing classes found no path"
+  exit 1
+}

@@ -1,5 +1,3 @@
-include = "signoff/tdec.limits.toml"
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -11,6 +9,7 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 name = "siso_pair"
 lef = "build/tdec/siso_pair.lef"            # the partition's abstract without obstruction slivers inside its pins
 gds = "build/siso_pair/siso_pair.gds"
+report = "$pair_report"                   # the partition's whole run of the same grade
 lib = { slow_1p08V_125C = "$pair_views/siso_pair_slow_1p08V_125C.lib", typ_1p20V_25C = "$pair_views/siso_pair_typ_1p20V_25C.lib", fast_1p32V_m40C = "$pair_views/siso_pair_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "$pair_views/siso_pair_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "$pair_views/siso_pair_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "$pair_views/siso_pair_shift_fast_1p32V_m40C.lib" }
 
 # CORNERS AND MODES
@@ -45,16 +44,6 @@ name = "shift_fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 lib = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tdec.func.sdc"]
-corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tdec.shift.sdc"]
-corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 # The partition's timing views; the fill bound gives its own with
 # -D pair_views=build/siso_pair/fill_views.
@@ -112,7 +101,7 @@ reason = "test_mode bypasses the reset synchronizers; both resets are held inact
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after placement; the RTL ties scan_out low"
+reason = "scan flops, chains, lockup latches and the flop that ends each core chain at its scan_out pin are added after placement; the RTL ties scan_out low"
 
 [[allow]]
 what = "latch"

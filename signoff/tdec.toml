@@ -1,9 +1,13 @@
-include = "signoff/tdec.common.toml"
+include = ["signoff/tdec.limits.toml", "signoff/tdec.common.toml", "signoff/tdec.modes.toml"]
 
 # DECKS
-# A file that includes this one can't set these keys again, so the body of
-# the configuration is an include of its own, which the tape-out
-# configuration reads too.
+# The body of the configuration is an include of its own, which the grade's
+# and the tape-out configurations read too, since an included file's keys
+# can't be set again.
 [decks]
 extra_rules = false     # run in the tape-out configuration, since they take 93 minutes on one core each
 density = false         # judged in the tape-out configuration, on the filled top
+
+# The partition's whole run on the same layout
+[vars]
+pair_report = "build/signoff/siso_pair/report.json"

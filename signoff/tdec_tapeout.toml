@@ -1,4 +1,4 @@
-include = "signoff/tdec.common.toml"
+include = ["signoff/tdec.limits.toml", "signoff/tdec.common.toml", "signoff/tdec.modes.toml"]
 
 # The extra rules alone took 93 minutes on one core at the first layout, and
 # the density rules add about 20 minutes on the filled top.
@@ -10,3 +10,7 @@ patience = 4
 [decks]
 extra_rules = true
 density = true
+
+# The partition's whole run on the same layout
+[vars]
+pair_report = "build/signoff/siso_pair/report.json"

@@ -1,0 +1,31 @@
+include = ["signoff/siso_pair_120.limits.toml", "signoff/siso_pair.body.toml"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/siso_pair_120.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/siso_pair_120.shift.sdc"]
+
+# PORT BUDGETS
+# Budgets of the 120 MHz grade by pin group; the first entry that matches a
+# port binds. The write strobe leaves within 1.5 ns, since it runs furthest at
+# the top, and the early-arrival ports may change 0.3 ns before the edge.
+[[timing.port]]
+name = ["west_alpha_in", "east_beta_in", "scan_in"]
+input_ns = [-0.3, 5.0]
+
+[[timing.port]]
+name = "wr_valid"
+output_ns = [0.0, 6.833]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.333]
+driver = "sg13g2_buf_4"
+load_ff = 15.0

@@ -153,8 +153,9 @@ xprop-negative: ## Must fail: the LLR input's busy flag without reset
 
 # SCAN SHIFT
 # Every chain of the stitched partition alone, then of the top with its
-# four partitions; the flop counts come from the netlists.
-OWN_SCAN_FLOPS = $$(grep -c '^ *sg13g2_sdf' $(1))
+# four partitions; the flop counts come from the netlists. The top's count
+# takes in the plain flop that ends each core chain at its pin.
+OWN_SCAN_FLOPS = $$(grep -cE '^ *(sg13g2_sdf|sg13g2_dfrbpq_1 +scan_end_)' $(1))
 
 scan-shift: own-views ## Shift a pattern through every chain of both stitched netlists
 	$(call own_bench,$(OWN_DIR)/scan_siso_pair.log,$(OWN_SIM) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(OWN_PAIR_V) $(OWN_GATE_SIM) +flops=$(call OWN_SCAN_FLOPS,$(OWN_PAIR_V)),^scan shift:)

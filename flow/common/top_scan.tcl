@@ -84,6 +84,53 @@ proc insert_lockup_latches {west east chains clock_net} {
   return $latches
 }
 
+# CHAIN END FLOPS
+# Each core chain ends in a top flop placed at its scan_out pin, so the
+# port is driven from beside it and the long wire from the east partition
+# is a flop-to-flop path of a whole cycle. The flop and its tie cell are
+# placed at the pin and legalized with the rest.
+proc insert_chain_end_flops {chains clock_net} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set flop_master [$db findMaster sg13g2_dfrbpq_1]
+  set tie_master [$db findMaster sg13g2_tiehi]
+  set core [$block getCoreArea]
+  set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set flops {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set exit [$port getNet]
+    if {$exit eq "NULL"} {
+      error "scan_out\[$chain\] is not stitched"
+    }
+    set name "scan_end_$chain"
+    set flop [odb::dbInst_create $block $flop_master $name]
+    set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+    [$flop findITerm D] connect $exit
+    [$flop findITerm CLK] connect $clock_net
+    set high [odb::dbNet_create $block "${name}_reset_b"]
+    [$tie findITerm L_HI] connect $high
+    [$flop findITerm RESET_B] connect $high
+    set out [odb::dbNet_create $block "${name}_q"]
+    [$flop findITerm Q] connect $out
+    $port disconnect
+    $port connect $out
+
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [site_in_box $box $pin_x $pin_y [expr {[$flop_master getWidth] + [$tie_master getWidth]}]] x y orient
+    foreach inst [list $flop $tie] {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    lappend flops $flop
+  }
+  return $flops
+}
+
 # FANOUT TREE
 # Sinks of a net through the buffers and inverter pairs that repair put on
 # it, with those buffers.

@@ -17,9 +17,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $top_routing -]
 set block [ord::get_db_block]
 
-# LOCK-UP LATCHES
+# LOCK-UP LATCHES AND CHAIN ENDS
 # The top's registers lead each core chain and are stitched at placement;
-# here each hop between neighbouring partitions gets its latch.
+# here each hop between neighbouring partitions gets its latch, and each
+# chain a flop at its scan_out pin.
 set clock_net [[$block findBTerm clk] getNet]
 set pairs [partitions]
 set latches 0
@@ -27,6 +28,7 @@ foreach west [lrange $pairs 0 end-1] east [lrange $pairs 1 end] {
   incr latches [llength [insert_lockup_latches $west $east $pair_scan_chains $clock_net]]
 }
 puts "scan: $latches lock-up latches"
+puts "scan: [llength [insert_chain_end_flops $pair_scan_chains $clock_net]] chain end flops"
 set channel_cells {}
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} {

@@ -25,25 +25,30 @@ set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
 # Speed grade of 120 MHz. Every port is registered inside the partition.
-# Budgets are set by pin group, counted from the mean clock arrival at the
-# registers once the tree is built: the top's read data, parity load and
-# sequencer controls arrive at most 5.0 ns after the clock; outputs leave
-# within 3.0 ns, the write strobe within 1.5 ns, since it runs furthest at the
-# top (from u_pair0 into the write head of the address generators).
+# Budgets are set by pin group from the trial's wire delays at the four
+# placements, counted from the mean clock arrival at the registers once the
+# tree is built.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set period 8.333
 
-# Read data, parity load and sequencer controls from the top
-set top_inputs [get_ports {rd_data0* rd_data1* ld_* seq_* rst_n scan_en test_mode}]
+# Read data and controls from the top
+set top_inputs [get_ports {rd_data0* rd_data1* rst_n scan_en test_mode}]
 set_input_delay {*}$core_clock -max 5.0 $top_inputs
 set_input_delay {*}$core_clock -min 0.0 $top_inputs
+
+# Parity load and sequencer controls from the top
+# They run from the sequencer and the parity load registers to all four
+# partitions, and reach u_pair0 at the west end last.
+set sequencer_inputs [get_ports {ld_* seq_*}]
+set_input_delay {*}$core_clock -max 6.0 $sequencer_inputs
+set_input_delay {*}$core_clock -min 0.0 $sequencer_inputs
 
 # Edge metrics from the neighbour partitions
 # They cross a 40 um channel from a neighbour's register and may change 0.3 ns
 # before this partition's clock edge.
 set neighbour_inputs [get_ports {west_alpha_in* east_beta_in*}]
-set_input_delay {*}$core_clock -max 5.0 $neighbour_inputs
+set_input_delay {*}$core_clock -max 4.0 $neighbour_inputs
 set_input_delay {*}$core_clock -min -0.3 $neighbour_inputs
 
 # Scan data through the top's lock-up latches
@@ -55,6 +60,8 @@ set_input_delay {*}$core_clock -max [expr {$period / 2 + 1.0}] $scan_inputs
 set_input_delay {*}$core_clock -min -0.3 $scan_inputs
 
 # Write strobe to the top
+# It runs furthest at the top, from u_pair0 into the write head of the
+# address generators.
 set strobe [get_ports wr_valid]
 set_output_delay {*}$core_clock -max [expr {$period - 1.5}] $strobe
 set_output_delay {*}$core_clock -min 0.0 $strobe

@@ -12,10 +12,17 @@ sdc = ["constraints/siso_pair_120.shift.sdc"]
 # PORT BUDGETS
 # Budgets of the 120 MHz grade by pin group; the first entry that matches a
 # port binds. The write strobe leaves within 1.5 ns, since it runs furthest at
-# the top, and the early-arrival ports may change 0.3 ns before the edge.
+# the top, the parity load and sequencer controls may arrive up to 6.0 ns,
+# and the early-arrival ports may change 0.3 ns before the edge.
 [[timing.port]]
 name = ["west_alpha_in", "east_beta_in", "scan_in"]
-input_ns = [-0.3, 5.0]
+input_ns = [-0.3, 4.0]
+
+[[timing.port]]
+name = ["ld_*", "seq_*"]
+input_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
 
 [[timing.port]]
 name = "wr_valid"

@@ -32,6 +32,8 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set start_utilization 0.54
+set utilization_band {0.535 0.545}   ;# a netlist that starts within it keeps the released outline
+set pair_released_core {709.44 2131.92}
 set pair_aspect 3.0                  ;# height over width, so that four in a row under the bank band give a die near 1.3 to 1
 set pair_margin_x 4.80               ;# die edge to core, partition
 set pair_margin_y 3.78

@@ -16,9 +16,10 @@ set block [ord::get_db_block]
 puts "scan: [swap_scan_flops $scan_map scan_en] registers swapped"
 
 # OUTLINE
-# Core area at the starting utilization of the cells, scan flops included,
-# and SRAMs, then a fixed aspect so that four partitions fill one row of the
-# die.
+# The released core stays while the cells, scan flops included, and SRAMs
+# start within the utilization band there. Otherwise the core is sized for
+# the starting utilization, with a fixed aspect so that four partitions fill
+# one row of the die.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,9 +31,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $pair_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $pair_aspect / $row_height) * $row_height}]
+lassign $pair_released_core core_width core_height
+set released_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lassign $utilization_band band_low band_high
+if {$released_utilization < $band_low || $released_utilization > $band_high} {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set core_width [expr {ceil(sqrt($core_area / $pair_aspect) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width * $pair_aspect / $row_height) * $row_height}]
+}
+puts [format "outline: %.2f%% at the released core, %s" [expr {100 * $released_utilization}] \
+  [expr {$core_width * $core_height == [tcl::mathop::* {*}$pair_released_core] ? "kept" : "sized for [expr {100 * $start_utilization}]%"}]]
 set die_width [expr {$core_width + 2 * $pair_margin_x}]
 set die_height [expr {$core_height + 2 * $pair_margin_y}]
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

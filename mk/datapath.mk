@@ -72,7 +72,7 @@ datapath-verilator:
 MUTANT_QPP_STEP      := s/first_step = {2.b00, cfg_f1} + {1.b0, cfg_f2};/first_step = cfg_f1;/
 MUTANT_QPP_REPLAY    := s/next_stage_q <= cycle_q - follow_next\[16:10\];/next_stage_q <= cycle_q - follow_next[16:10] + 1;/
 MUTANT_NET_SETTINGS  := s/p1 = q + c1 + c2;/p1 = q + c1;/
-MUTANT_BANK_COLLIDE  := s/wire collide = rd_en & wr_en & (rd_addr == wr_addr);/wire collide = 0;/
+MUTANT_BANK_COLLIDE  := s/wire collide = rd_en_q & wr_en_q & (rd_addr_q == wr_addr_q);/wire collide = 0;/
 MUTANT_SYNC_DEPTH    := s/sync_out  <= sync_meta;/sync_out  <= d;/
 
 define datapath_mutant

@@ -15,23 +15,18 @@ module llr_bank (
   // INPUT REGISTERS
   reg        rd_en_q;
   reg        wr_en_q;
-  reg        collide_q;
   reg [9:0]  rd_addr_q;
   reg [9:0]  wr_addr_q;
   reg [31:0] wr_data_q;
   reg [31:0] wr_mask_q;
 
-  wire collide = rd_en & wr_en & (rd_addr == wr_addr);
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_en_q   <= 1'b0;
-      wr_en_q   <= 1'b0;
-      collide_q <= 1'b0;
+      rd_en_q <= 1'b0;
+      wr_en_q <= 1'b0;
     end else begin
-      rd_en_q   <= rd_en;
-      wr_en_q   <= wr_en;
-      collide_q <= collide;
+      rd_en_q <= rd_en;
+      wr_en_q <= wr_en;
     end
   end
 
@@ -45,9 +40,13 @@ module llr_bank (
   // PORT CONTROLS
   // The macro has no collision logic, so a read that meets a write on one
   // word is served by port B in write-through mode and port A stays idle.
-  wire a_men = rd_en_q & ~collide_q & ~scan_en;
-  wire b_men = wr_en_q & ~scan_en;
-  wire b_ren = collide_q;
+  // The collision is decided from the registers that drive the macro, not
+  // from a flag of its own, because a scan capture cycle starts from
+  // whatever the chains loaded and such a flag could disagree with them.
+  wire collide = rd_en_q & wr_en_q & (rd_addr_q == wr_addr_q);
+  wire a_men   = rd_en_q & ~collide & ~scan_en;
+  wire b_men   = wr_en_q & ~scan_en;
+  wire b_ren   = collide;
 
   // MACRO
   wire [31:0] a_dout;
@@ -108,7 +107,7 @@ module llr_bank (
       b_access_q <= 1'b0;
       b_select_q <= 1'b0;
     end else begin
-      b_access_q <= collide_q;
+      b_access_q <= collide;
       b_select_q <= b_access_q;
     end
   end

@@ -1,7 +1,8 @@
-# Worst setup path of each path class at the slow corner, on a placed or
-# clock-tree DEF of either level, with the wires estimated from placement.
-# Environment: LEVEL (siso_pair or tdec), DEF, SDC, STAGE (place or cts),
-# and for the top PAIR_LEF and PAIR_LIB. Prints one line a class:
+# Worst setup path of each path class at the slow corner, on a placed,
+# clock-tree or final DEF of either level, with the wires estimated from
+# placement or, given SPEF, extracted. Environment: LEVEL (siso_pair or
+# tdec), DEF, SDC, STAGE (place, cts or final), SPEF, and for the top
+# PAIR_LEF and PAIR_LIB. Prints one line a class:
 #   class NAME SLACK STARTPOINT -> ENDPOINT
 # and fails when a class finds no path.
 source [file dirname [info script]]/../flow/common/views.tcl
@@ -25,7 +26,11 @@ read_sdc $::env(SDC)
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # CLASSES
 proc registers {pattern} {
@@ -52,9 +57,18 @@ if {$level eq "tdec"} {
   set classes [list \
     parity_bank_read   [list -from [registers {u_parity*.u_sram}]] \
     acs_recursion      [list -from $recursion -to $recursion] \
-    inputs             [list -from [all_inputs]] \
-    outputs            [list -to [all_outputs]] \
-    wr_valid           [list -to [get_ports wr_valid]] \
+    in_rd_data         [list -from [get_ports {rd_data0* rd_data1*}]] \
+    in_ld              [list -from [get_ports ld_*]] \
+    in_seq             [list -from [get_ports seq_*]] \
+    in_control         [list -from [get_ports {rst_n scan_en test_mode}]] \
+    in_west_alpha      [list -from [get_ports west_alpha_in*]] \
+    in_east_beta       [list -from [get_ports east_beta_in*]] \
+    in_scan            [list -from [get_ports scan_in*]] \
+    out_wr_valid       [list -to [get_ports wr_valid]] \
+    out_wr_data        [list -to [get_ports {wr_ext* wr_hard*}]] \
+    out_west_beta      [list -to [get_ports west_beta_out*]] \
+    out_east_alpha     [list -to [get_ports east_alpha_out*]] \
+    out_scan           [list -to [get_ports scan_out*]] \
     all                {} ]
 }
 

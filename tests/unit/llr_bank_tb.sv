@@ -84,6 +84,7 @@ module llr_bank_tb;
     if (blocked) begin
       check(!dut.u_sram.A_MEN && !dut.u_sram.B_MEN, "SRAM port enabled during scan shift");
     end
+    check(!port_conflict(), "port A reads the word port B writes");
     @(posedge clk);
     #1;
     out_valid  = sram_valid;
@@ -116,6 +117,45 @@ module llr_bank_tb;
       check(rd_data === out_data,
             $sformatf("read data %h, expected %h", rd_data, out_data));
     end
+  endtask
+
+  // a read on port A of the word that port B writes is undefined in the macro
+  function automatic bit port_conflict();
+    return dut.u_sram.A_MEN && dut.u_sram.B_MEN && dut.u_sram.B_WEN &&
+           dut.u_sram.A_ADDR == dut.u_sram.B_ADDR;
+  endfunction
+
+  // Scan capture from a loaded state: the read registers hold a read alone,
+  // so a collision flag of the bank would be 0, and the write registers are
+  // then deposited on the same word, as a chain can leave them.
+  task automatic capture(input [9:0] addr, input [31:0] data, input [31:0] mask);
+    reg [31:0] merged;
+    merged  = (memory[addr] & ~mask) | (data & mask);
+    rd_en   = 1'b1;
+    rd_addr = addr;
+    wr_en   = 1'b0;
+    wr_addr = 10'd0;
+    wr_data = 32'd0;
+    wr_mask = 32'd0;
+    @(posedge clk);
+    #1;
+    dut.wr_en_q   = 1'b1;
+    dut.wr_addr_q = addr;
+    dut.wr_data_q = data;
+    dut.wr_mask_q = mask;
+    rd_en = 1'b0;
+    #1;
+    check(!scan_en && dut.rd_en_q && dut.wr_en_q && dut.rd_addr_q == dut.wr_addr_q,
+          "capture state not loaded");
+    check(!port_conflict(), "capture: port A reads the word port B writes");
+    @(posedge clk);
+    #1;
+    @(posedge clk);
+    #1;
+    check(!$isunknown(rd_data), $sformatf("capture: read data %h unknown", rd_data));
+    check(rd_data === merged,
+          $sformatf("capture: read data %h, expected %h", rd_data, merged));
+    memory[addr] = merged;
   endtask
 
   task automatic idle(input int n);
@@ -172,6 +212,14 @@ module llr_bank_tb;
     for (int a = 12; a < 17; a++) begin
       cycle(1'b1, a[9:0], 1'b0, 10'd0, 32'd0, 32'd0, 1'b0);
     end
+    idle(4);
+
+    // scan capture with both ports on one word and no flag set
+    capture(10'd20, 32'h9abc_def0, 32'h00ff_3fc0);
+    capture(10'd1023, 32'h0000_0000, 32'hffff_ffff);
+    idle(4);
+    cycle(1'b1, 10'd20, 1'b0, 10'd0, 32'd0, 32'd0, 1'b0);
+    cycle(1'b1, 10'd1023, 1'b0, 10'd0, 32'd0, 32'd0, 1'b0);
     idle(4);
 
     // random traffic on a few words, so collisions are frequent

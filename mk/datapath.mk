@@ -65,12 +65,13 @@ datapath-verilator:
 # Each bench must reject a broken copy of its unit: the step recursion of
 # the design review's first finding (d(0) = f1), the replay buffer read one
 # stage off (writes to a neighbor's word, in the generator bench and in the
-# round trip through the banks), P(1) without c2 in the switch
-# settings, no collision handling in the bank, and a synchronizer of one
-# flop. The target passes only when every copy fails its bench with a
-# counted miss.
+# round trip through the banks), write settings taken one write early, P(1)
+# without c2 in the switch settings, no collision handling in the bank, and a
+# synchronizer of one flop. The target passes only when every copy fails its
+# bench with a counted miss.
 MUTANT_QPP_STEP      := s/first_step = {2.b00, cfg_f1} + {1.b0, cfg_f2};/first_step = cfg_f1;/
-MUTANT_QPP_REPLAY    := s/next_stage_q <= cycle_q - follow_next\[16:10\];/next_stage_q <= cycle_q - follow_next[16:10] + 1;/
+MUTANT_QPP_REPLAY    := s/after_stage_q <= cycle_q - follow_after\[16:10\];/after_stage_q <= cycle_q - follow_after[16:10] + 1;/
+MUTANT_QPP_SETTINGS  := s/\.q        (next_bank_q),/.q        (replay_out[12:10]),/
 MUTANT_NET_SETTINGS  := s/p1 = q + c1 + c2;/p1 = q + c1;/
 MUTANT_BANK_COLLIDE  := s/wire collide = rd_en_q & wr_en_q & (rd_addr_q == wr_addr_q);/wire collide = 0;/
 MUTANT_SYNC_DEPTH    := s/sync_out  <= sync_meta;/sync_out  <= d;/
@@ -86,6 +87,7 @@ datapath-expect-fail: ## each datapath bench fails on a broken copy of its unit
 	@mkdir -p $(DATAPATH_BUILD)
 	$(call datapath_mutant,qpp_step,rtl/qpp_agen.v,$(MUTANT_QPP_STEP),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
 	$(call datapath_mutant,qpp_replay,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,qpp_settings,rtl/qpp_agen.v,$(MUTANT_QPP_SETTINGS),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
 	$(call datapath_mutant,round_trip,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v rtl/bank_net.v rtl/llr_bank.v tests/unit/datapath_tb.sv $(DATAPATH_MODELS) --top datapath_tb)
 	$(call datapath_mutant,net_settings,rtl/net_settings.v,$(MUTANT_NET_SETTINGS),rtl/bank_net.v tests/unit/bank_net_tb.sv --top bank_net_tb)
 	$(call datapath_mutant,bank_collide,rtl/llr_bank.v,$(MUTANT_BANK_COLLIDE),tests/unit/llr_bank_tb.sv $(DATAPATH_MODELS) --top llr_bank_tb)

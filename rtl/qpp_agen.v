@@ -214,7 +214,10 @@ module qpp_agen #(
   // WRITE ORDER
   // The engines return each window from its highest offset down. next_pos
   // is the step whose entry the head loads when the current write is taken,
-  // and next_stage the shift stage that holds it.
+  // and its entry waits in next_word and next_bank. after_pos is the step
+  // after that, and after_stage the shift stage that holds it. The replay
+  // is read one write ahead of the head, so that its 128-way multiplexer
+  // feeds the waiting entry and never the head itself.
   localparam [10:0] WIN_ONE = WIN;
   localparam [10:0] WIN_TWO = 2 * WIN;
 
@@ -238,7 +241,12 @@ module qpp_agen #(
   reg         next_valid_q;
   reg  [9:0]  next_pos_q;
   reg  [9:0]  next_base_q;
-  reg  [6:0]  next_stage_q;
+  reg  [9:0]  next_word_q;
+  reg  [2:0]  next_bank_q;
+  reg         after_valid_q;
+  reg  [9:0]  after_pos_q;
+  reg  [9:0]  after_base_q;
+  reg  [6:0]  after_stage_q;
 
   // following position after (pos, base)
   function [20:0] follow;
@@ -262,13 +270,12 @@ module qpp_agen #(
     end
   endfunction
 
-  wire        take       = wr_valid & head_valid_q;
-  wire        head_start = running_q & (step_q == first_top_q);
-  wire [20:0] follow_first = follow(first_top_q, 10'd0, size_q);
-  wire [20:0] follow_next  = follow(next_pos_q, next_base_q, size_q);
-  wire [12:0] replay_out   = replay[next_stage_q];
-  wire [2:0]  c1_offset    = c1_step_q * {1'b0, next_pos_q[1:0]};
-  wire [2:0]  next_c1      = (half_q ? f1_low_q : 3'd1) + c1_offset;
+  wire        take          = wr_valid & head_valid_q;
+  wire        head_start    = running_q & (step_q == first_top_q);
+  wire [20:0] follow_after  = follow(after_pos_q, after_base_q, size_q);
+  wire [12:0] replay_out    = replay[after_stage_q];
+  wire [2:0]  c1_offset     = c1_step_q * {1'b0, next_pos_q[1:0]};
+  wire [2:0]  next_c1       = (half_q ? f1_low_q : 3'd1) + c1_offset;
   wire [6:0]  first_set;
   wire [6:0]  next_set;
 
@@ -282,51 +289,71 @@ module qpp_agen #(
   );
 
   net_settings u_next_settings (
-    .q        (replay_out[12:10]),
+    .q        (next_bank_q),
     .c1       (next_c1),
     .c2       (c2_now),
     .settings (next_set)
   );
 
+  // The head starts at the top of window 0, which has at least five steps
+  // for every legal K. The next two writes are the steps read one and two
+  // cycles before the top, so the next sits in stage 0 now and the one
+  // after it in stage 2 after this edge.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q       <= 1'b0;
-      head_valid_q <= 1'b0;
-      head_word_q  <= 10'd0;
-      head_bank_q  <= 3'd0;
-      head_c1_q    <= 3'd1;
-      head_set_q   <= 7'd0;
-      next_valid_q <= 1'b0;
-      next_pos_q   <= 10'd0;
-      next_base_q  <= 10'd0;
-      next_stage_q <= 7'd0;
+      busy_q        <= 1'b0;
+      head_valid_q  <= 1'b0;
+      head_word_q   <= 10'd0;
+      head_bank_q   <= 3'd0;
+      head_c1_q     <= 3'd1;
+      head_set_q    <= 7'd0;
+      next_valid_q  <= 1'b0;
+      next_pos_q    <= 10'd0;
+      next_base_q   <= 10'd0;
+      next_word_q   <= 10'd0;
+      next_bank_q   <= 3'd0;
+      after_valid_q <= 1'b0;
+      after_pos_q   <= 10'd0;
+      after_base_q  <= 10'd0;
+      after_stage_q <= 7'd0;
     end else if (rd_start) begin
-      busy_q       <= 1'b1;
-      head_valid_q <= 1'b0;
-      next_valid_q <= 1'b0;
+      busy_q        <= 1'b1;
+      head_valid_q  <= 1'b0;
+      next_valid_q  <= 1'b0;
+      after_valid_q <= 1'b0;
     end else if (head_start) begin
-      head_valid_q <= 1'b1;
-      head_word_q  <= word_q;
-      head_bank_q  <= bank_q;
-      head_c1_q    <= c1_q;
-      head_set_q   <= first_set;
-      next_valid_q <= follow_first[20];
-      next_pos_q   <= follow_first[19:10];
-      next_base_q  <= follow_first[9:0];
-      next_stage_q <= cycle_q - follow_first[16:10];
+      head_valid_q  <= 1'b1;
+      head_word_q   <= word_q;
+      head_bank_q   <= bank_q;
+      head_c1_q     <= c1_q;
+      head_set_q    <= first_set;
+      next_valid_q  <= 1'b1;
+      next_pos_q    <= first_top_q - 10'd1;
+      next_base_q   <= 10'd0;
+      next_word_q   <= replay[0][9:0];
+      next_bank_q   <= replay[0][12:10];
+      after_valid_q <= 1'b1;
+      after_pos_q   <= first_top_q - 10'd2;
+      after_base_q  <= 10'd0;
+      after_stage_q <= 7'd2;
     end else if (take) begin
-      busy_q       <= next_valid_q;
-      head_valid_q <= next_valid_q;
-      head_word_q  <= replay_out[9:0];
-      head_bank_q  <= replay_out[12:10];
-      head_c1_q    <= next_c1;
-      head_set_q   <= next_set;
-      next_valid_q <= follow_next[20];
-      next_pos_q   <= follow_next[19:10];
-      next_base_q  <= follow_next[9:0];
-      next_stage_q <= cycle_q - follow_next[16:10];
+      busy_q        <= next_valid_q;
+      head_valid_q  <= next_valid_q;
+      head_word_q   <= next_word_q;
+      head_bank_q   <= next_bank_q;
+      head_c1_q     <= next_c1;
+      head_set_q    <= next_set;
+      next_valid_q  <= after_valid_q;
+      next_pos_q    <= after_pos_q;
+      next_base_q   <= after_base_q;
+      next_word_q   <= replay_out[9:0];
+      next_bank_q   <= replay_out[12:10];
+      after_valid_q <= follow_after[20];
+      after_pos_q   <= follow_after[19:10];
+      after_base_q  <= follow_after[9:0];
+      after_stage_q <= cycle_q - follow_after[16:10];
     end else begin
-      next_stage_q <= next_stage_q + 7'd1;
+      after_stage_q <= after_stage_q + 7'd1;
     end
   end
 

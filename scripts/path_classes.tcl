@@ -40,7 +40,8 @@ proc registers {pattern} {
 if {$level eq "tdec"} {
   set classes [list \
     llr_bank_read      [list -from [registers {u_bank*.u_sram}]] \
-    qpp_write_head     [list -from [registers {u_qpp_agen.next_stage_q*}] -to [registers {u_qpp_agen.head_word_q*}]] \
+    qpp_write_head     [list -to [get_pins -quiet {u_qpp_agen.head_word_q*/D u_qpp_agen.head_bank_q*/D u_qpp_agen.head_set_q*/D}]] \
+    qpp_replay_read    [list -to [get_pins -quiet {u_qpp_agen.next_word_q*/D u_qpp_agen.next_bank_q*/D}]] \
     pair0_wr_valid     [list -through [get_pins u_pair0/wr_valid]] \
     partition_outputs  [list -from [registers {u_pair*}]] \
     partition_inputs   [list -to [registers {u_pair*}]] \

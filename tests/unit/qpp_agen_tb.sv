@@ -25,6 +25,7 @@ module qpp_agen_tb;
   wire [2:0]  wr_q;
   wire [2:0]  wr_c1;
   wire [2:0]  wr_c2;
+  wire [6:0]  wr_set;
   wire        wr_en;
   wire [9:0]  wr_addr;
   wire [31:0] wr_mask;
@@ -51,6 +52,7 @@ module qpp_agen_tb;
     .wr_q      (wr_q),
     .wr_c1     (wr_c1),
     .wr_c2     (wr_c2),
+    .wr_set    (wr_set),
     .wr_en     (wr_en),
     .wr_addr   (wr_addr),
     .wr_mask   (wr_mask),
@@ -59,6 +61,16 @@ module qpp_agen_tb;
   );
 
   always #5 clk = ~clk;
+
+  // settings the head's network needs
+  wire [6:0] head_set;
+
+  net_settings u_head_settings (
+    .q        (wr_q),
+    .c1       (wr_c1),
+    .c2       (wr_c2),
+    .settings (head_set)
+  );
 
   // RESULTS
   int passed = 0;
@@ -247,12 +259,12 @@ module qpp_agen_tb;
       // engine result strobe in cycle G+n, head checked in the same cycle
       pending = 0;
       if (wk < s && out_cycle[wk] == n) begin
-        write_ok = wr_busy;
+        write_ok = wr_busy && (wr_set == head_set);
         for (int j = 0; j < 8; j++) begin
           write_ok &= (perm_bank(wr_q, wr_c1, wr_c2, j) == rec_bank[out_pos[wk]][j]);
         end
-        check(write_ok, $sformatf("head K=%0d half=%0d pos=%0d q=%0d c1=%0d c2=%0d",
-                                  k, half, out_pos[wk], wr_q, wr_c1, wr_c2));
+        check(write_ok, $sformatf("head K=%0d half=%0d pos=%0d q=%0d c1=%0d c2=%0d set=%h",
+                                  k, half, out_pos[wk], wr_q, wr_c1, wr_c2, wr_set));
         wr_valid <= 1'b1;
         pending = 1;
         pend_pos = out_pos[wk];

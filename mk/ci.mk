@@ -12,12 +12,14 @@ ci: tools-present ci-units ci-function ci-flow ci-early ## everything that runs 
 
 ci-units: model-test engine-test datapath-test datapath-expect-fail top-test ## model and unit tests
 
-ci-function: ## sign-off of the bench on the RTL, with coverage and mutants
-	$(SIGNOFF) run signoff/tdec.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/tdec_function
+ci-function: ## sign-off of the bench on the RTL, with coverage and mutants, at the grade's limits
+	$(SIGNOFF) run signoff/tdec$(GRADE).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/tdec_function
 
 ci-flow: place-siso_pair check-floorplan-siso_pair test-check-floorplan test-stage-checks equiv-place-siso_pair equiv-place-negative ## the partition through placement, its checks and equivalence
 
-ci-early: place-siso_pair synth-tdec ## constraints and taps of both levels before routing
+ci-early: place-siso_pair synth-tdec ## constraints and taps of both levels before routing, in the grade's and the mission's configurations
+	$(SIGNOFF) run signoff/siso_pair$(GRADE).toml --early $(BUILD)/siso_pair/place.def -j $(CI_THREADS) --out $(CI_OUT)/siso_pair$(GRADE)_early
+	$(SIGNOFF) run signoff/tdec$(GRADE).toml --early $(BUILD)/tdec/synth.v -j $(CI_THREADS) --out $(CI_OUT)/tdec$(GRADE)_early
 	$(SIGNOFF) run signoff/siso_pair.toml --early $(BUILD)/siso_pair/place.def -j $(CI_THREADS) --out $(CI_OUT)/siso_pair_early
 	$(SIGNOFF) run signoff/tdec.toml --early $(BUILD)/tdec/synth.v -j $(CI_THREADS) --out $(CI_OUT)/tdec_early
 

@@ -52,8 +52,8 @@ $(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC
 # 1% of the period of the sign-off figures of that mode and corner. As the
 # other own checks, it reads what make handoff-sdc wrote and never rebuilds
 # it, since a stale input would otherwise send make back through the layout.
-SDC_REPORT_siso_pair ?= $(BUILD)/signoff/siso_pair/report.json
-SDC_REPORT_tdec      ?= $(BUILD)/signoff/tdec/report.json
+SDC_REPORT_siso_pair ?= $(BUILD)/signoff/siso_pair$(GRADE)/report.json
+SDC_REPORT_tdec      ?= $(BUILD)/signoff/tdec$(GRADE)/report.json
 SDC_RUNS := $(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(level).$(mode).$(corner))))
 
 # level, mode, corner, SDC

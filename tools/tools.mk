@@ -14,8 +14,6 @@ EQUIV     := eqcheck
 # Equivalence of a placed or routed partition netlist with its RTL
 EQUIV_NETLIST := tools/equiv_netlist.sh
 
-# Equivalence of a routed top netlist with its RTL, the partition a black box
-EQUIV_TOP := tools/equiv_top.sh
 
 # Every program the build calls must be installed.
 TOOLS_USED := signoff gatesyn laypnr poppy eqcheck verilator openroad klayout

@@ -21,7 +21,3 @@ TOOLS_USED := signoff gatesyn laypnr poppy eqcheck verilator openroad klayout
 .PHONY: tools-present
 tools-present:
 	@for tool in $(TOOLS_USED); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
-
-# Gate-level runs of the simulator: no timing blocks, include folder by name
-SIM_NO_TIMING := +nospecify
-sim_incdir     = +incdir+$(1)

@@ -427,6 +427,11 @@ recorded with it.
 Review of the step fault ECO
 ============================
 
+The make targets named in this section are those of release 1.1's commit.
+On main the step fault check is part of the sources, and its fault runs are
+``make bench-fault``, ``make bench-verilator-fault`` and
+``make fault-mutants``.
+
 The plan of the step fault ECO (eco/plan.rst and the three patches) was
 reviewed by reading, against the requirements, the specification, the RTL
 and the routed top of release 1.0.1, with small simulator runs of the
@@ -617,3 +622,98 @@ run figures come from the ECO build named in runs/release_1_1.rst.
        the strobes are low and low while they are high.
      - ``make eco-bench`` and the eight AND and OR mutants of
        ``make eco-fault-mutants``, each of which fails the fault run
+
+Review of the 120 MHz speed grade plan
+======================================
+
+The plan of release 2.0 (the design's architecture, section Speed grade of
+120 MHz) was reviewed against the requirements, the released design and the
+kit's SRAM views by reading. The rows give each finding, the change it led
+to, and the test or run that covers it. Figures come from the grade's first
+full pass (runs/grade_120_first_pass.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - One output budget of 3.0 ns for every partition pin would leave the
+       top 5.333 ns for ``u_pair0``'s ``wr_valid`` into the write head of
+       ``qpp_agen``, which used 6.076 ns at 10 ns; one budget set serves
+       all four placements, so the farthest partition decides.
+     - serious
+     - Budgets by pin group from the trial's wire delays (design plan,
+       Partition budgets of the grade): ``wr_valid`` leaves within 1.5 ns,
+       the other outputs within 3.0 ns; the parity load and sequencer
+       inputs arrive at 6.0 ns, the edge metrics at 4.0 ns, the rest at
+       5.0 ns; the early-arrival budget of 0.3 ns stays.
+     - ``make pair-budgets`` at the four placements at 8.333 ns, from the
+       trial on (every group passes; ``wr_valid`` keeps +4.1 ns or more at
+       the top); the sdc and port items of ``signoff/siso_pair_120.toml``
+   * - G2
+     - The outline is kept, but the released partition starts at 53.84% and
+       the band ends at 54.5%, leaving about 10,000 um2 for sizing and
+       restructuring.
+     - serious
+     - Starting utilization is an exit item of the trial. The floorplan
+       keeps the released core only while the netlist starts within the
+       band there, else it sizes the core for 54% and the die follows.
+     - ``make utilization``: the grade's partition netlist starts at
+       53.82% of the released core, so the outline stays; no ACS change
+       was needed (the recursion has +0.642 ns at the routed partition)
+   * - G3
+     - The plan assumed bank clocks 0.9 ns early and a failing LLR read
+       path, but the released lead is 1.0 to 1.3 ns at the slow corner.
+     - minor
+     - The lead stays as built.
+     - the path classes of the trial: the LLR bank read has +0.776 ns at
+       the clock tree at 8.333 ns
+   * - G4
+     - ``scan_out`` in ``func`` left the top 0.333 ns for ``u_pair3``'s
+       nets along the east margin, about -1.0 ns at 8.333 ns.
+     - minor
+     - Each core chain ends in a top flop at its ``scan_out`` pin, added at
+       the scan stage.
+     - the trial's worst path went from -1.737 ns (``scan_out[7]``) to
+       +1.956 ns for the worst ``scan_out``; ``make scan-shift`` through
+       every chain of the routed top (chains one flop longer)
+   * - G5
+     - The mission's configurations at 10 ns require partition input
+       delays of at least 6.0 ns and output delays of at least 6.3 ns,
+       which an 8.333 ns partition SDC does not give, and the budget check
+       read one partition SDC per mode.
+     - minor
+     - The mission's 10 ns set of each level stays beside the grade's
+       (``constraints/LEVEL.MODE.sdc`` and ``constraints/LEVEL_120.MODE.sdc``),
+       each configuration reads its own, and the budget check takes the
+       grade as ``BUDGET_GRADE``.
+     - whole runs of ``siso_pair`` and ``tdec`` on the 2.0 layouts
+   * - G6
+     - The failing path of the write side is the head of ``qpp_agen``
+       (``next_stage_q`` through the 128-entry replay multiplexer to
+       ``head_word_q``), and a register after the multiplexer makes the head
+       one write late.
+     - minor
+     - The replay is read one write ahead, from the next-but-one position,
+       into a waiting entry (``next_word_q``, ``next_bank_q``), from which
+       the head and its switch settings load.
+     - the generator test against pi(t) for every legal K at W = 16, 20
+       and 24, now also checking the switch settings of every write (a copy
+       that takes them one write early fails it); the round-trip test; the
+       bench and the fault bench; the path classes (into the head +1.778 ns,
+       through the multiplexer +0.560 ns at the clock tree)
+   * - G7
+     - In a scan capture cycle the LLR bank's collision flag came from the
+       chain, so both ports on one address with the flag at 0 read a word
+       being written.
+     - minor
+     - The bank decides the collision from its registered port addresses
+       and enables in its port controls, and keeps no flag of its own.
+     - the LLR bank's unit test loads that state with ``scan_en`` at 0 and
+       checks the read word and the port enables (it fails on the previous
+       bank); ``make datapath-expect-fail`` with no collision handling

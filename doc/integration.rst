@@ -403,8 +403,33 @@ netlist are release 1.0.1's.
 * A scan pattern set for release 1.0.1 needs the flag's new D logic in its
   capture; the chains and their lengths are the same.
 
-``make handoff`` now writes release 1.1's views; ``make handoff-1_0_1``
-writes release 1.0.1's.
+Release 1.1's views come from its commit (see the README); on main,
+``make handoff`` writes the views of the layouts that main builds.
+
+Release 2.0, in progress
+========================
+
+Release 2.0 is a speed grade of the same block with ``clk`` at 8.333 ns
+(120 MHz) in ``func``. Its ports, pins, pin order, outline, macros, keep-out,
+``pclk`` and scan shift period are those of release 1.1, and its layouts
+are also signed off against the 100 MHz configurations. Until its release
+these notes describe release 1.1; the points below are what changes.
+
+* The port budgets keep their absolute values at 120 MHz: LLR 4.0 ns,
+  decoded 5.0 ns, APB 9.0 ns and scan 5.0 ns in ``func``, 10 ns in
+  ``shift``.
+* The kit's Liberty and data sheet give the SRAMs no minimum cycle time,
+  only a 0.4 ns minimum pulse width, so timing analysis cannot check the
+  macros' cycle at 8.333 ns. The read takes about 91% of the period at the
+  slow corner.
+* STATUS[4] comes from the RTL; it behaves as in release 1.1.
+* Each core chain ends in a top flop at its ``scan_out`` pin, so chains 0 to
+  7 are one flop longer than the flops they thread, and ``scan_out`` changes
+  from that flop's clock edge.
+* The LLR banks decide a read that meets a write from their registered
+  addresses, and their collision flops are gone (eight flops fewer). A scan
+  pattern set of release 1.1 does not fit the banks' new capture logic or
+  the new chain lengths.
 
 Sign-off
 ========
@@ -415,29 +440,26 @@ Sign-off
 
    * - configuration
      - use
-   * - ``signoff/siso_pair.toml``
-     - sign-off of the partition, density off
+   * - ``signoff/siso_pair.toml``, ``signoff/siso_pair_120.toml``
+     - sign-off of the partition at 100 MHz and at 120 MHz, density off
+   * - ``signoff/siso_pair.body.toml``
+     - the partition's body (design, macros, files), included by both
    * - ``signoff/tdec.common.toml``
-     - the top's body (design, macros, corners, modes, limits), included by
-       the two below and by the ECO's ``signoff/tdec_eco.common.toml``
-   * - ``signoff/tdec.toml``
-     - sign-off of the top, the kit's extra DRC rules and density off
+     - the top's body (design, macros, corners, files), included by the
+       three below
+   * - ``signoff/tdec.toml``, ``signoff/tdec_120.toml``
+     - sign-off of the top at 100 MHz and at 120 MHz, the kit's extra DRC
+       rules and density off
    * - ``signoff/tdec_tapeout.toml``
      - tape-out DRC of the filled top (``--only drc``), extra rules and
        density on
-   * - ``signoff/tdec_eco.toml``
-     - sign-off of the release 1.1 top (the ECO), with its ``[frozen]``
-       table against release 1.0.1's final DEF, extra rules and density off
-   * - ``signoff/tdec_eco_tapeout.toml``
-     - tape-out DRC of the release 1.1 top (``--only drc``,
-       ``make tapeout-eco``), extra rules and density on
 
 The partition draws no TopMetal2, so its own run cannot meet the kit's
 global TopMetal2 density rule (TM2.c) whatever it fills. Its density is
 judged in the top's merged GDS. A file that includes another cannot set a
-key again that the included file sets, so the top's body stands in an
-include of its own and each of the two top configurations sets the deck keys
-itself. The sign-off run leaves the extra rules to the tape-out run, since
+key again that the included file sets, so each level's body stands in an
+include of its own, and each configuration adds its locked limits, its
+modes with their constraints and the deck keys. The sign-off run leaves the extra rules to the tape-out run, since
 they take 93 minutes or more, and density to the filled top.
 
 The top's shift mode has corners of its own (``shift_slow_1p08V_125C``,

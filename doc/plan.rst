@@ -930,3 +930,157 @@ multiplexers, so no legal W comes near the estimate. We chose W = 16, the
 nearest, and report the partition against the estimate as it is. It stays
 under the ceiling. Throughput barely moves with W, because D grows by only
 three cycles per unit of W.
+
+Speed grade of 120 MHz
+======================
+
+Release 2.0 is the same block closed with ``clk`` at 8.333 ns in ``func``.
+Its layouts must also pass the mission's configurations at 10 ns, so each
+level has two sets of constraints. ``constraints/LEVEL_120.MODE.sdc`` is the
+grade's set, which synthesis, layout, the hand-off SDCs and the flat checks
+read (make's ``GRADE``), and ``constraints/LEVEL.MODE.sdc`` is the mission's,
+read by ``signoff/siso_pair.toml`` and ``signoff/tdec.toml``. Scan shift
+stays at 40 ns and ``pclk`` at 20 ns.
+
+At the top only the clock changes. The ports keep their absolute budgets
+(LLR 4.0 ns, decoded 5.0 ns, APB 9.0 ns, scan 5.0 ns), because the
+neighbours' paths to and from the pins do not get shorter with our clock,
+and every bound of one ``clk`` period (resets, the clock domain crossings,
+``scan_en`` in shift) becomes 8.333 ns.
+
+Partition budgets of the grade
+------------------------------
+
+The mission's one input and one output budget cannot serve 8.333 ns, so the
+grade sets them by pin group. We started from 5.0 ns for every input, 3.0 ns
+for every output and 1.5 ns for ``wr_valid`` (the design review's G1), built
+the trial to its routed top and read the partition budget check at the four
+placements, with the partition's own slack at each group beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 18 14 18
+
+   * - group
+     - trial budget (ns)
+     - top margin, worst placement (ns)
+     - partition slack inside (ns)
+     - grade budget (ns)
+     - top margin, first full pass (ns)
+   * - ``rd_data``
+     - in 5.0
+     - +2.265 (``u_pair3``)
+     - +1.842
+     - in 5.0
+     - +1.755
+   * - ``ld_*``
+     - in 5.0
+     - -0.594 (``u_pair0``)
+     - +1.794
+     - in 6.0
+     - +0.358
+   * - ``seq_*``
+     - in 5.0
+     - -0.661 (``u_pair0``)
+     - +1.499
+     - in 6.0
+     - +0.706
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - in 5.0
+     - +0.627
+     - +0.146
+     - in 5.0
+     - +0.581
+   * - ``west_alpha_in``
+     - in 5.0
+     - +3.159
+     - +0.488
+     - in 4.0
+     - +1.506
+   * - ``east_beta_in``
+     - in 5.0
+     - +3.307
+     - +0.965
+     - in 4.0
+     - +2.415
+   * - ``scan_in``
+     - in 5.17
+     - +0.149
+     - +0.890
+     - in 5.17
+     - +0.379
+   * - ``wr_valid``
+     - out 1.5
+     - +4.074 (``u_pair0``)
+     - +0.618
+     - out 1.5
+     - +3.552
+   * - ``wr_ext*``, ``wr_hard*``
+     - out 3.0
+     - +1.486
+     - +0.632
+     - out 3.0
+     - +1.858
+   * - ``west_beta_out``
+     - out 3.0
+     - +3.261
+     - +1.918
+     - out 3.0
+     - +3.232
+   * - ``east_alpha_out``
+     - out 3.0
+     - +2.855
+     - +0.995
+     - out 3.0
+     - +2.338
+   * - ``scan_out``
+     - out 3.0
+     - +0.920
+     - +0.772
+     - out 3.0
+     - +0.954
+
+Margins are setup margins at the slow corner in ``func``, from
+``make pair-budgets`` on the routed tops of the trial (commit 2bedf8b) and
+of the first full pass (commit e522cca), and from the path class script on
+the trial's partition (runs/grade_120_first_pass.rst). An input budget is the
+latest arrival after the mean clock at the partition's registers, an output
+budget the latest departure.
+
+* The parity load and sequencer controls run from the sequencer and the
+  parity load registers to all four partitions and reach ``u_pair0`` at the
+  west end last. The top needed 5.66 ns there, while the partition kept 1.5
+  to 1.8 ns inside, so they arrive at 6.0 ns.
+* The edge metrics cross only the 40 um channel from a neighbour's output
+  register, which leaves within 3.0 ns. They arrive at 4.0 ns, which gives the
+  partition a whole nanosecond more for its recursion inputs.
+* ``wr_valid`` keeps 1.5 ns. The top takes it into the write head with
+  3.5 ns or more to spare, far more than the review expected, and the
+  partition closes it with 0.4 to 0.6 ns.
+* The early-arrival budget of 0.3 ns on the neighbour and scan inputs stays.
+
+The mission's 10 ns set keeps its 6.0 ns and 3.7 ns budgets, which the
+grade's layouts meet with room. The partition budget check takes the grade
+as ``BUDGET_GRADE``, the built one by default.
+
+Scan chain ends
+---------------
+
+Each core chain now ends in a plain flop of the top at its ``scan_out`` pin,
+added at the scan stage with its tie cell. Before, ``u_pair3``'s chains ran
+on to the north-east pins along the east margin, which left ``scan_out``
+0.333 ns after the partition's 3.0 ns and the port's 5.0 ns, and the trial's
+``scan_out[7]`` missed by 1.737 ns at the clock tree. With the flop the port
+is driven from beside it, and the long wire is a whole-cycle path between
+flops. A chain is one flop longer than the partition and top flops it
+threads.
+
+Outline
+-------
+
+The partition keeps the released outline while its netlist starts within the
+utilization band there. The grade's netlist starts at 53.82% of the released
+core (709.44 x 2131.92 um), inside 53.5 to 54.5%, so the partition stays at
+719.04 x 2139.48 um and the die at 4,238.40 x 3,231.90 um. Had it left the
+band, the floorplan would have sized the core for 54% as before and the die
+would have followed.

@@ -36,3 +36,8 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.333]
 driver = "sg13g2_buf_4"
 load_ff = 15.0
+
+# POWER
+# The workload runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=8.333"

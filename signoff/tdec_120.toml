@@ -22,3 +22,8 @@ density = false         # judged in the tape-out configuration, on the filled to
 # The partition's whole run on the same layout
 [vars]
 pair_report = "build/signoff/siso_pair_120/report.json"
+
+# POWER
+# The workload runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=8.333"

@@ -34,7 +34,8 @@ Levels, clocks and modes
        ``u_parity1``
    * - core clock
      - ``clk``
-     - 10 ns in ``func``, 40 ns in ``shift``
+     - 10 ns in ``func`` (8.333 ns in the 120 MHz grade), 40 ns in
+       ``shift``
    * - APB clock
      - ``pclk``
      - 20 ns in ``func``, 40 ns in ``shift``, asynchronous to ``clk``
@@ -1084,3 +1085,7 @@ core (709.44 x 2131.92 um), inside 53.5 to 54.5%, so the partition stays at
 719.04 x 2139.48 um and the die at 4,238.40 x 3,231.90 um. Had it left the
 band, the floorplan would have sized the core for 54% as before and the die
 would have followed.
+
+The grade's RTL is frozen at e522cca with this outline: die 4,238.40 x
+3,231.90 um (13.698 mm2), partition 719.04 x 2,139.48 um (1.538 mm2), keep-out
+1,171.80 um square.

@@ -200,6 +200,71 @@ cells belong to stages that the run did not reach.
      - 0
      - 0 in the main and extra rules; keep-out density windows pending
      - 4238.40 x 3231.90 die, 18 spares used
+   * - `120 MHz trial <grade_120_first_pass.rst>`_: placement and clock
+       tree at 8.333 ns, one budget for all partition inputs
+     - 1054d60
+     - siso_pair
+     - detailed placement
+     - +0.097
+     - 0
+     -
+     -
+     -
+     - 719.04 x 2139.48 die, 27,947 cells synthesized
+   * - `120 MHz trial <grade_120_first_pass.rst>`_: clock tree
+     - 1054d60
+     - tdec
+     - clock tree (``scan_out[7]`` -1.737 ns)
+     - -1.866
+     - -7.415
+     - +0.119
+     -
+     -
+     - 4238.40 x 3231.90 die
+   * - `120 MHz trial <grade_120_first_pass.rst>`_: chain end flops,
+       routed; budget check misses at ``u_pair0``
+     - 2bedf8b
+     - tdec
+     - GDS
+     - +0.857
+     - 0
+     - +0.012
+     - 0
+     - 0 router violations
+     - 4238.40 x 3231.90 die, 20,427 cells
+   * - `120 MHz trial <grade_120_first_pass.rst>`_: budgets by pin group
+     - 7c66595
+     - tdec
+     - GDS
+     - +0.754
+     - 0
+     - +0.050
+     - 0
+     - 0 router violations
+     - 4238.40 x 3231.90 die, 20,525 cells
+   * - `120 MHz first full pass <grade_120_first_pass.rst>`_: whole runs
+       of ``siso_pair_120`` and ``siso_pair``
+     - e522cca
+     - siso_pair
+     - GDS, SIGNOFF PASS in both configurations
+     - +0.067 (8.333 ns); +0.658 (10 ns)
+     - 0
+     - +0.060
+     - 0
+     - 0, extra rules included
+     - 719.04 x 2139.48 die, 35,091 cells (354 spares)
+   * - `120 MHz first full pass <grade_120_first_pass.rst>`_: whole runs
+       of ``tdec_120`` and ``tdec``
+     - e522cca
+     - tdec
+     - GDS; ``tdec`` SIGNOFF PASS; ``tdec_120`` SIGNOFF FAIL on the items
+       that read the partition's report, run before it existed
+     - +0.380 (8.333 ns); +2.047 (10 ns)
+     - 0
+     - +0.058
+     - 0
+     - 0 in the main rules (``tdec``)
+     - 4238.40 x 3231.90 die, 20,892 cells (198 spares)
 
 Records
 -------
@@ -224,3 +289,7 @@ Records
 * `release_1_1.rst <release_1_1.rst>`_: release 1.1, the step check as a
   metal-only ECO on release 1.0.1's top: spares used, wires added, the
   frozen check, timing before and after, and the tape-out and release runs.
+* `grade_120_first_pass.rst <grade_120_first_pass.rst>`_: the 120 MHz
+  grade from its trial netlist to a first full pass: path classes before
+  and after each fix, the partition budgets by pin group, the outline, the
+  four whole sign-off runs and the grade's RTL freeze.

@@ -258,7 +258,8 @@ cells belong to stages that the run did not reach.
      - e522cca
      - tdec
      - GDS; ``tdec`` SIGNOFF PASS; ``tdec_120`` SIGNOFF FAIL on the items
-       that read the partition's report, run before it existed
+       that read the partition's report when run before it existed, then
+       SIGNOFF PASS
      - +0.380 (8.333 ns); +2.047 (10 ns)
      - 0
      - +0.058

@@ -305,16 +305,18 @@ DRC, LVS, power, drop and levels items read the partition's report.
        245.89 mW at 10 ns, 57.22 Mbps, recorded
    * - ``tdec_120``, again
      - 20:29
-     - started once ``siso_pair_120`` had passed, with ``--record``; still
-       running when this record was written (see the README for its end)
+     - ``SIGNOFF PASS tdec_120: 30 passed``, setup +0.380 ns, hold
+       +0.058 ns, 294.95 mW at 8.333 ns, 68.67 Mbps, levels passing on
+       ``siso_pair_120``'s run, recorded
 
 
 RTL freeze
 ----------
 
-The first full pass called for no further RTL change: every item of the
-grade's top run that could run passed, slack included, and the partition's
-runs failed only on the workload's period, a configuration matter. The
+The first full pass called for no further RTL change: all four
+configurations pass on its layouts, and the failures on the way were the
+order of the runs and the workload's period, both matters of
+configuration. The
 grade's RTL is frozen at e522cca (the last RTL commit, G6 on top of G7),
 with the released outline:
 

@@ -40,3 +40,18 @@ tdec,synth_cells,13195
 tdec,throughput_mbps,57.2227
 tdec,timed_endpoints,26573
 tdec,wire_length_um,2.59614e+06
+tdec_120,bench_block_cycles,10737
+tdec_120,cell_area_um2,428510
+tdec_120,core_area_um2,1.32499e+07
+tdec_120,die_area_um2,1.36981e+07
+tdec_120,excepted_endpoints,10296
+tdec_120,exceptions,17
+tdec_120,hold_slack_ns,0.057715
+tdec_120,max_delays_ns,8.333
+tdec_120,period_ns,8.333
+tdec_120,power_mw,294.946
+tdec_120,setup_slack_ns,0.380356
+tdec_120,synth_cells,13195
+tdec_120,throughput_mbps,68.6672
+tdec_120,timed_endpoints,26573
+tdec_120,wire_length_um,2.59614e+06

@@ -23,3 +23,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at the grade's RTL freeze: the released partition, kept since the
+# grade's netlist starts at 53.82% utilization in it
+[[goal]]
+figure = "die_area_um2"
+max = 1.539e6

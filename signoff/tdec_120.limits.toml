@@ -70,3 +70,9 @@ load_ff = 15.0
 figure = "throughput_mbps"
 value = "737280 / bench_block_cycles"
 min = 65.0
+
+# Outline at the grade's RTL freeze: the released die, since the grade's
+# partition starts within the utilization band at its released outline
+[[goal]]
+figure = "die_area_um2"
+max = 13.70e6

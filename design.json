@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/common/settings.tcl",
     "sdc": [
-      "constraints/tdec.func.sdc"
+      "constraints/tdec_120.func.sdc"
     ]
   },
   "goal": {

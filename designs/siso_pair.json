@@ -69,7 +69,7 @@
   "flow": {
     "config": "flow/common/settings.tcl",
     "sdc": [
-      "constraints/siso_pair.func.sdc"
+      "constraints/siso_pair_120.func.sdc"
     ]
   },
   "goal": {

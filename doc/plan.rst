@@ -600,6 +600,10 @@ Clocking
   clustered eight to a buffer and skew bounded to 0.15 ns. Its port budgets
   are then read again so that they count from the registers' mean clock
   arrival, and the partition writes that arrival at both corners for the top.
+* The partition's two parity banks are taken off the clock before its tree
+  is built and hung on an earlier tap after it, as the top's LLR banks are,
+  so that each bank's clock leads its 36 wrapper registers by about 0.3 ns at
+  the fast corner.
 * The top builds trees for ``clk`` and ``pclk``. The partitions' clock pins
   are sinks with the insertion delay of their timing view, so that port
   registers at both levels line up. They must lie within 0.1 ns of each
@@ -1063,6 +1067,20 @@ budget the latest departure.
 The mission's 10 ns set keeps its 6.0 ns and 3.7 ns budgets, which the
 grade's layouts meet with room. The partition budget check takes the grade
 as ``BUDGET_GRADE``, the built one by default.
+
+Parity bank clocks
+------------------
+
+The parity bank read was the partition's worst path in the grade's first
+full pass, +0.067 ns at sign-off (slow corner). The bank's clock reached it
+at 1.564 ns, 0.09 ns after its capture register's 1.476 ns, and the read
+then takes the macro's 7.506 ns access, a 0.110 ns buffer and the scan
+flop's 0.315 ns setup, with 0.3 ns of uncertainty. The bank's own inputs
+had 6.19 ns or more of setup slack at the slow corner and 0.09 ns of hold at
+the fast corner. A clock lead gives the read what the inputs can spare, and
+it raises the inputs' hold, so the bank clock is hung on an earlier tap as
+at the top. The lead is aimed at 0.3 ns at the fast corner, where the
+inputs' hold binds, and comes out at about twice that at the slow corner.
 
 Scan chain ends
 ---------------

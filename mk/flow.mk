@@ -5,7 +5,9 @@ PAIR_DIR     ?= $(BUILD)/siso_pair
 TOP_NETLIST  ?= $(BUILD)/tdec/synth.v
 TOP_SDC      ?= constraints/tdec$(GRADE).func.sdc
 TOP_DIR      ?= $(BUILD)/tdec
-FLOW_COMMON  := $(wildcard flow/common/*.tcl)
+# The ECO's procedures are read by the ECO stages alone, so they stay out of
+# the signatures of the stages before them.
+FLOW_COMMON  := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
 PAIR_SETTINGS := flow/siso_pair/settings.tcl
 PAIR_COMMON  := $(addprefix flow/common/,settings.tcl views.tcl checks.tcl supply.tcl scan_swap.tcl scan_stitch.tcl spares.tcl rows.tcl)
 PAIR_VIEWS   := $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
@@ -26,7 +28,7 @@ define run_stage
 	$(call stage_signature,$(1),$(2)) > $@.sig
 endef
 
-.PHONY: floorplan-siso_pair place-siso_pair cts-siso_pair route-siso_pair finish-siso_pair views-siso_pair gds-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan test-stage-checks
+.PHONY: floorplan-siso_pair place-siso_pair cts-siso_pair route-siso_pair eco-siso_pair finish-siso_pair views-siso_pair gds-siso_pair floorplan-tdec place-tdec pictures check-floorplan check-floorplan-siso_pair check-floorplan-tdec test-check-floorplan test-stage-checks
 
 floorplan-siso_pair: $(PAIR_DIR)/floorplan.def ## Partition outline, parity banks, pins, scan flops and grid
 
@@ -57,9 +59,15 @@ $(PAIR_DIR)/route.def: $(PAIR_DIR)/cts.def $(PAIR_SDC) flow/siso_pair/route.tcl 
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/route.tcl)
 	@grep -E '^(slack|diodes:|router violations|antenna violations|Design area|stage checks)' $(basename $@).log
 
+eco-siso_pair: $(PAIR_DIR)/eco.def ## Partition timing repair on the routed database, or a copy of it when nothing misses
+
+$(PAIR_DIR)/eco.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/eco.tcl flow/common/eco.tcl flow/parasitics.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/eco.tcl)
+	@grep -E '^(before|after|eco|router violations|antenna violations|stage checks)' $(basename $@).log
+
 finish-siso_pair: $(PAIR_DIR)/final.def ## Partition fill, final DEF and netlist, abstract, parasitics and final timing
 
-$(PAIR_DIR)/final.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/finish.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+$(PAIR_DIR)/final.def: $(PAIR_DIR)/eco.def $(PAIR_SDC) flow/siso_pair/finish.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/finish.tcl)
 	@grep -E '^(slack|tns|cells:|clock:|Design area|stage checks)' $(basename $@).log
 

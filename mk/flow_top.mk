@@ -20,7 +20,7 @@ define top_stage
 	$(call stage_signature,$(1),$(2)) > $@.sig
 endef
 
-.PHONY: scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec finish-tdec gds-tdec picture-tdec
+.PHONY: scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec eco-tdec finish-tdec gds-tdec picture-tdec
 
 scan-tdec: $(TOP_DIR)/scan.def ## Top lock-up latches between partitions and scan enable tree
 
@@ -31,6 +31,8 @@ antenna-tdec: $(TOP_DIR)/antenna.def ## Diodes at the partition pins
 groute-tdec: $(TOP_DIR)/groute.def ## Top global route alone, to judge congestion and timing
 
 route-tdec: $(TOP_DIR)/route.def ## Top global and detailed route
+
+eco-tdec: $(TOP_DIR)/eco.def ## Top timing repair on the routed database, or a copy of it when nothing misses
 
 finish-tdec: $(TOP_DIR)/final.def ## Top fill and final DEF
 
@@ -63,7 +65,11 @@ $(TOP_DIR)/route.def: $(TOP_DIR)/antenna.def $(TOP_PAIR_VIEWS) flow/tdec/route.t
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/route.tcl)
 	@grep -E '^(global route|routed|tns|Design area|stage checks)|GRT-9010|GRT-0012|DRT-0199|violations' $(basename $@).log
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/route.def $(TOP_PAIR_VIEWS) flow/tdec/finish.tcl $(TOP_COMMON)
+$(TOP_DIR)/eco.def: $(TOP_DIR)/route.def $(TOP_PAIR_VIEWS) $(TOP_SDC) flow/tdec/eco.tcl flow/common/eco.tcl flow/parasitics.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/eco.tcl)
+	@grep -E '^(before|after|eco|router violations|stage checks)' $(basename $@).log
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/eco.def $(TOP_PAIR_VIEWS) flow/tdec/finish.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/finish.tcl)
 	@grep -E '^(final|stage checks)' $(basename $@).log
 

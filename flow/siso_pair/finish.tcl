@@ -9,7 +9,7 @@ set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
 
 read_corner_views [list $parity_macro]
-read_def $results/route.def
+read_def $results/eco.def
 set ::clock_tree_built 1
 read_pair_constraints $sdc
 timing_setup

@@ -11,7 +11,7 @@ set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corne
 set_thread_count [env_or THREADS 4]
 
 read_top_views $pair_lef $pair_lib $pair_fast_lib
-read_def $results/route.def
+read_def $results/eco.def
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]

@@ -1,0 +1,66 @@
+source [file dirname [info script]]/../common/top_views.tcl
+source [file dirname [info script]]/../common/checks.tcl
+source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/../parasitics.tcl
+source [file dirname [info script]]/../common/eco.tcl
+
+set results [env_or RESULTS build/tdec]
+set sdc [env_or SDC constraints/tdec.func.sdc]
+set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
+set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
+set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corner.lib]
+set_thread_count [env_or THREADS 4]
+
+read_top_views $pair_lef $pair_lib $pair_fast_lib
+read_def $results/route.def
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+timing_setup
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $top_routing -] -clock Metal3-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches], spares: [keep_spares]"
+
+# TIMING ON THE ROUTED WIRES
+read_extracted_wires $results tdec_routed
+set timing_before [eco_timing]
+puts [timing_line "before" $timing_before]
+
+if {[timing_met $timing_before]} {
+  file copy -force $results/route.def $results/eco.def
+  file mtime $results/eco.def [clock seconds]
+  write_eco_report $results/eco.rpt tdec $sdc {} {} {} $timing_before {}
+  puts "eco: nothing was fixed, eco.def is the routed database unchanged"
+  exit
+}
+
+# REPAIR, LEGALIZATION AND ROUTING
+# Margins as at the tree: 0.05 ns of setup, 0.12 ns of hold.
+lassign [repair_routed $timing_before 0.05 0.12 1] before_cells rerouted
+source [file dirname [info script]]/../common/supply.tcl
+check_placement
+set violations [route_changed $results/eco_drc.rpt]
+check_antennas -report_file $results/eco_antenna.rpt
+
+# TIMING AFTER
+read_extracted_wires $results tdec_eco
+set timing_after [eco_timing]
+puts [timing_line "before" $timing_before]
+puts [timing_line "after" $timing_after]
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_design_area
+write_eco_report $results/eco.rpt tdec $sdc $before_cells $rerouted $violations $timing_before $timing_after
+
+# OUTPUTS
+write_def $results/eco.def
+
+# CHECKS
+set route_failures {}
+if {$violations eq "" || $violations != 0} {
+  lappend route_failures "routing: $violations violations"
+}
+finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}] $route_failures]

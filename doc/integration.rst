@@ -86,9 +86,9 @@ Scan pin k of the partition lies in band k of eight from the north.
 Port budgets
 ============
 
-``LEVEL_budgets.txt`` lists, for every port and mode, the input or output
-delay that the level's SDC sets beside the limit of its sign-off
-configuration. Delays count from the mean clock arrival at the level's
+``LEVEL_budgets.txt`` (``CONFIGURATION_budgets.txt`` from release 2.0, one
+for each clock) lists, for every port and mode, the input or output delay
+that the level's SDC sets beside the limit of its sign-off configuration. Delays count from the mean clock arrival at the level's
 registers, which the hand-off SDCs resolve into delays from the clock port
 (see Hand-off views). Ports are driven by ``sg13g2_buf_4`` and load 15 fF.
 
@@ -412,24 +412,166 @@ Release 2.0, in progress
 Release 2.0 is a speed grade of the same block with ``clk`` at 8.333 ns
 (120 MHz) in ``func``. Its ports, pins, pin order, outline, macros, keep-out,
 ``pclk`` and scan shift period are those of release 1.1, and its layouts
-are also signed off against the 100 MHz configurations. Until its release
-these notes describe release 1.1; the points below are what changes.
+are also signed off at the mission's 10 ns (100 MHz). Until its release
+these notes describe release 1.1; this section gives what an integrator of
+release 1.1 must change.
 
-* The port budgets keep their absolute values at 120 MHz: LLR 4.0 ns,
-  decoded 5.0 ns, APB 9.0 ns and scan 5.0 ns in ``func``, 10 ns in
-  ``shift``.
-* The kit's Liberty and data sheet give the SRAMs no minimum cycle time,
-  only a 0.4 ns minimum pulse width, so timing analysis cannot check the
-  macros' cycle at 8.333 ns. The read takes about 91% of the period at the
-  slow corner.
-* STATUS[4] comes from the RTL; it behaves as in release 1.1.
-* Each core chain ends in a top flop at its ``scan_out`` pin, so chains 0 to
-  7 are one flop longer than the flops they thread, and ``scan_out`` changes
-  from that flop's clock edge.
+Clocks and configurations
+-------------------------
+
+The chip runs ``clk`` at one of two periods, and every hand-off file that
+depends on the period is named after the sign-off configuration of its
+clock. Both are signed off on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - ``clk`` in ``func``
+     - configurations
+     - committed constraints
+     - hand-off files
+   * - 8.333 ns (grade)
+     - ``signoff/siso_pair_120.toml``, ``signoff/tdec_120.toml``
+     - ``constraints/LEVEL_120.MODE.sdc``
+     - ``LEVEL_120.MODE.CORNER.sdc``, ``LEVEL_120_budgets.txt``,
+       ``LEVEL_120_throughput.txt``
+   * - 10 ns (mission)
+     - ``signoff/siso_pair.toml``, ``signoff/tdec.toml``
+     - ``constraints/LEVEL.MODE.sdc``
+     - ``LEVEL.MODE.CORNER.sdc``, ``LEVEL_budgets.txt``,
+       ``LEVEL_throughput.txt``
+
+``pclk`` stays at 20 ns and ``shift`` at 40 ns on both clocks. The layouts
+are built from the grade's constraints. The GDS, abstracts, netlists,
+parasitics and Liberty views are one set for both clocks (see Timing
+views).
+
+Top port budgets
+----------------
+
+The top's ports keep their absolute budgets at 120 MHz: LLR 4.0 ns, decoded
+5.0 ns, APB 9.0 ns and scan 5.0 ns in ``func``, 10 ns in ``shift``. Every
+bound of one ``clk`` period becomes 8.333 ns at the grade and stays 10 ns at
+the mission: ``rst_n`` and ``presetn``, the crossings between ``pclk`` and
+``clk``, and ``scan_en`` in shift (``constraints/tdec_120.func.sdc``,
+``constraints/tdec_120.shift.sdc`` and their mission counterparts).
+
+Partition budgets by pin group
+------------------------------
+
+The mission's one input and one output budget of the partition cannot serve
+8.333 ns, so the grade sets them by pin group. Inputs give the latest
+arrival, outputs the time within which the data leave, both counted from
+the partition's mean clock arrival at its registers. The early arrival of
+the neighbour and scan inputs stays at 0.3 ns before the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pin group
+     - 8.333 ns
+     - 10 ns
+     - ``shift`` (both)
+   * - ``rd_data0``, ``rd_data1``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in 5.0
+     - in 6.0
+     - as ``func``
+   * - ``ld_*``, ``seq_*``
+     - in 6.0
+     - in 6.0
+     - as ``func``
+   * - ``west_alpha_in``, ``east_beta_in``
+     - in 4.0
+     - in 6.0
+     - as ``func``
+   * - ``scan_in``
+     - in 5.17 (1.0 after mid-cycle)
+     - in 6.0
+     - in 21.0
+   * - ``wr_valid``
+     - out 1.5
+     - out 3.7
+     - out 1.5 (grade), 3.7 (mission)
+   * - ``wr_ext*``, ``wr_hard*``, ``west_beta_out``, ``east_alpha_out``
+     - out 3.0
+     - out 3.7
+     - out 3.0 (grade), 3.7 (mission)
+   * - ``scan_out``
+     - out 3.0, holds 0.3
+     - out 3.0, holds 0.3
+     - as ``func``
+
+The figures are those of ``constraints/siso_pair_120.func.sdc``,
+``constraints/siso_pair_120.shift.sdc``, ``constraints/siso_pair.func.sdc``
+and ``constraints/siso_pair.shift.sdc``. ``wr_valid`` leaves within 1.5 ns,
+as an output delay of 6.833 ns, because it runs furthest at the top, from
+``u_pair0`` into the write head of the address generators. The derivation
+is in the design plan (Partition budgets of the grade). Release 1.1 had
+one input and one output budget for the partition. A top that places the
+partition must now meet each group's budget, and ``make pair-budgets``
+holds the four placements to them.
+
+Test
+----
+
+* Each core chain ends in a top flop at its ``scan_out`` pin
+  (``scan_end_0`` to ``scan_end_7``, ``sg13g2_dfrbpq_1`` in ``clk``), so
+  ``scan_out`` changes from that flop's clock edge, and chains 0 to 7 are
+  one flop longer than the flops they thread. Chain 8 in ``pclk`` has no end
+  flop.
+* The partition holds 8 chains of 7,229 flops in all, and the top 9 chains
+  of 33,329 flops with chains 0 to 7 at 4,152 to 4,157 flops each,
+  their end flops included (own scan shift check on the first full pass at
+  e522cca, runs/grade_120_first_pass.rst).
+* Chain lengths of the release build: (figure from the release run).
 * The LLR banks decide a read that meets a write from their registered
   addresses, and their collision flops are gone (eight flops fewer). A scan
   pattern set of release 1.1 does not fit the banks' new capture logic or
   the new chain lengths.
+
+STATUS[4]
+---------
+
+STATUS[4] (step fault) is built from the RTL and behaves as in release
+1.1. The 18 spares that release 1.1's change used are spares again: the top
+holds 198 spares in 33 groups with 66 ties and 33 diodes (first full pass,
+runs/grade_120_first_pass.rst). ``tdec_spares_used.txt`` and
+``tdec_eco_wires.txt`` are not part of release 2.0.
+
+SRAM cycle time
+---------------
+
+The kit's Liberty and data sheet give the SRAMs no minimum cycle time, only
+a 0.4 ns minimum pulse width, so timing analysis cannot check the macros'
+cycle at 8.333 ns. We measured the paths from the macros' clock edge to
+their read registers in its place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - path, slow corner, 8.333 ns
+     - setup slack
+     - source
+   * - LLR bank read, SRAM to read register
+     - +0.776 ns
+     - top's clock tree stage, path classes of the first full pass
+   * - parity bank read, in the partition
+     - +0.077 ns
+     - routed partition, path classes of the first full pass
+   * - partition, worst path (the parity bank read)
+     - +0.067 ns
+     - whole sign-off run of ``siso_pair_120``
+   * - release build, both reads
+     - (figure from the release run)
+     -
+
+The first three rows are from runs/grade_120_first_pass.rst. The
+partition's hand-off view at the slow corner (``siso_pair_slow_1p08V_125C.lib``
+of the first full pass) carries a minimum period on ``clk`` of 8.256 ns,
+77 ps inside the grade's period, as the parity bank read's slack is.
 
 Sign-off
 ========
@@ -488,7 +630,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes ``build/handoff/siso_pair`` and
-``build/handoff/tdec``. LEVEL stands for ``siso_pair`` or ``tdec``.
+``build/handoff/tdec``. LEVEL stands for ``siso_pair`` or ``tdec``, and
+CONFIGURATION for the sign-off configuration of a clock (``LEVEL_120`` at
+8.333 ns, ``LEVEL`` at 10 ns).
 
 .. list-table::
    :header-rows: 1
@@ -534,19 +678,20 @@ Hand-off views
    * - ``LEVEL_fast.spef``
      - parasitics
      - nominal extraction, capacitance x 0.88
-   * - ``LEVEL.MODE.CORNER.sdc``
-     - standalone constraints by mode and corner
-     - ``make handoff-sdc``, from the final DEF, parasitics and views of the
-       corner
+   * - ``CONFIGURATION.MODE.CORNER.sdc``
+     - standalone constraints of one clock by mode and corner
+     - ``make handoff-sdc``, from the configuration's committed SDC and
+       the final DEF, parasitics and views of the corner
    * - ``LEVEL_pins.txt``
      - pin order
      - from ``LEVEL.lef``
-   * - ``LEVEL_budgets.txt``
-     - port budgets by mode
-     - from the SDCs and the sign-off port limits
-   * - ``LEVEL_throughput.txt``
-     - measured throughput
-     - from the recorded figures and the workload case
+   * - ``CONFIGURATION_budgets.txt``
+     - port budgets of one clock by mode
+     - from the configuration's SDCs and port limits
+   * - ``CONFIGURATION_throughput.txt``
+     - measured throughput at one clock
+     - from the configuration's whole sign-off run, which must agree with
+       its recorded figures, and the workload case
 
 Timing views
 ------------
@@ -561,13 +706,24 @@ written with ``scan_en`` free, so they carry the same arcs. The top reads
 the partition's views of the mode and corner that it times, in its sign-off
 and in its own views.
 
+The views are written with the grade's SDC and serve both clocks, since the
+period enters none of their arcs. We wrote every view again with the
+flow's timing view scripts from the mission's SDCs
+(``constraints/LEVEL.MODE.sdc``) on the layouts of the first full pass
+(e522cca): the top's
+six views came out the same byte for byte, as did five of the partition's
+six. The partition's typical ``func`` view differed in one table value by
+0.01 ps. The ``minimum_period`` that a view carries comes from the
+layout's own register paths and is the same under both SDCs.
+
 Constraints
 -----------
 
 The committed SDCs count every port budget from the mean clock arrival at
 the level's registers, which only the sign-off helper finds on a routed
-tree. The hand-off therefore carries one SDC for each level, mode and corner
-(``siso_pair.func.slow_1p08V_125C.sdc`` and so on), in place of the
+tree. The hand-off therefore carries one SDC for each configuration, mode
+and corner (``siso_pair_120.func.slow_1p08V_125C.sdc`` at 8.333 ns,
+``siso_pair.func.slow_1p08V_125C.sdc`` at 10 ns and so on), in place of the
 committed ones. Each begins with a comment that names its generator, the
 commit and its inputs, and holds only SDC commands with literal values.
 
@@ -584,8 +740,9 @@ The files serve to time a level from its own netlist and parasitics. A level
 used as a macro is timed by its Liberty view. ``make handoff-sdc-check``
 reads each file alone with the level's hand-off netlist and parasitics, the
 partition's view at the top, and the kit's and SRAMs' Liberty. It fails on
-anything but plain SDC, an object that matches nothing, an unconstrained
-endpoint, or a worst slack more than 1% of the period from the sign-off
-figure of that mode and corner. The hand-off parasitics are the flow's
+anything but plain SDC, a file not written from its own configuration's
+committed SDC, an object that matches nothing, an unconstrained endpoint,
+or a worst slack more than 1% of the period from the figure of that mode
+and corner in the whole sign-off run of the file's configuration. The hand-off parasitics are the flow's
 extraction, while sign-off extracts its own, so the two slacks differ a
 little.

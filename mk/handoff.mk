@@ -1,7 +1,10 @@
 # HAND-OFF VIEWS
 # GDS, abstract, final netlist, Liberty of both modes and SPEF at the slow,
-# typical and fast corners, SDC by mode, and the pin order, port budget and
-# throughput tables of each level, gathered in build/handoff/LEVEL.
+# typical and fast corners, and the pin order of each level, gathered in
+# build/handoff/LEVEL with the SDCs, port budgets and throughput of both
+# clocks, each named after the sign-off configuration of its clock. The
+# Liberty views are written with the grade's SDC and serve both clocks,
+# since the period enters none of their arcs.
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_SLOW_LIB   := $(TOP_DIR)/tdec_slow_1p08V_125C.lib
@@ -55,13 +58,15 @@ define gather
 	cp $(5)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 	cp $(5)/$(1)_nominal.spef $(HANDOFF)/$(1)/$(1)_typ.spef
 	cp $(5)/$(1)_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
-	cp $(SDC_OUT)/$(1)/*.sdc $(HANDOFF)/$(1)/
+	cp $(filter $(SDC_OUT)/$(1)/%,$(SDC_FILES)) $(HANDOFF)/$(1)/
 	$(PYTHON) scripts/pin_order.py $(3) $(HANDOFF)/$(1)/$(1)_pins.txt
-	$(PYTHON) scripts/budget_table.py $(1) $(3) $(HANDOFF)/$(1)/$(1)_budgets.txt
-	$(PYTHON) scripts/throughput.py $(1) $(HANDOFF)/$(1)/$(1)_throughput.txt
+	for config in $(filter $(1) $(1)$(GRADE),$(SDC_CONFIGS)); do \
+	  $(PYTHON) scripts/budget_table.py $$config $(3) $(HANDOFF)/$(1)/$${config}_budgets.txt && \
+	  $(PYTHON) scripts/throughput.py $$config $(BUILD)/signoff/$$config/report.json $(HANDOFF)/$(1)/$${config}_throughput.txt || exit 1; \
+	done
 endef
 
-handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) handoff-sdc ## the hand-off views and tables of both levels in build/handoff
+handoff: gds-siso_pair views-siso_pair gds-tdec views-tdec $(PAIR_DIR)/siso_pair_nominal.spef $(HANDOFF_SCRIPTS) handoff-sdc ## the hand-off views of both levels, with the SDCs and tables of both clocks, in build/handoff
 	rm -rf $(HANDOFF)/siso_pair $(HANDOFF)/tdec
 	$(call gather,siso_pair,$(PAIR_DIR)/siso_pair.gds,$(TOP_PAIR_LEF),$(PAIR_DIR)/final.v,$(PAIR_DIR))
 	$(call gather,tdec,$(TOP_DIR)/final.gds,$(TOP_DIR)/tdec.lef,$(TOP_DIR)/final.v,$(TOP_DIR))

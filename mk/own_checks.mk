@@ -254,7 +254,7 @@ OWN_EXPECT_round-trip  := FAIL round trip
 OWN_EXPECT_xprop       := FAIL xprop
 OWN_EXPECT_scan-shift  := FAIL chain
 OWN_EXPECT_one-partition := FAIL one partition gds
-OWN_EXPECT_handoff-sdc-check := FAIL handoff sdc siso_pair func slow_1p08V_125C plain
+OWN_EXPECT_handoff-sdc-check := FAIL handoff sdc siso_pair$(GRADE) func slow_1p08V_125C plain
 OWN_EXPECT_pair-budgets := FAIL pair budgets func slow u_pair2 ld
 OWN_EXPECT_pin-grid    := FAIL pin grid
 

@@ -1082,6 +1082,32 @@ it raises the inputs' hold, so the bank clock is hung on an earlier tap as
 at the top. The lead is aimed at 0.3 ns at the fast corner, where the
 inputs' hold binds, and comes out at about twice that at the slow corner.
 
+ECO stage
+---------
+
+Each level has an ECO stage between routing and the finish stage, so that
+the last violations of a clean build are repaired on its routed database
+and not by a new run with other settings. The stage extracts the routed
+wires as the finish stage does (nominal rules with the LEF's layer
+resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast
+one), reads the constraints again on those wires, since the port budgets
+count from the registers' clock arrival, and takes setup at the slow corner
+and hold at the fast one. Read so, its slack lay within 0.015 ns of
+sign-off's on the grade's closure build. When setup is 0.02 ns or more and
+hold 0.03 ns or more, it copies the routed DEF unchanged and says so.
+Otherwise it repairs only the check that comes within its guard, to the
+guard, by sizing and buffering alone. Only the
+changed and new cells are legalized, and only the nets whose pins changed or
+lost their wires in the repair are routed again, between an incremental
+global route and the detailed router. The stage then extracts again and
+runs the route stage's checks. Its report names every cell sized, added or
+removed, every net routed again, and the slack and TNS before and after.
+
+A repair at the partition cannot shorten the parity bank's 7.5 ns access,
+so a read that misses is mended by the clock lead above, not by this
+stage. ``make eco-demo`` runs the partition's stage on a copy of its routed
+database with the clock cut to 7.8 ns.
+
 Scan chain ends
 ---------------
 

@@ -1,8 +1,7 @@
 # Per-corner parasitics from one extraction. The kit's rules are nominal
 # only, so each corner's file is that extraction with its capacitances scaled
 # as sign-off reads them: 1.12 for the slow corner (max RC) and 0.88 for the
-# fast one (min RC). The LEF leaves out the resistance of Via3, which the kit
-# gives as 20 ohm like its neighbours.
+# fast one (min RC). Via3 is held at the kit's 20 ohm, as its neighbours are.
 proc scale_spef_capacitance {source target factor} {
   set input [open $source]
   set output [open $target w]
@@ -23,9 +22,29 @@ proc scale_spef_capacitance {source target factor} {
   close $output
 }
 
-proc write_corner_spefs {results name} {
-  [[ord::get_db_tech] findLayer Via3] setResistance 20.0
+# The extraction takes each layer's resistance from the technology, which
+# the kit's RC script rewrites for placement estimates (Metal1 ten times its
+# LEF value, vias a tenth). The LEF's values stand in for the extraction, as
+# sign-off reads them, and the script's come back after it.
+proc extract_wires {} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  if {[info exists ::lef_resistance]} {
+    dict for {name value} $::lef_resistance {
+      set layer [$tech findLayer $name]
+      dict set kept $name [$layer getResistance]
+      $layer setResistance $value
+    }
+  }
+  [$tech findLayer Via3] setResistance 20.0
   extract_parasitics -ext_model_file $::rc_rules
+  dict for {name value} $kept {
+    [$tech findLayer $name] setResistance $value
+  }
+}
+
+proc write_corner_spefs {results name} {
+  extract_wires
   write_spef $results/${name}_nominal.spef
   foreach {corner factor} {slow 1.12 fast 0.88} {
     scale_spef_capacitance $results/${name}_nominal.spef $results/${name}_$corner.spef $factor

@@ -12,6 +12,18 @@ proc read_extracted_wires {results name} {
   }
 }
 
+# The port budgets count from the registers' clock arrival at the time the
+# constraints are read, so they are read again on the extracted wires, as
+# sign-off reads them.
+proc read_constraints_on_wires {sdc} {
+  if {$::level_name eq "siso_pair"} {
+    read_pair_constraints $sdc
+  } else {
+    read_constraints $sdc
+  }
+  set_propagated_clock [all_clocks]
+}
+
 # Setup binds at the slow corner and hold at the fast one.
 proc eco_timing {} {
   return [dict create \
@@ -27,7 +39,7 @@ proc timing_line {label timing} {
 }
 
 proc timing_met {timing} {
-  return [expr {[dict get $timing setup] >= 0.0 && [dict get $timing hold] >= 0.0}]
+  return [expr {[dict get $timing setup] >= $::eco_setup_guard && [dict get $timing hold] >= $::eco_hold_guard}]
 }
 
 # SNAPSHOTS
@@ -109,15 +121,15 @@ proc unwired_nets {} {
 }
 
 # REPAIR
-# Only the checks that miss are repaired, each to the level's own margin.
+# Only the checks that come within their guard are repaired, to the guard.
 # Cells keep their places and logic its structure: the repair sizes cells
 # and adds buffers, and nothing else.
 proc repair_routed {timing setup_margin hold_margin padding} {
   set checks {}
-  if {[dict get $timing setup] < 0.0} {
+  if {[dict get $timing setup] < $::eco_setup_guard} {
     lappend checks -setup
   }
-  if {[dict get $timing hold] < 0.0} {
+  if {[dict get $timing hold] < $::eco_hold_guard} {
     lappend checks -hold
   }
   set before_cells [cell_snapshot]

@@ -76,3 +76,11 @@ set scan_map {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set pair_scan_chains 8
+
+# ECO
+# The ECO stage reads the routed wires with the flow's own extraction, which
+# lay within 0.015 ns of sign-off's slack on the grade's first closure
+# build. A check that comes closer than its guard to zero is repaired to the
+# guard, and only the endpoints below it are touched.
+set eco_setup_guard 0.02
+set eco_hold_guard 0.03

@@ -45,8 +45,15 @@ proc read_constraints {sdc} {
   set ::sdc_misses [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing)} $log]
 }
 
-# Derates and uncertainty come from the SDC.
+# Derates and uncertainty come from the SDC. The layers' resistances from
+# the LEF are kept for the extraction.
 proc timing_setup {} {
+  if {![info exists ::lef_resistance]} {
+    set ::lef_resistance {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      dict set ::lef_resistance [$layer getName] [$layer getResistance]
+    }
+  }
   source $::rc_script
 }
 

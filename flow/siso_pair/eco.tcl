@@ -6,6 +6,7 @@ source [file dirname [info script]]/../common/spares.tcl
 source [file dirname [info script]]/../parasitics.tcl
 source [file dirname [info script]]/../common/eco.tcl
 
+set level_name siso_pair
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
 
@@ -24,6 +25,7 @@ puts "spares: [keep_spares] kept from repair"
 
 # TIMING ON THE ROUTED WIRES
 read_extracted_wires $results ${pair_name}_routed
+read_constraints_on_wires $sdc
 set timing_before [eco_timing]
 puts [timing_line "before" $timing_before]
 report_corner_slacks
@@ -37,7 +39,7 @@ if {[timing_met $timing_before]} {
 }
 
 # REPAIR, LEGALIZATION AND ROUTING
-lassign [repair_routed $timing_before 0.0 $hold_margin 1] before_cells rerouted
+lassign [repair_routed $timing_before $eco_setup_guard $eco_hold_guard 1] before_cells rerouted
 source [file dirname [info script]]/../common/supply.tcl
 check_placement -verbose
 set violations [route_changed $results/eco_drc.rpt]
@@ -46,6 +48,7 @@ puts "antenna violations: $antennas"
 
 # TIMING AFTER
 read_extracted_wires $results ${pair_name}_eco
+read_constraints_on_wires $sdc
 set timing_after [eco_timing]
 puts [timing_line "before" $timing_before]
 puts [timing_line "after" $timing_after]

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../common/spares.tcl
 source [file dirname [info script]]/../parasitics.tcl
 source [file dirname [info script]]/../common/eco.tcl
 
+set level_name tdec
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
 set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
@@ -26,6 +27,7 @@ puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]
 
 # TIMING ON THE ROUTED WIRES
 read_extracted_wires $results tdec_routed
+read_constraints_on_wires $sdc
 set timing_before [eco_timing]
 puts [timing_line "before" $timing_before]
 
@@ -38,8 +40,7 @@ if {[timing_met $timing_before]} {
 }
 
 # REPAIR, LEGALIZATION AND ROUTING
-# Margins as at the tree: 0.05 ns of setup, 0.12 ns of hold.
-lassign [repair_routed $timing_before 0.05 0.12 1] before_cells rerouted
+lassign [repair_routed $timing_before $eco_setup_guard $eco_hold_guard 1] before_cells rerouted
 source [file dirname [info script]]/../common/supply.tcl
 check_placement
 set violations [route_changed $results/eco_drc.rpt]
@@ -47,6 +48,7 @@ check_antennas -report_file $results/eco_antenna.rpt
 
 # TIMING AFTER
 read_extracted_wires $results tdec_eco
+read_constraints_on_wires $sdc
 set timing_after [eco_timing]
 puts [timing_line "before" $timing_before]
 puts [timing_line "after" $timing_after]

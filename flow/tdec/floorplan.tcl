@@ -7,6 +7,7 @@ set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
 set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
 file mkdir $results
 
+set_thread_count [env_or THREADS 4]
 read_views [list $llr_macro] [list $pair_name $pair_lef $pair_lib]
 read_verilog $netlist
 link_design tdec

@@ -7,6 +7,7 @@ set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
 set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
 set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
+set_thread_count [env_or THREADS 4]
 
 read_views [list $llr_macro] [list $pair_name $pair_lef $pair_lib]
 read_def $results/floorplan.def

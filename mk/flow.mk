@@ -49,7 +49,7 @@ $(PAIR_DIR)/place.def: $(PAIR_DIR)/floorplan.def $(PAIR_SDC) flow/siso_pair/plac
 
 cts-siso_pair: $(PAIR_DIR)/cts.def ## Partition clock tree, timing repair at both corners, tree figures for the top
 
-$(PAIR_DIR)/cts.def: $(PAIR_DIR)/place.def $(PAIR_SDC) flow/siso_pair/cts.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+$(PAIR_DIR)/cts.def: $(PAIR_DIR)/place.def $(PAIR_SDC) flow/siso_pair/cts.tcl flow/common/top_clock.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/cts.tcl)
 	@grep -E '^(slack|clock:|Design area|stage checks)' $(basename $@).log
 

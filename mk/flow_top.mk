@@ -49,8 +49,8 @@ $(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_VIEWS) flow/tdec/scan.tcl f
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/scan.tcl)
 	@grep -E '^(scan|scan enable|worst slack|tns|Design area|stage checks)' $(basename $@).log
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_PAIR_VIEWS) $(TOP_SDC) flow/tdec/cts.tcl $(TOP_COMMON)
-	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/cts.tcl)
+$(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_PAIR_VIEWS) $(TOP_SDC) $(PAIR_SDC) flow/tdec/cts.tcl flow/common/top_clock.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) PAIR_BUDGET_SDC=$(PAIR_SDC) $(TOP_VIEWS_ENV),flow/tdec/cts.tcl)
 	@grep -E '^(clock|partition|sram|hold cells|worst|tns|Design area|stage checks)' $(basename $@).log
 
 $(TOP_DIR)/antenna.def: $(TOP_DIR)/cts.def $(TOP_PAIR_VIEWS) flow/tdec/antenna.tcl $(TOP_COMMON)
@@ -65,8 +65,8 @@ $(TOP_DIR)/route.def: $(TOP_DIR)/antenna.def $(TOP_PAIR_VIEWS) flow/tdec/route.t
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/route.tcl)
 	@grep -E '^(global route|routed|tns|Design area|stage checks)|GRT-9010|GRT-0012|DRT-0199|violations' $(basename $@).log
 
-$(TOP_DIR)/eco.def: $(TOP_DIR)/route.def $(TOP_PAIR_VIEWS) $(TOP_SDC) flow/tdec/eco.tcl flow/common/eco.tcl flow/parasitics.tcl $(TOP_COMMON)
-	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/eco.tcl)
+$(TOP_DIR)/eco.def: $(TOP_DIR)/route.def $(TOP_PAIR_VIEWS) $(TOP_SDC) $(PAIR_SDC) flow/tdec/eco.tcl flow/common/eco.tcl flow/common/top_clock.tcl flow/parasitics.tcl $(TOP_COMMON)
+	$(call top_stage,SDC=$(TOP_SDC) PAIR_BUDGET_SDC=$(PAIR_SDC) $(TOP_VIEWS_ENV),flow/tdec/eco.tcl)
 	@grep -E '^(before|after|eco|router violations|stage checks)' $(basename $@).log
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/eco.def $(TOP_PAIR_VIEWS) flow/tdec/finish.tcl $(TOP_COMMON)

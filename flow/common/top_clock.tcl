@@ -256,3 +256,117 @@ proc balance_partition_clocks {pairs corner tolerance} {
     }
   }
 }
+
+# The partition's mean clock insertion at each corner, as its flow wrote it
+# beside its Liberty views
+proc partition_insertion {pair_lib} {
+  set clock_file [file join [file dirname $pair_lib] clock.txt]
+  if {![file exists $clock_file]} {
+    error "no clock figures of the partition at $clock_file"
+  }
+  set insertion {}
+  set source [open $clock_file]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^(slow|fast)\s+([0-9.]+)} $line -> corner mean]} {
+      dict set insertion $corner $mean
+    }
+  }
+  close $source
+  return $insertion
+}
+
+# PARTITION BUDGETS
+# The partition's SDC of the mode is read with its timing commands stubbed,
+# so that the top is repaired against exactly the budgets by pin group that
+# the partition was closed with. Returns the period and, for each port
+# delay, its kind, side, value and port patterns.
+proc read_partition_budgets {sdc} {
+  set reader [interp create]
+  $reader eval {
+    set budgets {}
+    set period ""
+    proc unknown {args} {}
+    proc source {args} {}
+    proc at_mean_arrival {clock} { list -clock $clock }
+    proc get_ports {patterns} { return $patterns }
+    proc get_clocks {patterns} { return $patterns }
+    proc create_clock {args} {
+      set ::period [lindex $args [expr {[lsearch $args -period] + 1}]]
+    }
+    proc port_delay {kind args} {
+      set side [expr {"-max" in $args ? "max" : "min"}]
+      set value [lindex $args [expr {[lsearch $args -$side] + 1}]]
+      lappend ::budgets [list $kind $side $value [lindex $args end]]
+    }
+    proc set_input_delay {args} { port_delay input {*}$args }
+    proc set_output_delay {args} { port_delay output {*}$args }
+  }
+  set channel [open $sdc]
+  $reader eval [read $channel]
+  close $channel
+  set result [list [$reader eval {set period}] [$reader eval {set budgets}]]
+  interp delete $reader
+  if {[lindex $result 0] eq "" || [llength [lindex $result 1]] == 0} {
+    error "no period or port delays in $sdc"
+  }
+  return $result
+}
+
+# Latest delay of a kind on a pin, as in the SDC a later one replaces an
+# earlier one; "" where none names it.
+proc partition_budget {budgets pin_name kind} {
+  set found ""
+  foreach entry $budgets {
+    lassign $entry entry_kind side value patterns
+    if {$entry_kind ne $kind || $side ne "max"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $pin_name]} {
+        set found $value
+      }
+    }
+  }
+  return $found
+}
+
+# Each clocked partition input is held by set_max_delay to its budget after
+# the partitions' mean clock arrival, less a margin. Each clocked output arc
+# is set, for repair alone, to the arrival that its budget leaves, plus the
+# margin. Scan enable, test mode and the scan outputs are left to their own
+# bounds. Returns the number of inputs and outputs held.
+proc hold_partition_budgets {pairs insertion sdc margin} {
+  lassign [read_partition_budgets $sdc] period budgets
+  set pin_sum 0.0
+  foreach pair $pairs {
+    set pin_sum [expr {$pin_sum + [clock_arrival [get_pins $pair/clk] slow]}]
+  }
+  set reference [expr {$insertion + $pin_sum / [llength $pairs]}]
+  set limits {}
+  set outputs 0
+  foreach pair $pairs {
+    foreach pin [get_pins $pair/*] {
+      set name [get_property $pin lib_pin_name]
+      if {$name in {clk scan_en test_mode} || [string match scan_out* $name]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set budget [partition_budget $budgets $name input]
+        if {$budget ne ""} {
+          dict lappend limits [format %.4f [expr {$reference + $budget - $margin}]] $pin
+        }
+      } else {
+        set budget [partition_budget $budgets $name output]
+        if {$budget ne "" && ![catch {set_assigned_delay -cell -max -scene slow -from [get_pins $pair/clk] -to $pin [expr {$insertion + $period - $budget + $margin}]}]} {
+          incr outputs
+        }
+      }
+    }
+  }
+  set inputs 0
+  dict for {limit pins} $limits {
+    set_max_delay $limit -to $pins
+    incr inputs [llength $pins]
+  }
+  return [list $inputs $outputs]
+}

@@ -94,7 +94,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_design_area
 
 # TREE FIGURES FOR THE TOP
-write_clock_figures $results/clock.txt "after the tree, on estimated wires"
+write_clock_figures $results/clock_tree.txt "after the tree, on estimated wires"
 
 # OUTPUTS
 write_def $results/cts.def

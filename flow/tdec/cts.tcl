@@ -21,19 +21,7 @@ puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]
 
 set pairs [partitions]
 
-# The partition's mean clock insertion at each corner, as its flow wrote it
-set pair_insertion {}
-set clock_file [file join [file dirname $pair_lib] clock.txt]
-if {![file exists $clock_file]} {
-  error "no clock figures of the partition at $clock_file"
-}
-set source [open $clock_file]
-foreach line [split [read $source] \n] {
-  if {[regexp {^(slow|fast)\s+([0-9.]+)} $line -> corner mean]} {
-    dict set pair_insertion $corner $mean
-  }
-}
-close $source
+set pair_insertion [partition_insertion $pair_lib]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $llr_macro} {
@@ -100,53 +88,16 @@ foreach corner {slow fast} {
   report_clock_arrivals $corner $pairs $banks
 }
 
-# PARTITION INPUT BUDGETS
+# PARTITION BUDGETS
 # The partition's views time its pins by its own paths, which leave the top
-# far more room than the partition's budgets. Every clocked partition input
-# is held to its budget of 6.0 ns after the partitions' mean clock arrival,
-# so that repair also mends a slow top path that the views would pass.
-# The diodes at the partition pins and the extracted wires add up to about
-# 0.2 ns to these paths after repair, so they are held 0.35 ns inside the
-# budget.
-set budget_margin 0.35
-set budget_limit [expr {[dict get $pair_insertion slow] + 6.0 - $budget_margin}]
-set pin_sum 0.0
-foreach pair $pairs {
-  set pin_sum [expr {$pin_sum + [clock_arrival [get_pins $pair/clk] slow]}]
-}
-set budget_limit [expr {$budget_limit + $pin_sum / [llength $pairs]}]
-set budget_pins {}
-foreach pair $pairs {
-  foreach pin [get_pins $pair/*] {
-    set name [get_property $pin lib_pin_name]
-    if {[get_property $pin direction] eq "input" && ![string match {clk} $name] && ![string match {scan_en} $name] && ![string match {test_mode} $name]} {
-      lappend budget_pins $pin
-    }
-  }
-}
-set_max_delay $budget_limit -to $budget_pins
-puts [format "budgets: %d partition inputs held to %.3f ns" [llength $budget_pins] $budget_limit]
-
-# PARTITION OUTPUT BUDGETS
-# The views give each partition output its real arrival, earlier than the
-# 3.7 ns that its budget of 6.3 ns leaves, so repair would pass a top path
-# that is slow against the budget. For the repair alone each clocked output
-# arc is set to the budget's arrival, with the same margin, at the slow
-# corner.
-set output_arc [expr {[dict get $pair_insertion slow] + 10.0 - 6.3 + $budget_margin}]
-set output_arcs 0
-foreach pair $pairs {
-  foreach pin [get_pins $pair/*] {
-    set name [get_property $pin lib_pin_name]
-    if {[get_property $pin direction] ne "output" || [string match scan_out* $name]} {
-      continue
-    }
-    if {![catch {set_assigned_delay -cell -max -scene slow -from [get_pins $pair/clk] -to $pin $output_arc}]} {
-      incr output_arcs
-    }
-  }
-}
-puts [format "budgets: %d partition output arcs set to %.3f ns for repair" $output_arcs $output_arc]
+# far more room than the partition's budgets. Every clocked partition pin is
+# held to its budget by pin group, so that repair also mends a slow top path
+# that the views would pass. The diodes at the partition pins and the
+# extracted wires add up to about 0.2 ns to these paths after repair, so
+# they are held 0.35 ns inside the budget.
+set pair_budget_sdc [env_or PAIR_BUDGET_SDC constraints/siso_pair.func.sdc]
+lassign [hold_partition_budgets $pairs [dict get $pair_insertion slow] $pair_budget_sdc 0.35] budget_inputs budget_outputs
+puts "budgets: $budget_inputs partition inputs and $budget_outputs outputs held to [file tail $pair_budget_sdc], 0.35 ns inside"
 
 # TIMING REPAIR
 # Setup at the slow corner, then hold at both; the hold cells that end on

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/top_views.tcl
+source [file dirname [info script]]/../common/top_clock.tcl
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/spares.tcl
 source [file dirname [info script]]/../parasitics.tcl
@@ -10,6 +11,7 @@ set sdc [env_or SDC constraints/tdec.func.sdc]
 set pair_lef [env_or PAIR_LEF build/siso_pair/$pair_name.lef]
 set pair_lib [env_or PAIR_LIB build/siso_pair/${pair_name}_$slow_corner.lib]
 set pair_fast_lib [env_or PAIR_FAST_LIB build/siso_pair/${pair_name}_$fast_corner.lib]
+set pair_budget_sdc [env_or PAIR_BUDGET_SDC constraints/siso_pair.func.sdc]
 set_thread_count [env_or THREADS 4]
 
 read_top_views $pair_lef $pair_lib $pair_fast_lib
@@ -25,9 +27,17 @@ set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches], spares: [keep_spares]"
 
+# PARTITION BUDGETS
+# The partition's pins are held to their budgets by pin group. The partition
+# views read a top path at a partition pin up to 0.133 ns earlier than the
+# flat netlists do, so the budgets are held 0.15 ns inside.
+set pairs [partitions]
+set pair_insertion [partition_insertion $pair_lib]
+
 # TIMING ON THE ROUTED WIRES
 read_extracted_wires $results tdec_routed
 read_constraints_on_wires $sdc
+hold_partition_budgets $pairs [dict get $pair_insertion slow] $pair_budget_sdc 0.15
 set timing_before [eco_timing]
 puts [timing_line "before" $timing_before]
 
@@ -49,6 +59,7 @@ check_antennas -report_file $results/eco_antenna.rpt
 # TIMING AFTER
 read_extracted_wires $results tdec_eco
 read_constraints_on_wires $sdc
+hold_partition_budgets $pairs [dict get $pair_insertion slow] $pair_budget_sdc 0.15
 set timing_after [eco_timing]
 puts [timing_line "before" $timing_before]
 puts [timing_line "after" $timing_after]

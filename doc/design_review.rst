@@ -717,3 +717,51 @@ full pass (runs/grade_120_first_pass.rst).
      - the LLR bank's unit test loads that state with ``scan_en`` at 0 and
        checks the read word and the port enables (it fails on the previous
        bank); ``make datapath-expect-fail`` with no collision handling
+
+Findings at the grade's closure
+===============================
+
+These rows come from reading the reports of the first full pass and of the
+closure builds (runs/release_2_0.rst), not from a review of a plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The parity bank read was the partition's worst path at sign-off
+       (+0.067 ns): the bank's clock reached it 0.09 ns after its capture
+       register, ahead of a 7.506 ns access, while the bank's inputs had
+       6.19 ns of setup to spare.
+     - minor
+     - The partition hangs each parity bank's clock on an earlier tap after
+       the tree, aimed 0.3 ns ahead of its 36 wrapper registers at the fast
+       corner (design plan, Parity bank clocks).
+     - the whole runs of ``siso_pair_120`` and ``siso_pair`` on the
+       closure build; the bank inputs' setup and hold read on the routed
+       partition (runs/release_2_0.rst)
+   * - C2
+     - The partition's finish stage extracted its wires after the kit's RC
+       script had rewritten the layers' resistances for estimates (Metal1
+       ten times its LEF value, vias a tenth), so its SPEF, its timing
+       views and the hand-off SPEF carried those values, and an ECO read
+       top hold 0.05 ns higher than sign-off.
+     - serious
+     - Every extraction takes the LEF's resistances, and the RC script's
+       come back after it. The ECO stage reads the constraints again on the
+       extracted wires.
+     - the top's ECO stage reads setup and hold within 0.015 ns of
+       sign-off; ``make handoff-sdc-check`` against each configuration's
+       run
+   * - C3
+     - The top's floorplan and placement ran at the router's command-line
+       thread count, where every other stage pins its own.
+     - minor
+     - Both stages pin four threads, as the top's other stages do.
+     - three repeated placements from one floorplan gave the same DEF;
+       ``make signoff`` from a clean checkout

@@ -525,7 +525,10 @@ Test
   of 33,329 flops with chains 0 to 7 at 4,152 to 4,157 flops each,
   their end flops included (own scan shift check on the first full pass at
   e522cca, runs/grade_120_first_pass.rst).
-* Chain lengths of the release build: (figure from the release run).
+* On the closure build at 993aa9d the chains are as long: the partition's
+  eight hold 903 or 904 flops each, and the top's chains 0 to 7 hold
+  4,152 or 4,157 and chain 8 holds 88 (own scan shift check,
+  runs/grade_120_closure.rst).
 * The LLR banks decide a read that meets a write from their registered
   addresses, and their collision flops are gone (eight flops fewer). A scan
   pattern set of release 1.1 does not fit the banks' new capture logic or
@@ -564,11 +567,19 @@ their read registers in its place:
    * - partition, worst path (the parity bank read)
      - +0.067 ns
      - whole sign-off run of ``siso_pair_120``
-   * - release build, both reads
-     - (figure from the release run)
-     -
+   * - LLR bank read, closure build
+     - +0.843 ns
+     - routed top at 993aa9d, our own timing of the final DEF and SPEF
+   * - parity bank read, closure build, with the bank clocks leading
+     - +0.624 ns
+     - routed partition at 993aa9d, our own timing of the final DEF and
+       SPEF
+   * - partition, worst path at sign-off, closure build (an LLR unit path)
+     - +0.367 ns
+     - whole sign-off run of ``siso_pair_120`` at 993aa9d
 
-The first three rows are from runs/grade_120_first_pass.rst. The
+The first three rows are from runs/grade_120_first_pass.rst, the others
+from runs/grade_120_closure.rst. The
 partition's hand-off view at the slow corner (``siso_pair_slow_1p08V_125C.lib``
 of the first full pass) carries a minimum period on ``clk`` of 8.256 ns,
 77 ps inside the grade's period, as the parity bank read's slack is.

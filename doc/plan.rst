@@ -1092,9 +1092,14 @@ wires as the finish stage does (nominal rules with the LEF's layer
 resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast
 one), reads the constraints again on those wires, since the port budgets
 count from the registers' clock arrival, and takes setup at the slow corner
-and hold at the fast one. Read so, its slack lay within 0.015 ns of
-sign-off's on the grade's closure build. When setup is 0.02 ns or more and
-hold 0.03 ns or more, it copies the routed DEF unchanged and says so.
+and hold at the fast one. Read so, the top's slack lay within 0.015 ns of
+sign-off's on the grade's closure build. The partition's setup read 0.097 ns
+under sign-off's, because the router's extraction gives it 2.4% more wire
+capacitance than the open extractor that sign-off runs. At the top the stage
+also holds the partition's budgets by pin group, 0.15 ns inside, since the
+partition's views read a pin up to 0.133 ns earlier than its netlist does.
+When setup is 0.02 ns or more and hold 0.03 ns or more, it copies the
+routed DEF unchanged and says so.
 Otherwise it repairs only the check that comes within its guard, to the
 guard, by sizing and buffering alone. Only the
 changed and new cells are legalized, and only the nets whose pins changed or

@@ -266,6 +266,30 @@ cells belong to stages that the run did not reach.
      - 0
      - 0 in the main rules (``tdec``)
      - 4238.40 x 3231.90 die, 20,892 cells (198 spares)
+   * - `120 MHz closure build <grade_120_closure.rst>`_: ``make signoff``
+       from a clean checkout, parity bank clocks leading, release runs
+     - 993aa9d
+     - siso_pair
+     - GDS, SIGNOFF PASS in both configurations; release runs SIGNOFF PASS
+     - +0.367 (8.333 ns); +0.650 (10 ns)
+     - 0
+     - +0.049
+     - 0
+     - 0, extra rules included
+     - 719.04 x 2139.48 die, 34,708 cells (354 spares)
+   * - `120 MHz closure build <grade_120_closure.rst>`_: ``make signoff``
+       from a clean checkout, ECO stage, tape-out DRC run, release runs
+     - 993aa9d
+     - tdec
+     - GDS, ECO (13 cells sized, 144 added, 279 nets rerouted), SIGNOFF
+       PASS in both configurations; tape-out run clean in the main and extra
+       rules
+     - +0.095 (8.333 ns); +1.762 (10 ns)
+     - 0
+     - +0.094
+     - 0
+     - 0 in the main and extra rules; keep-out density windows pending
+     - 4238.40 x 3231.90 die, 21,221 cells (198 spares)
 
 Records
 -------
@@ -294,3 +318,8 @@ Records
   grade from its trial netlist to a first full pass: path classes before
   and after each fix, the partition budgets by pin group, the outline, the
   four whole sign-off runs and the grade's RTL freeze.
+* `grade_120_closure.rst <grade_120_closure.rst>`_: the grade's first clean
+  closure build: the four whole sign-off runs, the parity bank clock lead,
+  the extraction's resistances, the ECO stage on the routed top and its
+  demonstration, the tape-out run, the release runs and the own checks that
+  missed.

@@ -283,7 +283,7 @@ cells belong to stages that the run did not reach.
      - tdec
      - GDS, ECO (13 cells sized, 144 added, 279 nets rerouted), SIGNOFF
        PASS in both configurations; tape-out run clean in the main and extra
-       rules
+       rules; release runs SIGNOFF PASS
      - +0.095 (8.333 ns); +1.762 (10 ns)
      - 0
      - +0.094

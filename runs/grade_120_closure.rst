@@ -17,13 +17,13 @@ out the same as those of the development build in the working tree at that
 commit (same checksums of both final DEFs). The release bars ran on the
 same build as ``make release``'s four targets: the partition's two beside
 the top's record runs, once their rows were written, and the top's two
-after them.
+after them. All four gave SIGNOFF PASS.
 
 All four configurations give SIGNOFF PASS. Three own checks miss, so this
 build is not released: the partition budget check at the top, the hand-off
 SDC check of the grade's partition, and the fill bound. Each stands in
-``signoff/pending`` with its figure and cause, and the fix of the first is
-in a53197e, after this build.
+``signoff/pending`` with its figure and cause. A fix of the first is in
+a53197e, after this build, and leaves 0.071 ns on the development build.
 
 Sign-off
 --------
@@ -395,10 +395,17 @@ gave::
     SIGNOFF PASS siso_pair_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS siso_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's two (``make release-run-tdec_120``, ``make release-run-tdec``)
-ran each partition run again first, as their make prerequisite, which
-passed again in the same figures; the top's own release runs were still
-running when this record was written.
+The top's two (``make release-run-tdec_120`` and ``make release-run-tdec``,
+started by hand once the top's record runs had ended) ran each partition's
+release run again first, as their make prerequisite, which passed again,
+and then gave::
+
+    SIGNOFF PASS tdec_120: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tdec: 31 passed; not applicable: frozen, rebuilt, faults
+
+So the release bars pass in all four configurations on these layouts, with
+nothing open in them; the own checks that miss are the project's own and
+are not among their items.
 
 Hand-off
 --------

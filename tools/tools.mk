@@ -8,6 +8,13 @@ SYNTH     := gatesyn
 # PLACE AND ROUTE
 PNR       := laypnr -exit -no_splash -threads 8
 
+# EXTRACTION
+# The open extractor that sign-off runs. The router's own extraction gave the
+# partition 2.4% more wire capacitance on the same DEF and rules, so the
+# levels' parasitics come from this one (README.rst, Extraction).
+EXTRACT   := openroad -exit -no_splash -threads 4
+export EXTRACT
+
 # EQUIVALENCE
 EQUIV     := eqcheck
 

@@ -43,9 +43,39 @@ proc extract_wires {} {
   }
 }
 
-proc write_corner_spefs {results name} {
+# The corner files of a routed level come from the open extractor, run on
+# the level's DEF in a session of its own (flow/extract.tcl, by the command
+# in the environment's EXTRACT). The router's in-session extraction above
+# serves the ECO's repair only.
+set ::extract_script [file normalize [file join [file dirname [info script]] extract.tcl]]
+proc write_corner_spefs {results name def lefs} {
+  set spef $results/${name}_nominal.spef
+  file delete -force $spef
+  if {![info exists ::env(EXTRACT)]} {
+    error "no extractor: EXTRACT is not set"
+  }
+  set log $results/${name}_extract.log
+  set script $::extract_script
+  set ::env(DEF) $def
+  set ::env(LEFS) $lefs
+  set ::env(SPEF) $spef
+  if {[catch {exec {*}$::env(EXTRACT) $script > $log 2>@1} message] || ![file exists $spef]} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  puts "extraction: $spef by the open extractor, log $log"
+  scale_corner_spefs $results $name
+}
+
+# The ECO's repair reads the router's extraction in its session, which
+# reads the partition's wires 2.4% heavier than sign-off does.
+proc write_session_spefs {results name} {
   extract_wires
   write_spef $results/${name}_nominal.spef
+  scale_corner_spefs $results $name
+}
+
+# NAME_slow.spef and NAME_fast.spef from NAME_nominal.spef
+proc scale_corner_spefs {results name} {
   foreach {corner factor} {slow 1.12 fast 0.88} {
     scale_spef_capacitance $results/${name}_nominal.spef $results/${name}_$corner.spef $factor
   }

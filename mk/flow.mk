@@ -67,7 +67,7 @@ $(PAIR_DIR)/eco.def: $(PAIR_DIR)/route.def $(PAIR_SDC) flow/siso_pair/eco.tcl fl
 
 finish-siso_pair: $(PAIR_DIR)/final.def ## Partition fill, final DEF and netlist, abstract, parasitics and final timing
 
-$(PAIR_DIR)/final.def: $(PAIR_DIR)/eco.def $(PAIR_SDC) flow/siso_pair/finish.tcl flow/parasitics.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+$(PAIR_DIR)/final.def: $(PAIR_DIR)/eco.def $(PAIR_SDC) flow/siso_pair/finish.tcl flow/parasitics.tcl flow/extract.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/finish.tcl)
 	@grep -E '^(slack|tns|cells:|clock:|Design area|stage checks)' $(basename $@).log
 

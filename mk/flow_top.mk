@@ -3,7 +3,7 @@
 # stage that changed. Runs are pinned to TOP_CPUS.
 TOP_CPUS      ?= 10-13
 TOP_THREADS   ?= 4
-TOP_PNR       := THREADS=$(TOP_THREADS) taskset -c $(TOP_CPUS) $(PNR)
+TOP_PNR       := THREADS=$(TOP_THREADS) $(TOP_PNR_SETTINGS) taskset -c $(TOP_CPUS) $(PNR)
 PAIR_FAST_LIB ?= $(PAIR_DIR)/siso_pair_fast_1p32V_m40C.lib
 TOP_PAIR_LEF  := $(TOP_DIR)/siso_pair.lef
 TOP_VIEWS_ENV := RESULTS=$(TOP_DIR) PAIR_LEF=$(TOP_PAIR_LEF) PAIR_LIB=$(word 2,$(PAIR_VIEWS)) PAIR_FAST_LIB=$(PAIR_FAST_LIB)
@@ -11,13 +11,14 @@ TOP_PAIR_VIEWS = $(TOP_PAIR_LEF) $(word 2,$(PAIR_VIEWS)) $(PAIR_FAST_LIB) $(PAIR
 TOP_COMMON    := flow/common/views.tcl flow/common/settings.tcl flow/common/supply.tcl flow/common/checks.tcl flow/common/top_views.tcl flow/common/spares.tcl flow/common/rows.tcl
 
 # As run_stage, on the pinned cores: a stage is run again only when the
-# content of its inputs or its command line changed.
+# content of its inputs, its command line or the router's settings for the
+# top (tools.mk) changed.
 define top_stage
 	@mkdir -p $(dir $@)
-	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,$(1),$(2)))" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
+	@if [ -f $@ ] && [ "$$(cat $@.sig 2>/dev/null)" = "$$($(call stage_signature,$(1) $(TOP_PNR_SETTINGS),$(2)))" ]; then touch $@; echo "$@: inputs unchanged"; exit 0; fi; \
 	echo "$(1) $(TOP_PNR) $(2)"; \
 	$(1) $(TOP_PNR) $(2) > $(basename $@).log 2>&1 || { tail -40 $(basename $@).log; [ ! -f $@ ] || mv -f $@ $(basename $@).failed.def; exit 1; }; \
-	$(call stage_signature,$(1),$(2)) > $@.sig
+	$(call stage_signature,$(1) $(TOP_PNR_SETTINGS),$(2)) > $@.sig
 endef
 
 .PHONY: scan-tdec cts-tdec antenna-tdec groute-tdec route-tdec eco-tdec finish-tdec gds-tdec picture-tdec

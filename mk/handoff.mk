@@ -22,7 +22,7 @@ HANDOFF_SCRIPTS := scripts/pin_order.py scripts/budget_table.py scripts/throughp
 views-tdec: $(TOP_SLOW_LIB) $(TOP_TYP_LIB) $(TOP_FAST_LIB) $(TOP_SHIFT_SLOW_LIB) $(TOP_SHIFT_TYP_LIB) $(TOP_SHIFT_FAST_LIB) ## Top abstract, parasitics and timing views of both modes at the slow, typical and fast corners
 
 # One extraction writes all four files, so they are one grouped target.
-$(TOP_VIEW_FILES) &: $(TOP_DIR)/final.def flow/tdec/views.tcl flow/parasitics.tcl $(TOP_COMMON)
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/final.def flow/tdec/views.tcl flow/parasitics.tcl flow/extract.tcl $(TOP_COMMON)
 	$(TOP_VIEWS_ENV) $(TOP_PNR) flow/tdec/views.tcl > $(TOP_DIR)/views.log 2>&1 || { tail -20 $(TOP_DIR)/views.log; exit 1; }
 
 # Written by the partition's finish stage with its other parasitics.

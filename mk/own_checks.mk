@@ -55,7 +55,7 @@ own-views:
 	@: > $(OWN_DIR)/views.log
 	@test -f $(PAIR_DIR)/$(OWN_STAGE).v || DEF=$(OWN_PAIR_DEF) NETLIST=$(OWN_PAIR_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
 	@test -f $(TOP_DIR)/$(OWN_STAGE).v || DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) NETLIST=$(OWN_TOP_V) $(OWN_PNR) scripts/def_netlist.tcl >> $(OWN_DIR)/views.log 2>&1
-	@DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF_PREFIX=$(OWN_TOP_SPEF) $(OWN_PNR) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
+	@DEF=$(OWN_TOP_DEF) PAIR_LEF=$(OWN_PAIR_LEF) PAIR_LIB=$(OWN_PAIR_LIB) SPEF_PREFIX=$(OWN_TOP_SPEF) taskset -c $(OWN_CPUS) $(EXTRACT) scripts/extract_spef.tcl >> $(OWN_DIR)/views.log 2>&1
 	@echo "views: $(OWN_TOP_V) with $(OWN_PAIR_V), parasitics $(call own_top_spef,CORNER) and $(PAIR_DIR)/siso_pair_CORNER.spef"
 
 # FLAT TIMING

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../flow/common/settings.tcl
 
-# Parasitics of the routed top for flat timing, where its flow writes none.
+# Parasitics of the routed top for flat timing, where its flow writes none,
+# by the open extractor (tools.mk, EXTRACT), as the flow writes them.
 # As for the partition, the kit's nominal extraction is scaled to each
 # corner (capacitance times 1.12 slow, 0.88 fast), and Via3 gets the 20 ohm
 # that the LEF leaves out.

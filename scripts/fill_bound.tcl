@@ -17,9 +17,14 @@ set name [$block getName]
 set dbu [$block getDbUnitsPerMicron]
 
 # WITHOUT FILL
-[$tech findLayer Via3] setResistance 20.0
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/${name}_nofill_nominal.spef
+# Both extractions are the open extractor's, from a DEF, as the flow's
+# parasitics are (flow/parasitics.tcl, write_corner_spefs).
+if {[env_or PAIR_LEF ""] ne ""} {
+  set lefs [list $tech_lef $cell_lef [macro_file $llr_macro lef] $::env(PAIR_LEF)]
+} else {
+  set lefs [list $tech_lef $cell_lef [macro_file $parity_macro lef]]
+}
+write_corner_spefs $results ${name}_nofill $::env(DEF) $lefs
 
 # FILL AS GROUND WIRES
 # The extraction ignores obstructions, and shapes of the DEF's fill section
@@ -172,11 +177,11 @@ write_def $results/fill_bound.def
 
 # WITH FILL
 # Extracted and scaled to the corners as the flow does.
-write_corner_spefs $results ${name}_fill
+write_corner_spefs $results ${name}_fill $results/fill_bound.def $lefs
 
 # CAPACITANCE RISE
-# Both extractions come from one database, so their nets carry the same
-# names in the SPEF name map.
+# Each extraction read its own DEF, so nets are matched by their names in
+# each file's name map.
 proc net_capacitances {file} {
   set capacitances [dict create]
   set names [dict create]
@@ -184,7 +189,7 @@ proc net_capacitances {file} {
   set input [open $file]
   while {[gets $input line] >= 0} {
     if {[regexp {^\*D_NET (\S+) (\S+)} $line -> net value]} {
-      dict set capacitances $net $value
+      dict set capacitances [expr {[dict exists $names $net] ? [dict get $names $net] : $net}] $value
     } elseif {[regexp {^\*([A-Z_]+)\M(.*)$} $line -> section value] && $section eq "C_UNIT" && [string trim $value] ne "1 PF"} {
       error "$file gives capacitance in [string trim $value], not in pF"
     } elseif {$section eq "NAME_MAP" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index net]} {
@@ -196,7 +201,7 @@ proc net_capacitances {file} {
 }
 
 lassign [net_capacitances $results/${name}_nofill_nominal.spef] before
-lassign [net_capacitances $results/${name}_fill_nominal.spef] after names
+lassign [net_capacitances $results/${name}_fill_nominal.spef] after
 set total_before 0.0
 set total_after 0.0
 set risen 0
@@ -211,7 +216,7 @@ dict for {net value} $before {
   if {$filled > $value} {
     incr risen
     if {$filled - $value > [lindex $largest 0]} {
-      set largest [list [expr {$filled - $value}] $value [dict get $names $net]]
+      set largest [list [expr {$filled - $value}] $value $net]
     }
   }
 }

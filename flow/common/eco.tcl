@@ -4,9 +4,9 @@
 
 # EXTRACTION
 # Each corner reads its own copy of one nominal extraction, as the final
-# timing does.
+# timing does; the extraction is the router's own, in the session.
 proc read_extracted_wires {results name} {
-  write_corner_spefs $results $name
+  write_session_spefs $results $name
   foreach corner {slow fast} {
     read_spef -corner $corner $results/${name}_$corner.spef
   }

@@ -65,6 +65,12 @@ set pin_layer_vertical Metal4
 
 # PLACEMENT
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The top's nets run up to millimetres between the sequencer, the banks and
+# the partitions. Its repair strung the weakest buffer along them: at the
+# development build after the closure one, a partition input went through
+# eight sg13g2_buf_1 that each drove 0.14 to 0.15 pF in 0.9 to 1.0 ns, and
+# missed its budget by 0.071 ns after repair. The top's repair buffers with sg13g2_buf_2 and up.
+set top_dont_use_cells [concat $dont_use_cells sg13g2_buf_1]
 set place_density 0.62
 set pair_place_density 0.60
 
@@ -84,3 +90,12 @@ set pair_scan_chains 8
 # guard, and only the endpoints below it are touched.
 set eco_setup_guard 0.02
 set eco_hold_guard 0.03
+
+# FILL MARGIN OF THE TOP
+# Sign-off extracts the DEF, which holds no fill. With every fill shape
+# taken as ground (the fill bound), the top's wires carry 12.9% more
+# capacitance and its worst logic path lost 0.25 ns (flat timing +0.061 ns
+# without fill, -0.188 ns at the bound, on the development build after
+# 4a9229b). The top's setup repair, at the tree and in the ECO, aims this
+# far inside the clock.
+set top_fill_margin 0.30

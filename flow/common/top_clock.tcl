@@ -331,12 +331,20 @@ proc partition_budget {budgets pin_name kind} {
 }
 
 # Each clocked partition input is held by set_max_delay to its budget after
-# the partitions' mean clock arrival, less a margin. Each clocked output arc
-# is set, for repair alone, to the arrival that its budget leaves, plus the
-# margin. Scan enable, test mode and the scan outputs are left to their own
-# bounds. Returns the number of inputs and outputs held.
+# the partitions' mean clock arrival, less a margin. The view's setup and
+# hold checks at those inputs are cut meanwhile: at a pin with a check, a
+# path delay also takes the capture clock's latency and the view's setup
+# time, which held the inputs about 1 ns inside their budgets and left
+# repair stuck at nets between two partitions, where no top cell can mend
+# them. release_partition_budgets takes both back for hold repair. Each
+# clocked output arc is set, for repair alone, to the arrival that its
+# budget leaves, plus the margin. Inputs driven straight by another
+# partition are counted in ::partition_budget_direct and left out. Scan
+# enable, test mode and the scan outputs are left to their own bounds.
+# Returns the number of inputs and outputs held.
 proc hold_partition_budgets {pairs insertion sdc margin} {
   lassign [read_partition_budgets $sdc] period budgets
+  set ::partition_budget_direct 0
   set pin_sum 0.0
   foreach pair $pairs {
     set pin_sum [expr {$pin_sum + [clock_arrival [get_pins $pair/clk] slow]}]
@@ -352,8 +360,12 @@ proc hold_partition_budgets {pairs insertion sdc margin} {
       }
       if {[get_property $pin direction] eq "input"} {
         set budget [partition_budget $budgets $name input]
-        if {$budget ne ""} {
+        if {$budget ne "" && [driven_by_partition $pin]} {
+          incr ::partition_budget_direct
+        } elseif {$budget ne ""} {
           dict lappend limits [format %.4f [expr {$reference + $budget - $margin}]] $pin
+          set_disable_timing -from clk -to $name [get_cells $pair]
+          lappend ::partition_budget_pins [list $pair $name $pin]
         }
       } else {
         set budget [partition_budget $budgets $name output]
@@ -369,4 +381,39 @@ proc hold_partition_budgets {pairs insertion sdc margin} {
     incr inputs [llength $pins]
   }
   return [list $inputs $outputs]
+}
+
+# An input whose net runs straight from another partition's output has no
+# top cell on it that repair could change: its budget is left to the views'
+# checks and the own check of the budgets, so that repair, which goes by
+# the worst end, is not held up there.
+proc driven_by_partition {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "output"} {
+      return [expr {[get_property [get_cells -of_objects $other] ref_name] eq $::pair_name}]
+    }
+  }
+  return 0
+}
+
+# The partition inputs' own checks back, and their budgets taken out, so
+# that hold is repaired and judged as the views time it. Returns the
+# number of inputs released.
+set ::partition_budget_pins {}
+proc release_partition_budgets {} {
+  set pins {}
+  foreach entry [lsort -unique $::partition_budget_pins] {
+    lassign $entry pair name pin
+    unset_disable_timing -from clk -to $name [get_cells $pair]
+    lappend pins $pin
+  }
+  if {[llength $pins] > 0} {
+    unset_path_exceptions -setup -to $pins
+  }
+  set ::partition_budget_pins {}
+  return [llength $pins]
 }

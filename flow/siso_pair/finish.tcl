@@ -30,7 +30,7 @@ write_verilog $results/final.v
 write_abstract_lef $results/$pair_name.lef
 
 # PARASITICS
-write_corner_spefs $results $pair_name
+write_corner_spefs $results $pair_name $results/final.def [list $tech_lef $cell_lef [macro_file $parity_macro lef]]
 
 # FINAL TIMING
 foreach corner {slow fast} {

@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 timing_setup
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 set block [ord::get_db_block]
 puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches]"
 

@@ -14,7 +14,7 @@ read_top_views $pair_lef $pair_lib $pair_fast_lib
 read_def $results/scan.def
 read_constraints $sdc
 timing_setup
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 set_routing_layers -signal [join $top_routing -]
 set block [ord::get_db_block]
 puts "neighbour nets: [keep_neighbour_nets], latches kept: [keep_lockup_latches], spares kept: [keep_spares]"
@@ -97,7 +97,7 @@ foreach corner {slow fast} {
 # they are held 0.35 ns inside the budget.
 set pair_budget_sdc [env_or PAIR_BUDGET_SDC constraints/siso_pair.func.sdc]
 lassign [hold_partition_budgets $pairs [dict get $pair_insertion slow] $pair_budget_sdc 0.35] budget_inputs budget_outputs
-puts "budgets: $budget_inputs partition inputs and $budget_outputs outputs held to [file tail $pair_budget_sdc], 0.35 ns inside"
+puts "budgets: $budget_inputs partition inputs and $budget_outputs outputs held to [file tail $pair_budget_sdc], 0.35 ns inside; $::partition_budget_direct inputs driven straight by a partition left to its checks"
 
 # TIMING REPAIR
 # Setup at the slow corner, then hold at both; the hold cells that end on
@@ -106,7 +106,8 @@ set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -setup -setup_margin $top_fill_margin -skip_pin_swap
+puts "budgets: [release_partition_budgets] partition inputs released for hold repair"
 # The margin covers what extraction adds at the port paths, so that the
 # routed design needs no second repair.
 repair_timing -hold -hold_margin 0.12

@@ -13,7 +13,7 @@ read_views [list $llr_macro] [list $pair_name $pair_lef $pair_lib]
 read_def $results/floorplan.def
 read_constraints $sdc
 timing_setup
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 set_routing_layers -signal [join $top_routing -]
 
 # NEIGHBOUR NETS

@@ -13,7 +13,7 @@ read_top_views $pair_lef $pair_lib $pair_fast_lib
 read_def $results/place.def
 read_constraints $sdc
 timing_setup
-set_dont_use $dont_use_cells
+set_dont_use $top_dont_use_cells
 set_routing_layers -signal [join $top_routing -]
 set block [ord::get_db_block]
 

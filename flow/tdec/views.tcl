@@ -13,5 +13,5 @@ read_top_views $pair_lef $pair_lib $pair_fast_lib
 read_def $results/final.def
 
 write_abstract_lef $results/tdec.lef
-write_corner_spefs $results tdec
+write_corner_spefs $results tdec $results/final.def [list $tech_lef $cell_lef [macro_file $llr_macro lef] $pair_lef]
 puts "views: $results/tdec.lef, tdec_nominal.spef, tdec_slow.spef, tdec_fast.spef"

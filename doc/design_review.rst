@@ -722,7 +722,8 @@ Findings at the grade's closure
 ===============================
 
 These rows come from reading the reports of the first full pass and of the
-closure builds (runs/release_2_0.rst), not from a review of a plan.
+closure builds (runs/grade_120_closure.rst, runs/release_2_0.rst), not
+from a review of a plan.
 
 .. list-table::
    :header-rows: 1
@@ -744,7 +745,8 @@ closure builds (runs/release_2_0.rst), not from a review of a plan.
        corner (design plan, Parity bank clocks).
      - the whole runs of ``siso_pair_120`` and ``siso_pair`` on the
        closure build; the bank inputs' setup and hold read on the routed
-       partition (runs/release_2_0.rst)
+       partition (runs/grade_120_closure.rst); the parity bank read at
+       +0.620 ns on the release build (runs/release_2_0.rst)
    * - C2
      - The partition's finish stage extracted its wires after the kit's RC
        script had rewritten the layers' resistances for estimates (Metal1
@@ -755,9 +757,9 @@ closure builds (runs/release_2_0.rst), not from a review of a plan.
      - Every extraction takes the LEF's resistances, and the RC script's
        come back after it. The ECO stage reads the constraints again on the
        extracted wires.
-     - the top's ECO stage reads setup and hold within 0.015 ns of
-       sign-off; ``make handoff-sdc-check`` against each configuration's
-       run
+     - on the closure build the top's ECO stage read setup and hold within
+       0.015 ns of sign-off; ``make handoff-sdc-check`` against each
+       configuration's run
    * - C3
      - The top's floorplan and placement ran at the router's command-line
        thread count, where every other stage pins its own.
@@ -765,3 +767,43 @@ closure builds (runs/release_2_0.rst), not from a review of a plan.
      - Both stages pin four threads, as the top's other stages do.
      - three repeated placements from one floorplan gave the same DEF;
        ``make signoff`` from a clean checkout
+   * - C4
+     - The router's extraction gave the partition 2.4% more wire
+       capacitance than the open extractor that sign-off runs, on the same
+       DEF and rules; the hand-off SPEF and views carried it, and the grade
+       partition's hand-off SDC read setup 0.097 ns under sign-off's.
+     - minor
+     - The routed levels' parasitics come from the open extractor, on each
+       level's DEF (design plan, Extraction); the ECO keeps the router's.
+     - ``make handoff-sdc-check`` against each configuration's whole run
+       of the release build: 48 of 48 figures within 0.0042 ns
+       (runs/release_2_0.rst)
+   * - C5
+     - The top's repair held the partition inputs by path delays to pins
+       with a setup check in the view, which also took the capture
+       latency and the view's setup time: about 1 ns inside the budgets.
+       Repair stopped at nets between two partitions that no top cell can
+       mend, and left ``u_pair0`` ``seq_size[2]`` 0.071 ns late.
+     - serious
+     - The views' checks at the held inputs are cut while setup is repaired
+       and judged, and restored for hold; inputs driven straight by a
+       partition are left to the views (design plan, Top repair).
+     - ``make pair-budgets`` at the four placements of the release build:
+       setup +0.291 ns, hold +0.080 ns; ``u_pair0`` ``seq_size[2]`` at
+       6.426 ns (runs/release_2_0.rst)
+   * - C6
+     - The top's repair strung sg13g2_buf_1 along millimetre nets, at 0.9
+       to 1.0 ns a stage.
+     - minor
+     - The top's repair does not use sg13g2_buf_1.
+     - ``make pair-budgets`` and the top's whole runs on the release build
+       (runs/release_2_0.rst)
+   * - C7
+     - With the fill as ground the top's worst path missed by 0.28 ns on the
+       closure build; sign-off, which extracts the DEF without fill, cannot
+       see it.
+     - minor
+     - The top's setup repair and its ECO aim 0.30 ns inside the clock
+       (design plan, Top repair).
+     - ``make own-checks-fill-bound`` on the release build: flat setup
+       +0.092 ns at the bound (runs/release_2_0.rst)

@@ -10,11 +10,15 @@ give what the chip needs to place, connect, time and test it. We keep the
 figures that still change (clocks, power, slack) with their sources. Ports,
 streams and registers are in the interface specification.
 
-Unless another run is named, figures come from the build of release 1.0.1,
-one ``make signoff`` from a clean checkout at commit 9bbfa66, and the
-tape-out DRC run on it (runs/release_1_0_1.rst). The layouts of release
-1.0.1 rebuilt bit for bit at ddef2e8, where release 1.1 was built
-(runs/release_1_1.rst).
+Release 2.0 runs ``clk`` at 8.333 ns (120 MHz) and is signed off on the
+same layouts at 10 ns (100 MHz) as well. What an integrator of release 1.1
+must change for it, with the figures of its release build (one ``make
+signoff`` from a clean checkout at 87aa145, runs/release_2_0.rst), stands
+in the section Release 2.0 below. Elsewhere, unless another run is named,
+figures come from the build of release 1.0.1, one ``make signoff`` from a
+clean checkout at commit 9bbfa66, and the tape-out DRC run on it
+(runs/release_1_0_1.rst). The layouts of release 1.0.1 rebuilt bit for bit
+at ddef2e8, where release 1.1 was built (runs/release_1_1.rst).
 
 Outline and keep-out
 ====================
@@ -406,15 +410,54 @@ netlist are release 1.0.1's.
 Release 1.1's views come from its commit (see the README); on main,
 ``make handoff`` writes the views of the layouts that main builds.
 
-Release 2.0, in progress
-========================
+Release 2.0
+===========
 
 Release 2.0 is a speed grade of the same block with ``clk`` at 8.333 ns
 (120 MHz) in ``func``. Its ports, pins, pin order, outline, macros, keep-out,
 ``pclk`` and scan shift period are those of release 1.1, and its layouts
-are also signed off at the mission's 10 ns (100 MHz). Until its release
-these notes describe release 1.1; this section gives what an integrator of
-release 1.1 must change.
+are also signed off at the mission's 10 ns (100 MHz). This section gives
+what an integrator of release 1.1 must change, with the figures of release
+2.0's build at 87aa145 where no other run is named.
+
+Figures of release 2.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (whole sign-off runs of the release build)
+     - ``clk`` 8.333 ns
+     - ``clk`` 10 ns
+     - runs
+   * - ``siso_pair`` setup / hold
+     - +0.367 / +0.049 ns
+     - +0.650 / +0.049 ns
+     - ``siso_pair_120``, ``siso_pair``
+   * - ``tdec`` setup / hold
+     - +0.687 / +0.051 ns
+     - +2.254 / +0.051 ns
+     - ``tdec_120``, ``tdec``
+   * - ``tdec`` setup in ``shift``
+     - +1.278 ns
+     - +2.945 ns
+     - ``tdec_120``, ``tdec``
+   * - power, ``siso_pair`` / ``tdec`` with its partitions and banks
+     - 41.39 / 293.79 mW
+     - 34.50 / 244.92 mW
+     - the same
+   * - static IR drop, ``siso_pair`` / ``tdec``
+     - 0.042% / 0.118%
+     - 0.035% / 0.098%
+     - the same
+   * - throughput, 6,144-bit blocks, six iterations
+     - 68.67 Mbps
+     - 57.22 Mbps
+     - ``tdec_120``, ``tdec`` (10,737 cycles a block)
+
+The flat timing of both levels at 8.333 ns gives setup +0.365 ns and hold
++0.051 ns (own checks of the release build); it was not run at 10 ns.
 
 Clocks and configurations
 -------------------------
@@ -525,10 +568,11 @@ Test
   of 33,329 flops with chains 0 to 7 at 4,152 to 4,157 flops each,
   their end flops included (own scan shift check on the first full pass at
   e522cca, runs/grade_120_first_pass.rst).
-* On the closure build at 993aa9d the chains are as long: the partition's
-  eight hold 903 or 904 flops each, and the top's chains 0 to 7 hold
-  4,152 or 4,157 and chain 8 holds 88 (own scan shift check,
-  runs/grade_120_closure.rst).
+* On release 2.0's build at 87aa145 the partition's eight chains hold 903
+  or 904 flops each, and the top's chains 0 to 7 hold 4,152 or 4,157 flops,
+  their end flops included, and chain 8 holds 88 (own scan shift check,
+  runs/release_2_0.rst). The end flops are ``scan_end_0`` to
+  ``scan_end_7``.
 * The LLR banks decide a read that meets a write from their registered
   addresses, and their collision flops are gone (eight flops fewer). A scan
   pattern set of release 1.1 does not fit the banks' new capture logic or
@@ -577,12 +621,35 @@ their read registers in its place:
    * - partition, worst path at sign-off, closure build (an LLR unit path)
      - +0.367 ns
      - whole sign-off run of ``siso_pair_120`` at 993aa9d
+   * - LLR bank read, release 2.0
+     - +0.890 ns
+     - routed top at 87aa145, our own timing of the final DEF and SPEF
+       (``scripts/path_classes.tcl``); the same path in the sign-off report of
+       ``tdec_120``
+   * - parity bank read, release 2.0
+     - +0.620 ns
+     - routed partition at 87aa145, our own timing of the final DEF and
+       SPEF (``scripts/path_classes.tcl``)
 
-The first three rows are from runs/grade_120_first_pass.rst, the others
-from runs/grade_120_closure.rst. The
-partition's hand-off view at the slow corner (``siso_pair_slow_1p08V_125C.lib``
-of the first full pass) carries a minimum period on ``clk`` of 8.256 ns,
-77 ps inside the grade's period, as the parity bank read's slack is.
+The first three rows are from runs/grade_120_first_pass.rst, the next three
+from runs/grade_120_closure.rst, the last two from the release build. The
+partition's hand-off view of release 2.0 at the slow corner
+(``siso_pair_slow_1p08V_125C.lib``) carries a minimum period on ``clk`` of
+7.968 ns, 0.365 ns inside the grade's period, as its worst path (an LLR
+unit path) is; the first full pass's carried 8.256 ns, set by the parity
+bank read.
+
+Parasitics
+----------
+
+Release 2.0's hand-off SPEF and the views written from it come from the
+open extractor that sign-off runs, on each level's final DEF, with the
+kit's nominal rules, the LEF's layer resistances and Via3 at 20 ohm. The
+router's own extraction, which wrote release 1.1's, gave the partition
+2.4% more wire capacitance on the same DEF (320.808 against 313.176 pF at
+993aa9d, runs/grade_120_closure.rst). Every hand-off SDC of release 2.0
+read with these files lies within 0.0042 ns of its sign-off run's worst
+slack (``make handoff-sdc-check``).
 
 Sign-off
 ========
@@ -622,8 +689,14 @@ by corner name, so these corners let the shift mode read the partition's
 shift views while the functional mode reads its functional ones. Each mode
 lists its own three corners, and the functional ones come first.
 
-Both levels are signed off: the build of release 1.0.1 gave SIGNOFF PASS
-in the whole sign-off run of each, and every own check passed (flat timing
+Both levels of release 2.0 are signed off in all four configurations: its
+build at 87aa145 gave SIGNOFF PASS in the whole sign-off runs of
+``siso_pair_120``, ``tdec_120``, ``siso_pair`` and ``tdec`` on the same
+layouts, every own check and the fill bound passed, and ``make release``
+passed in all four (runs/release_2_0.rst). ``siso_pair_120`` and
+``tdec_120`` sign off ``clk`` at 8.333 ns, ``siso_pair`` and ``tdec`` at
+10 ns. Before it, the build of release 1.0.1 gave SIGNOFF PASS
+in the whole sign-off run of each level, and every own check passed (flat timing
 in both modes at both corners, port-register skew, partition clock pins,
 channels, utilization, keep-out, read round trip, four-state run, scan
 shift through every chain, one partition at four placements, the partition
@@ -635,7 +708,11 @@ These were not checked:
 * timing at the typical corner rests on the partitions' typical views, and
   power is estimated at the typical corner only;
 * the fill's coupling as floating metal (it is bounded as ground);
-* the SRAMs' fast views are at -55 C, the nearest the kit ships to -40 C.
+* the SRAMs' fast views are at -55 C, the nearest the kit ships to -40 C;
+* the SRAMs' cycle time at 8.333 ns, which the kit does not give (see SRAM
+  cycle time);
+* no scan pattern set ran on the netlist; the scan capture test loads its
+  state in a unit testbench.
 
 Hand-off views
 ==============
@@ -754,6 +831,6 @@ partition's view at the top, and the kit's and SRAMs' Liberty. It fails on
 anything but plain SDC, a file not written from its own configuration's
 committed SDC, an object that matches nothing, an unconstrained endpoint,
 or a worst slack more than 1% of the period from the figure of that mode
-and corner in the whole sign-off run of the file's configuration. The hand-off parasitics are the flow's
-extraction, while sign-off extracts its own, so the two slacks differ a
-little.
+and corner in the whole sign-off run of the file's configuration. From
+release 2.0 the hand-off parasitics come from the same open extractor as
+sign-off's, on the same DEF, and the two slacks lie within 0.0042 ns.

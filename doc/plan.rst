@@ -1088,20 +1088,22 @@ ECO stage
 Each level has an ECO stage between routing and the finish stage, so that
 the last violations of a clean build are repaired on its routed database
 and not by a new run with other settings. The stage extracts the routed
-wires as the finish stage does (nominal rules with the LEF's layer
+wires with the router's own extraction (nominal rules with the LEF's layer
 resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast
 one), reads the constraints again on those wires, since the port budgets
 count from the registers' clock arrival, and takes setup at the slow corner
-and hold at the fast one. Read so, the top's slack lay within 0.015 ns of
-sign-off's on the grade's closure build. The partition's setup read 0.097 ns
-under sign-off's, because the router's extraction gives it 2.4% more wire
-capacitance than the open extractor that sign-off runs. At the top the stage
-also holds the partition's budgets by pin group, 0.15 ns inside, since the
-partition's views read a pin up to 0.133 ns earlier than its netlist does.
-When setup is 0.02 ns or more and hold 0.03 ns or more, it copies the
-routed DEF unchanged and says so.
-Otherwise it repairs only the check that comes within its guard, to the
-guard, by sizing and buffering alone. Only the
+and hold at the fast one. The router's extraction gives the partition 2.4%
+more wire capacitance than the open extractor that sign-off runs, so the
+stage reads setup a little under sign-off's; the finish stage, the views
+and the hand-off take their parasitics from the open extractor (see
+Extraction). At the top the stage also holds the partition's budgets by pin
+group, 0.15 ns inside, since the partition's views read a pin up to
+0.133 ns earlier than its netlist does, and repairs setup with the budgets
+held and then hold with the views' own checks (see Top repair). When setup
+is at its guard or over it (0.02 ns at the partition, the fill margin of
+0.30 ns at the top) and hold is 0.03 ns or more, it copies the routed DEF
+unchanged and says so. Otherwise it repairs only the check that comes
+within its guard, to the guard, by sizing and buffering alone. Only the
 changed and new cells are legalized, and only the nets whose pins changed or
 lost their wires in the repair are routed again, between an incremental
 global route and the detailed router. The stage then extracts again and
@@ -1112,6 +1114,53 @@ A repair at the partition cannot shorten the parity bank's 7.5 ns access,
 so a read that misses is mended by the clock lead above, not by this
 stage. ``make eco-demo`` runs the partition's stage on a copy of its routed
 database with the clock cut to 7.8 ns.
+
+Extraction
+----------
+
+Each routed level's parasitics (the partition's finish stage, the top's
+views, the own checks' flat timing and the fill bound) come from the open
+extractor that sign-off runs, on the level's DEF in a session of its own,
+with the kit's nominal rules, the LEF's layer resistances and Via3 at the
+kit's 20 ohm. The router's own extraction gave the closure build's
+partition 320.808 pF of wire capacitance where the open extractor gave
+313.176 pF, as sign-off's does; carried into the hand-off SPEF and the
+views, it set the grade partition's hand-off SDC 0.097 ns of setup under
+sign-off's, outside the check's window of 1% of the period. On the same
+partition the open extractor's files put every hand-off SDC within
+0.002 ns of sign-off's figures.
+
+Top repair
+----------
+
+The top's repair holds each clocked partition input to the partition's
+budget for its pin group, counted from the partitions' mean register clock
+and held inside by a margin (0.35 ns at the tree stage, 0.15 ns in the ECO).
+A path delay that ends at a pin with a setup check also takes the capture
+clock's latency and the check's setup time, which the partition's view
+gives each input (about 1.5 ns at the slow corner). Held so, the inputs
+stood about 1 ns inside their budgets, and repair, which goes by the worst
+end, stopped at nets that run straight from one partition to the next,
+where no top cell can mend them. The views' checks at the held inputs are
+therefore cut while setup is repaired and judged, so that the path delay
+alone bounds them, and restored for hold repair. Inputs driven straight by
+another partition (528 of 1,048) are left to the views' checks and to the
+partition budget check, which reads them with room.
+
+The top's repair does not use sg13g2_buf_1. Its nets run up to millimetres
+between the sequencer, the banks and the partitions, and repair had strung
+the weakest buffer along them: one input to ``u_pair0`` went through eight
+of them, each driving 0.14 to 0.15 pF in 0.9 to 1.0 ns, and missed its
+budget by 0.071 ns.
+
+Sign-off extracts the DEF, which holds no fill. The fill bound takes every
+fill shape as ground, and there the top's wires carry about 13% more
+capacitance; its worst logic path, in the QPP address generator, lost
+0.25 ns (flat timing +0.061 ns without fill, -0.188 ns at the bound). The
+top's setup repair at the tree stage and in the ECO therefore aims 0.30 ns
+inside the clock (``top_fill_margin``). On release 2.0's build at 87aa145
+the top read +0.687 ns at sign-off (``tdec_120``) and the flat setup at
+the fill bound +0.092 ns (runs/release_2_0.rst).
 
 Scan chain ends
 ---------------

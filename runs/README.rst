@@ -290,6 +290,42 @@ cells belong to stages that the run did not reach.
      - 0
      - 0 in the main and extra rules; keep-out density windows pending
      - 4238.40 x 3231.90 die, 21,221 cells (198 spares)
+   * - `release 2.0 <release_2_0.rst>`_: ``make signoff`` from a clean
+       checkout, every own check and the fill bound passing, release runs,
+       hand-off
+     - 87aa145
+     - siso_pair
+     - GDS, ECO (nothing to repair), SIGNOFF PASS in both configurations;
+       release runs SIGNOFF PASS
+     - +0.367 (8.333 ns); +0.650 (10 ns)
+     - 0
+     - +0.049
+     - 0
+     - 0, extra rules included
+     - 719.04 x 2139.48 die, 34,708 cells (354 spares)
+   * - `release 2.0 <release_2_0.rst>`_: ``make signoff`` from a clean
+       checkout, ECO stage, tape-out DRC run, release runs, hand-off
+     - 87aa145
+     - tdec
+     - GDS, ECO (1 cell sized, 2 nets rerouted), SIGNOFF PASS in both
+       configurations; tape-out run clean in the main and extra rules;
+       release runs SIGNOFF PASS
+     - +0.687 (8.333 ns); +2.254 (10 ns)
+     - 0
+     - +0.051
+     - 0
+     - 0 in the main and extra rules; keep-out density windows pending
+     - 4238.40 x 3231.90 die, 20,962 cells (198 spares)
+
+Pictures
+--------
+
+``tdec_place.png`` and ``tdec_route.png`` are drawn from the placed and
+the final DEF of release 2.0's build at 87aa145 (``make pictures`` and
+``make picture-tdec`` draw them). ``siso_pair_place.png`` and
+``siso_pair_route.png`` were committed from the closure build at 993aa9d;
+drawn again from release 2.0's build, they came out the same pixel for
+pixel.
 
 Records
 -------
@@ -323,3 +359,8 @@ Records
   the extraction's resistances, the ECO stage on the routed top and its
   demonstration, the tape-out run, the release runs and the own checks that
   missed.
+* `release_2_0.rst <release_2_0.rst>`_: release 2.0 from one ``make
+  signoff`` on a clean checkout at 87aa145: the four whole sign-off runs,
+  the fixes of the closure build's three own-check misses with figures
+  before and after, the ECO stage and its demonstration, the tape-out run,
+  every own check, the release runs and the hand-off.

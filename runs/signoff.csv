@@ -26,32 +26,32 @@ siso_pair_120,synth_cells,27983
 siso_pair_120,timed_endpoints,39615
 siso_pair_120,wire_length_um,2.17509e+06
 tdec,bench_block_cycles,10737
-tdec,cell_area_um2,433887
+tdec,cell_area_um2,434875
 tdec,core_area_um2,1.32499e+07
 tdec,die_area_um2,1.36981e+07
 tdec,excepted_endpoints,10294
 tdec,exceptions,17
-tdec,hold_slack_ns,0.094354
+tdec,hold_slack_ns,0.050582
 tdec,max_delays_ns,10
 tdec,period_ns,10
-tdec,power_mw,244.974
-tdec,setup_slack_ns,1.76212
+tdec,power_mw,244.921
+tdec,setup_slack_ns,2.25356
 tdec,synth_cells,13195
 tdec,throughput_mbps,57.2227
 tdec,timed_endpoints,26572
-tdec,wire_length_um,2.61502e+06
+tdec,wire_length_um,2.61828e+06
 tdec_120,bench_block_cycles,10737
-tdec_120,cell_area_um2,433887
+tdec_120,cell_area_um2,434875
 tdec_120,core_area_um2,1.32499e+07
 tdec_120,die_area_um2,1.36981e+07
 tdec_120,excepted_endpoints,10294
 tdec_120,exceptions,17
-tdec_120,hold_slack_ns,0.094354
+tdec_120,hold_slack_ns,0.050582
 tdec_120,max_delays_ns,8.333
 tdec_120,period_ns,8.333
-tdec_120,power_mw,293.85
-tdec_120,setup_slack_ns,0.095125
+tdec_120,power_mw,293.79
+tdec_120,setup_slack_ns,0.686708
 tdec_120,synth_cells,13195
 tdec_120,throughput_mbps,68.6672
 tdec_120,timed_endpoints,26572
-tdec_120,wire_length_um,2.61502e+06
+tdec_120,wire_length_um,2.61828e+06

@@ -37,7 +37,7 @@ The partition is the one of the closure build at 993aa9d
 four sign-off figures below are that build's to the last digit. The top
 changed with three fixes after that build, by class below. ``make
 release``, ``make handoff`` and ``make eco-demo`` ran on the same build.
-Between 87aa145 and the release commit stand only records.
+Between 87aa145 and the release commit (0ee7d88) stand only records.
 
 Sign-off
 --------

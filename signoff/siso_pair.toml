@@ -22,3 +22,10 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.3]
 driver = "sg13g2_buf_4"
 load_ff = 15.0
+
+# GOALS
+# Power on the sustained workload, typical corner (Power recovery, release
+# 2.1): 10% under release 2.0's 34.50 mW, the same energy a block at both clocks.
+[[goal]]
+figure = "power_mw"
+max = 30.0

@@ -41,3 +41,10 @@ load_ff = 15.0
 # The workload runs at the grade's period.
 [power]
 workload = "test=workload +period_ns=8.333"
+
+# GOALS
+# Power on the sustained workload, typical corner (Power recovery, release
+# 2.1): 10% under release 2.0's 41.39 mW, the same energy a block at both clocks.
+[[goal]]
+figure = "power_mw"
+max = 36.0

@@ -11,3 +11,10 @@ density = false         # judged in the tape-out configuration, on the filled to
 # The partition's whole run on the same layout
 [vars]
 pair_report = "build/signoff/siso_pair/report.json"
+
+# GOALS
+# Power on the sustained workload, typical corner (Power recovery, release
+# 2.1): 10% under release 2.0's 244.92 mW, the same energy a block at both clocks.
+[[goal]]
+figure = "power_mw"
+max = 220.0

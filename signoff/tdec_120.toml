@@ -27,3 +27,10 @@ pair_report = "build/signoff/siso_pair_120/report.json"
 # The workload runs at the grade's period.
 [power]
 workload = "test=workload +period_ns=8.333"
+
+# GOALS
+# Power on the sustained workload, typical corner (Power recovery, release
+# 2.1): 10% under release 2.0's 293.79 mW, the same energy a block at both clocks.
+[[goal]]
+figure = "power_mw"
+max = 264.0

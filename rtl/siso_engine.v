@@ -22,6 +22,7 @@ module siso_engine #(
 
   localparam [4:0] LAST_STEP = WIN - 1;
   localparam [9:0] WIN_WIDE = WIN;
+  localparam       ADDR_BITS = $clog2(WIN);  // entry index of a window (WIN a power of two)
 
   // START DELAY
   reg start_d1;
@@ -145,6 +146,10 @@ module siso_engine #(
   // WINDOW BUFFER
   // Four windows of {Ls + La, Lp}. In each slot one bank is written and the
   // other three are read by the dummy, forward and backward recursions.
+  // Each bank's write data is held at zero unless the bank is written in
+  // this cycle: an entry's gated clock rests low, and its scan flop then
+  // draws power on every change at D. The select is the bank term of the
+  // entries' clock gate enables, so every enabled entry sees the write word.
   wire [14:0] write_word = {apriori_q, parity_in};
   wire [59:0] bank_words;
 
@@ -156,6 +161,8 @@ module siso_engine #(
       wire [1:0]       role = bank - BANK_ID;
       wire [4:0]       read_offset = (role == 2'd1) ? dummy_offset : ((role == 2'd2) ? step : bwd_offset);
       wire [15*WIN-1:0] words;
+      wire             bank_write = in_act & (bank == BANK_ID);
+      wire [14:0]      bank_data = write_word & {15{bank_write}};
 
       for (entry = 0; entry < WIN; entry = entry + 1) begin : g_entry
         localparam [4:0] ENTRY_ID = entry;
@@ -164,19 +171,22 @@ module siso_engine #(
 
         clock_gate u_gate (
           .clk       (clk),
-          .enable    (in_act & (bank == BANK_ID) & (step == ENTRY_ID)),
+          .enable    (bank_write & (step == ENTRY_ID)),
           .scan_en   (scan_en),
           .gated_clk (entry_clk)
         );
 
         always @(posedge entry_clk) begin
-          word <= write_word;
+          word <= bank_data;
         end
 
         assign words[15 * entry +: 15] = word;
       end
 
-      assign bank_words[15 * bank_index +: 15] = words[15 * read_offset +: 15];
+      // The offset of a recursion at rest can pass the window's end; the
+      // read is then unused, and taking the index's low bits keeps it
+      // inside the array.
+      assign bank_words[15 * bank_index +: 15] = words[15 * read_offset[ADDR_BITS-1:0] +: 15];
     end
   endgenerate
 
@@ -289,27 +299,39 @@ module siso_engine #(
   // in every cycle and the read sees the old word.
   wire [76:0]      alpha_norm;
   wire [77*WIN-1:0] alpha_words;
+  wire [WIN/4-1:0]  alpha_group_write;
+  wire [77*WIN/4-1:0] alpha_group_data;
 
   genvar state;
+  genvar group;
   generate
     for (state = 1; state < 8; state = state + 1) begin : g_norm
       assign alpha_norm[11 * (state - 1) +: 11] = alpha_q[11 * state +: 11] - alpha_q[10:0];
     end
 
+    // The write data reach each group of four entries only while the
+    // forward recursion writes into that group; the group select is the
+    // upper part of the entries' clock gate enables.
+    for (group = 0; group < WIN / 4; group = group + 1) begin : g_alpha_group
+      localparam [2:0] GROUP_ID = group;
+      assign alpha_group_write[group] = fwd_run_q & (fwd_addr_q[4:2] == GROUP_ID);
+      assign alpha_group_data[77 * group +: 77] = alpha_norm & {77{alpha_group_write[group]}};
+    end
+
     for (entry = 0; entry < WIN; entry = entry + 1) begin : g_alpha
-      localparam [4:0] ENTRY_ID = entry;
+      localparam [1:0] ENTRY_IN_GROUP = entry % 4;
       wire       entry_clk;
       reg [76:0] word;
 
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (fwd_run_q & (fwd_addr_q == ENTRY_ID)),
+        .enable    (alpha_group_write[entry / 4] & (fwd_addr_q[1:0] == ENTRY_IN_GROUP)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        word <= alpha_norm;
+        word <= alpha_group_data[77 * (entry / 4) +: 77];
       end
 
       assign alpha_words[77 * entry +: 77] = word;
@@ -323,7 +345,7 @@ module siso_engine #(
   reg  [76:0] alpha_read_q;
 
   always @(posedge clk) begin
-    alpha_read_q <= alpha_bypass ? alpha_norm : alpha_words[77 * bwd_addr +: 77];
+    alpha_read_q <= alpha_bypass ? alpha_norm : alpha_words[77 * bwd_addr[ADDR_BITS-1:0] +: 77];
   end
 
   // LLR UNIT

@@ -5,9 +5,10 @@ PAIR_DIR     ?= $(BUILD)/siso_pair
 TOP_NETLIST  ?= $(BUILD)/tdec/synth.v
 TOP_SDC      ?= constraints/tdec$(GRADE).func.sdc
 TOP_DIR      ?= $(BUILD)/tdec
-# The ECO's procedures are read by the ECO stages alone, so they stay out of
-# the signatures of the stages before them.
-FLOW_COMMON  := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+# The ECO's procedures and the macro lead check are read by the ECO and
+# clock tree stages alone, so they stay out of the signatures of the stages
+# before them.
+FLOW_COMMON  := $(filter-out flow/common/eco.tcl flow/common/macro_leads.tcl,$(wildcard flow/common/*.tcl))
 PAIR_SETTINGS := flow/siso_pair/settings.tcl
 PAIR_COMMON  := $(addprefix flow/common/,settings.tcl views.tcl checks.tcl supply.tcl scan_swap.tcl scan_stitch.tcl spares.tcl rows.tcl)
 PAIR_VIEWS   := $(PAIR_DIR)/siso_pair.lef $(PAIR_DIR)/siso_pair_slow_1p08V_125C.lib
@@ -49,9 +50,9 @@ $(PAIR_DIR)/place.def: $(PAIR_DIR)/floorplan.def $(PAIR_SDC) flow/siso_pair/plac
 
 cts-siso_pair: $(PAIR_DIR)/cts.def ## Partition clock tree, timing repair at both corners, tree figures for the top
 
-$(PAIR_DIR)/cts.def: $(PAIR_DIR)/place.def $(PAIR_SDC) flow/siso_pair/cts.tcl flow/common/top_clock.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
+$(PAIR_DIR)/cts.def: $(PAIR_DIR)/place.def $(PAIR_SDC) flow/siso_pair/cts.tcl flow/common/top_clock.tcl flow/common/macro_leads.tcl flow/siso_pair/macro_leads.tcl $(PAIR_SETTINGS) $(PAIR_COMMON)
 	$(call run_stage,SDC=$(PAIR_SDC) RESULTS=$(PAIR_DIR),flow/siso_pair/cts.tcl)
-	@grep -E '^(slack|clock:|Design area|stage checks)' $(basename $@).log
+	@grep -E '^(slack|clock:|macro lead|Design area|stage checks)' $(basename $@).log
 
 route-siso_pair: $(PAIR_DIR)/route.def ## Partition global route with repair, antennas, detailed route
 

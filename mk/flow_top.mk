@@ -50,9 +50,9 @@ $(TOP_DIR)/scan.def: $(TOP_DIR)/place.def $(TOP_PAIR_VIEWS) flow/tdec/scan.tcl f
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/scan.tcl)
 	@grep -E '^(scan|scan enable|worst slack|tns|Design area|stage checks)' $(basename $@).log
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_PAIR_VIEWS) $(TOP_SDC) $(PAIR_SDC) flow/tdec/cts.tcl flow/common/top_clock.tcl $(TOP_COMMON)
+$(TOP_DIR)/cts.def: $(TOP_DIR)/scan.def $(TOP_PAIR_VIEWS) $(TOP_SDC) $(PAIR_SDC) flow/tdec/cts.tcl flow/common/top_clock.tcl flow/common/macro_leads.tcl flow/tdec/macro_leads.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) PAIR_BUDGET_SDC=$(PAIR_SDC) $(TOP_VIEWS_ENV),flow/tdec/cts.tcl)
-	@grep -E '^(clock|partition|sram|hold cells|worst|tns|Design area|stage checks)' $(basename $@).log
+	@grep -E '^(clock|partition|sram|macro lead|hold cells|worst|tns|Design area|stage checks)' $(basename $@).log
 
 $(TOP_DIR)/antenna.def: $(TOP_DIR)/cts.def $(TOP_PAIR_VIEWS) flow/tdec/antenna.tcl $(TOP_COMMON)
 	$(call top_stage,SDC=$(TOP_SDC) $(TOP_VIEWS_ENV),flow/tdec/antenna.tcl)

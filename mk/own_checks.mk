@@ -9,7 +9,7 @@ OWN_CPUS    ?= 8-9
 OWN_PNR     := taskset -c $(OWN_CPUS) $(PNR)
 OWN_SIM     := taskset -c $(OWN_CPUS) $(SIM)
 OWN_STAGE   ?= final
-OWN_CHECKS  := flat-timing port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets handoff-sdc-check pin-grid
+OWN_CHECKS  := flat-timing flat-timing-mission port-skew channels utilization keepout round-trip xprop scan-shift one-partition pair-budgets handoff-sdc-check pin-grid
 
 OWN_PAIR_DEF  := $(PAIR_DIR)/$(OWN_STAGE).def
 OWN_TOP_DEF   := $(TOP_DIR)/$(OWN_STAGE).def
@@ -71,20 +71,36 @@ own_pair_spef = $(PAIR_DIR)/siso_pair_$(1).spef
 own_set_top_spef = $(call own_top_spef$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET)),$(1))
 own_set_pair_spef = $(call own_pair_spef$(if $(OWN_SPEF_SET),_$(OWN_SPEF_SET)),$(1))
 OWN_FLAT_ENV = TOP_NETLIST=$(OWN_TOP_V) PAIR_NETLIST=$(OWN_PAIR_V) TOP_SPEF=$(call own_set_top_spef,$(2)) \
-               PAIR_SPEF=$(call own_set_pair_spef,$(2)) MODE=$(1) CORNER=$(2) SDC=constraints/tdec$(GRADE).$(1).sdc
+               PAIR_SPEF=$(call own_set_pair_spef,$(2)) MODE=$(1) CORNER=$(2) SDC=constraints/$(or $(3),tdec$(GRADE)).$(1).sdc
 
-flat-timing: own-views ## Setup and hold of both levels flat, both modes and corners, with hops between partitions
+# Every mode and corner of one configuration's constraints, each run into
+# its own log: configuration, log prefix
+define own_flat_runs
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
-	  $(MAKE) --no-print-directory own-flat OWN_MODE=$$mode OWN_CORNER=$$corner || status=1; \
+	  $(MAKE) --no-print-directory own-flat OWN_MODE=$$mode OWN_CORNER=$$corner OWN_CONFIG=$(1) OWN_FLAT_LOG=$(2) || status=1; \
 	done; done; exit $$status
+endef
+
+flat-timing: own-views ## Setup and hold of both levels flat at the grade's 8.333 ns, both modes and corners, with hops between partitions
+	$(call own_flat_runs,tdec$(GRADE),flat)
+
+# The mission's 10 ns constraints on the same layouts, as its sign-off
+# configurations read them
+flat-timing-mission: own-views ## Setup and hold of both levels flat at the mission's 10 ns, both modes and corners, with hops between partitions
+	$(call own_flat_runs,tdec,flat_mission)
 
 .PHONY: own-flat
+OWN_CONFIG   ?= tdec$(GRADE)
+OWN_FLAT_LOG ?= flat
 own-flat:
-	$(call own_verdict,$(OWN_DIR)/flat_$(OWN_MODE)_$(OWN_CORNER).log,$(call OWN_FLAT_ENV,$(OWN_MODE),$(OWN_CORNER)) $(OWN_PNR) scripts/flat_timing.tcl)
+	$(call own_verdict,$(OWN_DIR)/$(OWN_FLAT_LOG)_$(OWN_MODE)_$(OWN_CORNER).log,$(call OWN_FLAT_ENV,$(OWN_MODE),$(OWN_CORNER),$(OWN_CONFIG)) $(OWN_PNR) scripts/flat_timing.tcl)
 
 flat-timing-negative: own-views ## Must fail: u_pair1 clocked late, hold between neighbours
 	$(call own_verdict,$(OWN_DIR)/flat_negative.log,FAULTS=tests/cases/late_partition_clock.tcl $(call OWN_FLAT_ENV,func,fast) $(OWN_PNR) scripts/flat_timing.tcl)
+
+flat-timing-mission-negative: own-views ## Must fail: u_pair1 clocked late, hold between neighbours at 10 ns
+	$(call own_verdict,$(OWN_DIR)/flat_mission_negative.log,FAULTS=tests/cases/late_partition_clock.tcl $(call OWN_FLAT_ENV,func,fast,tdec) $(OWN_PNR) scripts/flat_timing.tcl)
 
 # PORT SKEW
 port-skew: own-views ## Clock skew at partition port registers of both levels and at the four partition clock pins
@@ -245,7 +261,8 @@ own-checks: ## Every own check on the newest stage, with a summary
 	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
 
 # Each negative case must fail on the item that its fault aims at.
-OWN_EXPECT_flat-timing := FAIL flat func fast hold metrics u_pair0-u_pair1
+OWN_EXPECT_flat-timing := FAIL flat tdec$(GRADE) func fast hold metrics u_pair0-u_pair1
+OWN_EXPECT_flat-timing-mission := FAIL flat tdec func fast hold metrics u_pair0-u_pair1
 OWN_EXPECT_port-skew   := FAIL port skew fast clock pins
 OWN_EXPECT_channels    := FAIL channels u_pair2-u_pair3
 OWN_EXPECT_utilization := FAIL utilization start

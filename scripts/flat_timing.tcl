@@ -1,7 +1,8 @@
 source [file dirname [info script]]/flat_view.tcl
 
 set failed [expr {[llength $unread] > 0}]
-set name "flat $mode $corner"
+set configuration [file rootname [file rootname [file tail $::env(SDC)]]]
+set name "flat $configuration $mode $corner"
 proc item {ok text} {
   puts "[expr {$ok ? "PASS" : "FAIL"}] $::name $text"
   if {!$ok} {
@@ -124,8 +125,8 @@ foreach {check delay} {setup max hold min} {
     }
     append text ", port delay from [expr {[llength $reference] ? [lindex $reference 0] : "unknown"}]"
   }
-  puts "FIGURE flat_${mode}_$corner $text"
+  puts "FIGURE flat_${configuration}_${mode}_$corner $text"
 }
 
-puts [format "FIGURE flat_%s_%s wns %.3f tns %.3f hold %.3f" $mode $corner $wns $tns $hold]
+puts [format "FIGURE flat_%s_%s_%s wns %.3f tns %.3f hold %.3f" $configuration $mode $corner $wns $tns $hold]
 exit $failed

@@ -4,6 +4,8 @@ set_thread_count $pair_threads
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/spares.tcl
 source [file dirname [info script]]/../common/top_clock.tcl
+source [file dirname [info script]]/../common/macro_leads.tcl
+source [file dirname [info script]]/macro_leads.tcl
 
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
@@ -41,8 +43,9 @@ estimate_parasitics -placement
 # longest path, while the bank's inputs have over 6 ns to spare at the slow
 # corner. The lead is set at the fast corner, where the bank's input hold
 # binds, and comes out longer at the slow one.
+set parity_lead [env_or PARITY_LEAD $parity_clock_lead]
 foreach bank $parity_banks {
-  lassign [hang_sram_clocks $bank {A_CLK} $parity_clock_lead fast] target error tap
+  lassign [hang_sram_clocks $bank {A_CLK} $parity_lead fast] target error tap
   puts [format "parity %s: clock aimed at %.3f ns, off by %+.3f ns, from %s" $bank $target $error $tap]
 }
 set_placement_padding -global -left 1 -right 1
@@ -89,6 +92,7 @@ foreach corner {slow fast} {
     puts [format "parity %s %s: clock %.3f ns, %.3f ns before its %d registers" $bank $corner $arrival [expr {$mean - $arrival}] $count]
   }
 }
+set macro_leads [measure_macro_leads $parity_banks {A_CLK} fast]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $results/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $results/cts_hold.rpt
 report_design_area
@@ -100,4 +104,4 @@ write_clock_figures $results/clock_tree.txt "after the tree, on estimated wires"
 write_def $results/cts.def
 
 # CHECKS
-finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}]]
+finish_stage [concat [check_constraints] [check_macros {R0}] [check_supplies {VDD VSS}] [check_macro_leads $macro_leads $release_macro_leads]]

@@ -13,7 +13,7 @@ proc read_pair_constraints {sdc} {
 # CLOCK TREE
 set clock_cluster_size 8             ;# the kit's fanout limit binds the tree too
 set clock_max_skew 0.15
-set parity_clock_lead 0.3            ;# bank clock ahead of its registers, fast corner
+set parity_clock_lead 0.40           ;# bank clock ahead of its registers, fast corner
 
 # REPAIR
 # Hold into the parity banks at the fast corner needs about 0.1 ns in hand.

@@ -2,6 +2,8 @@ source [file dirname [info script]]/../common/top_views.tcl
 source [file dirname [info script]]/../common/top_clock.tcl
 source [file dirname [info script]]/../common/checks.tcl
 source [file dirname [info script]]/../common/spares.tcl
+source [file dirname [info script]]/../common/macro_leads.tcl
+source [file dirname [info script]]/macro_leads.tcl
 
 set results [env_or RESULTS build/tdec]
 set sdc [env_or SDC constraints/tdec.func.sdc]
@@ -152,6 +154,7 @@ foreach corner {slow fast} {
       [expr {abs($pin_mean + [dict get $pair_insertion $corner] - $top_mean)}]]
   }
 }
+set macro_leads [measure_macro_leads $banks $sram_clock_pins fast]
 report_clock_skew
 foreach corner {slow fast} {
   puts "worst slack $corner setup [format %.3f [sta::worst_slack -max -scene $corner]] hold [format %.3f [sta::worst_slack -min -scene $corner]]"
@@ -164,4 +167,4 @@ report_design_area
 write_def $results/cts.def
 
 # CHECKS
-finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}]]
+finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}] [check_macro_leads $macro_leads $release_macro_leads]]

@@ -83,7 +83,8 @@ foreach side {setup hold} {
 source [file dirname [info script]]/../common/supply.tcl
 check_placement
 set violations [route_changed $results/eco_drc.rpt]
-check_antennas -report_file $results/eco_antenna.rpt
+set antennas [check_antennas -report_file $results/eco_antenna.rpt]
+puts "antenna violations: $antennas"
 
 # TIMING AFTER
 read_extracted_wires $results tdec_eco
@@ -103,5 +104,8 @@ write_def $results/eco.def
 set route_failures {}
 if {$violations eq "" || $violations != 0} {
   lappend route_failures "routing: $violations violations"
+}
+if {$antennas != 0} {
+  lappend route_failures "antenna: $antennas nets"
 }
 finish_stage [concat [top_check_constraints] [check_supplies {VDD VSS}] $route_failures]

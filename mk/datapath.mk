@@ -2,7 +2,7 @@
 DATAPATH_BUILD   := $(BUILD)/datapath
 DATAPATH_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DATAPATH_MODELS  := -DFUNCTIONAL $(DATAPATH_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(DATAPATH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-DATAPATH_RTL     := rtl/net_settings.v rtl/qpp_agen.v rtl/bank_net.v rtl/llr_bank.v rtl/sync_2ff.v rtl/reset_sync.v
+DATAPATH_RTL     := rtl/net_settings.v rtl/qpp_agen.v rtl/clock_gate.v tests/unit/engine_cells.v rtl/bank_net.v rtl/llr_bank.v rtl/sync_2ff.v rtl/reset_sync.v
 DATAPATH_WINDOWS := 16 20 24
 DATAPATH_VL_OPTS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
@@ -13,7 +13,7 @@ datapath-test: datapath-lint datapath-sim datapath-verilator ## address generato
 datapath-lint:
 	@mkdir -p $(DATAPATH_BUILD)
 	for top in qpp_agen bank_net sync_2ff reset_sync; do \
-	  $(VERILATE) --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module $$top $(DATAPATH_RTL) || exit 1; \
+	  $(VERILATE) --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --top-module $$top $(DATAPATH_RTL) || exit 1; \
 	done
 	$(VERILATE) --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module llr_bank rtl/llr_bank.v $(DATAPATH_MODELS) 2>&1 | grep -E '^%' | grep -v sg13g2_sram > $(DATAPATH_BUILD)/lint_llr_bank.log || true
 	! grep -q '^%' $(DATAPATH_BUILD)/lint_llr_bank.log
@@ -70,7 +70,7 @@ datapath-verilator:
 # synchronizer of one flop. The target passes only when every copy fails its
 # bench with a counted miss.
 MUTANT_QPP_STEP      := s/first_step = {2.b00, cfg_f1} + {1.b0, cfg_f2};/first_step = cfg_f1;/
-MUTANT_QPP_REPLAY    := s/after_stage_q <= cycle_q - follow_after\[16:10\];/after_stage_q <= cycle_q - follow_after[16:10] + 1;/
+MUTANT_QPP_REPLAY    := s/read_entry_q  <= follow_after\[16:10\];/read_entry_q  <= follow_after[16:10] + 7'd1;/
 MUTANT_QPP_SETTINGS  := s/\.q        (next_bank_q),/.q        (replay_out[12:10]),/
 MUTANT_NET_SETTINGS  := s/p1 = q + c1 + c2;/p1 = q + c1;/
 MUTANT_BANK_COLLIDE  := s/wire collide = rd_en_q & wr_en_q & (rd_addr_q == wr_addr_q);/wire collide = 0;/
@@ -85,10 +85,10 @@ endef
 
 datapath-expect-fail: ## each datapath bench fails on a broken copy of its unit
 	@mkdir -p $(DATAPATH_BUILD)
-	$(call datapath_mutant,qpp_step,rtl/qpp_agen.v,$(MUTANT_QPP_STEP),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
-	$(call datapath_mutant,qpp_replay,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
-	$(call datapath_mutant,qpp_settings,rtl/qpp_agen.v,$(MUTANT_QPP_SETTINGS),rtl/net_settings.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
-	$(call datapath_mutant,round_trip,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v rtl/bank_net.v rtl/llr_bank.v tests/unit/datapath_tb.sv $(DATAPATH_MODELS) --top datapath_tb)
+	$(call datapath_mutant,qpp_step,rtl/qpp_agen.v,$(MUTANT_QPP_STEP),rtl/net_settings.v rtl/clock_gate.v tests/unit/engine_cells.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,qpp_replay,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v rtl/clock_gate.v tests/unit/engine_cells.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,qpp_settings,rtl/qpp_agen.v,$(MUTANT_QPP_SETTINGS),rtl/net_settings.v rtl/clock_gate.v tests/unit/engine_cells.v tests/unit/qpp_agen_tb.sv --top qpp_agen_tb)
+	$(call datapath_mutant,round_trip,rtl/qpp_agen.v,$(MUTANT_QPP_REPLAY),rtl/net_settings.v rtl/clock_gate.v tests/unit/engine_cells.v rtl/bank_net.v rtl/llr_bank.v tests/unit/datapath_tb.sv $(DATAPATH_MODELS) --top datapath_tb)
 	$(call datapath_mutant,net_settings,rtl/net_settings.v,$(MUTANT_NET_SETTINGS),rtl/bank_net.v tests/unit/bank_net_tb.sv --top bank_net_tb)
 	$(call datapath_mutant,bank_collide,rtl/llr_bank.v,$(MUTANT_BANK_COLLIDE),tests/unit/llr_bank_tb.sv $(DATAPATH_MODELS) --top llr_bank_tb)
 	$(call datapath_mutant,sync_depth,rtl/sync_2ff.v,$(MUTANT_SYNC_DEPTH),rtl/reset_sync.v tests/unit/sync_tb.sv --top sync_tb)

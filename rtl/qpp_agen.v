@@ -4,6 +4,7 @@ module qpp_agen #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        cfg_load,
   input  wire [9:0]  cfg_size,
   input  wire [8:0]  cfg_f1,
@@ -185,21 +186,14 @@ module qpp_agen #(
   assign rd_c2    = c2_now;
 
   // REPLAY BUFFER
-  // A 128-stage shift register of (bank, word) that moves every cycle, so
-  // its flops need no write enables. In cycle G+m stage i holds read step
-  // m-1-i, and step t is lost after cycle G+t+128. c1 is not kept because
-  // it depends only on t mod 4.
-  reg [12:0] replay [0:127];
-  reg [6:0]  cycle_q;
-
-  integer stage;
-
-  always @(posedge clk) begin
-    replay[0] <= {bank_q, word_q};
-    for (stage = 1; stage < 128; stage = stage + 1) begin
-      replay[stage] <= replay[stage - 1];
-    end
-  end
+  // Step t of a block is written in place at entry t mod 128, so it is lost
+  // after cycle G+t+128. Each entry has its own clock gate, and the write
+  // data reaches only the group of eight entries that holds the entry being
+  // written, so the other entries' D pins stay still while their clocks are
+  // off. Group selects and entry enables are both decoded from cycle_q, so
+  // an enabled entry always sees its data. c1 is not kept because it
+  // depends only on t mod 4.
+  reg  [6:0]  cycle_q;                  // entry written in this cycle
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,13 +205,57 @@ module qpp_agen #(
     end
   end
 
+  // group selects and gated write data
+  wire [12:0] write_data = {bank_q, word_q};
+  wire [15:0] group_select;
+  wire [12:0] group_data [0:15];
+
+  genvar group;
+  generate
+    for (group = 0; group < 16; group = group + 1) begin : g_group
+      localparam [3:0] INDEX = group;
+
+      assign group_select[group] = (cycle_q[6:3] == INDEX);
+      assign group_data[group]   = write_data & {13{group_select[group]}};
+    end
+  endgenerate
+
+  // entries
+  wire [12:0] replay [0:127];
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 128; entry = entry + 1) begin : g_entry
+      localparam [6:0] INDEX = entry;
+
+      wire       entry_clk;
+      reg [12:0] value_q;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (group_select[entry / 8] & (cycle_q[2:0] == INDEX[2:0])),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        value_q <= group_data[entry / 8];
+      end
+
+      assign replay[entry] = value_q;
+    end
+  endgenerate
+
   // WRITE ORDER
   // The engines return each window from its highest offset down. next_pos
   // is the step whose entry the head loads when the current write is taken,
   // and its entry waits in next_word and next_bank. after_pos is the step
-  // after that, and after_stage the shift stage that holds it. The replay
-  // is read one write ahead of the head, so that its 128-way multiplexer
-  // feeds the waiting entry and never the head itself.
+  // after that. The replay is read one write ahead of the head, so that its
+  // 128-way multiplexer feeds the waiting entry and never the head itself.
+  // The multiplexer's address is a register of its own, read_entry, which
+  // holds after_pos mod 128 while the head is valid and the entry of the
+  // step below the top of window 0 before the head starts. No logic sits
+  // between it and the select lines, since this read is a critical path.
   localparam [10:0] WIN_ONE = WIN;
   localparam [10:0] WIN_TWO = 2 * WIN;
 
@@ -246,7 +284,7 @@ module qpp_agen #(
   reg         after_valid_q;
   reg  [9:0]  after_pos_q;
   reg  [9:0]  after_base_q;
-  reg  [6:0]  after_stage_q;
+  reg  [6:0]  read_entry_q;
 
   // following position after (pos, base)
   function [20:0] follow;
@@ -273,7 +311,8 @@ module qpp_agen #(
   wire        take          = wr_valid & head_valid_q;
   wire        head_start    = running_q & (step_q == first_top_q);
   wire [20:0] follow_after  = follow(after_pos_q, after_base_q, size_q);
-  wire [12:0] replay_out    = replay[after_stage_q];
+  wire [6:0]  below_top     = first_top_q[6:0] - 7'd1;
+  wire [12:0] replay_out    = replay[read_entry_q];
   wire [2:0]  c1_offset     = c1_step_q * {1'b0, next_pos_q[1:0]};
   wire [2:0]  next_c1       = (half_q ? f1_low_q : 3'd1) + c1_offset;
   wire [6:0]  first_set;
@@ -297,8 +336,8 @@ module qpp_agen #(
 
   // The head starts at the top of window 0, which has at least five steps
   // for every legal K. The next two writes are the steps read one and two
-  // cycles before the top, so the next sits in stage 0 now and the one
-  // after it in stage 2 after this edge.
+  // cycles before the top. The first of them is read now from the entry
+  // below the top, loaded into read_entry in every cycle without a head.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q        <= 1'b0;
@@ -315,12 +354,13 @@ module qpp_agen #(
       after_valid_q <= 1'b0;
       after_pos_q   <= 10'd0;
       after_base_q  <= 10'd0;
-      after_stage_q <= 7'd0;
+      read_entry_q  <= 7'd0;
     end else if (rd_start) begin
       busy_q        <= 1'b1;
       head_valid_q  <= 1'b0;
       next_valid_q  <= 1'b0;
       after_valid_q <= 1'b0;
+      read_entry_q  <= below_top;
     end else if (head_start) begin
       head_valid_q  <= 1'b1;
       head_word_q   <= word_q;
@@ -330,12 +370,12 @@ module qpp_agen #(
       next_valid_q  <= 1'b1;
       next_pos_q    <= first_top_q - 10'd1;
       next_base_q   <= 10'd0;
-      next_word_q   <= replay[0][9:0];
-      next_bank_q   <= replay[0][12:10];
+      next_word_q   <= replay_out[9:0];
+      next_bank_q   <= replay_out[12:10];
       after_valid_q <= 1'b1;
       after_pos_q   <= first_top_q - 10'd2;
       after_base_q  <= 10'd0;
-      after_stage_q <= 7'd2;
+      read_entry_q  <= first_top_q[6:0] - 7'd2;
     end else if (take) begin
       busy_q        <= next_valid_q;
       head_valid_q  <= next_valid_q;
@@ -351,9 +391,9 @@ module qpp_agen #(
       after_valid_q <= follow_after[20];
       after_pos_q   <= follow_after[19:10];
       after_base_q  <= follow_after[9:0];
-      after_stage_q <= cycle_q - follow_after[16:10];
-    end else begin
-      after_stage_q <= after_stage_q + 7'd1;
+      read_entry_q  <= follow_after[16:10];
+    end else if (!head_valid_q) begin
+      read_entry_q  <= below_top;
     end
   end
 

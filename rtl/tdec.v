@@ -184,6 +184,7 @@ module tdec (
   qpp_agen u_qpp_agen (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .cfg_load  (cfg_load),
     .cfg_size  (cfg_size),
     .cfg_f1    (cfg_f1),

@@ -37,6 +37,7 @@ module datapath_tb;
   qpp_agen #(.WIN(WIN)) u_agen (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .cfg_load  (cfg_load),
     .cfg_size  (cfg_size),
     .cfg_f1    (cfg_f1),

@@ -35,6 +35,7 @@ module qpp_agen_tb;
   qpp_agen #(.WIN(WIN)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .cfg_load  (cfg_load),
     .cfg_size  (cfg_size),
     .cfg_f1    (cfg_f1),

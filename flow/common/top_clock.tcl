@@ -116,8 +116,11 @@ proc loads_of {net} {
 # Each bank's two clock pins hang on a buffer of their own, fed from the
 # tap of the built tree whose arrival, through that buffer, comes nearest
 # to lead ns before the bank's wrapper registers. Taps are tried from the
-# nearest estimate on, each timed.
-proc hang_sram_clocks {bank pins lead corner} {
+# nearest estimate on, each timed, up to trials of them. A tap that
+# comes more than late ns after the aim is taken only when no tap tried
+# comes earlier. The buffer stands reach of the way from the tap's driver
+# to the bank.
+proc hang_sram_clocks {bank pins lead corner {trials 8} {cell sg13g2_buf_8} {tap_loads 8} {late 1e9} {reach 0.0}} {
   set block [ord::get_db_block]
   set inst [$block findInst $bank]
   set register_times {}
@@ -147,7 +150,7 @@ proc hang_sram_clocks {bank pins lead corner} {
   set pin_x [expr {$sum_x / [llength $pins]}]
   set pin_y [expr {$sum_y / [llength $pins]}]
   set name "sram_clock_[string map {. _} $bank]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm X] connect $net
   foreach iterm $iterms {
@@ -165,7 +168,7 @@ proc hang_sram_clocks {bank pins lead corner} {
   foreach driver [tree_driver_pins clk] {
     set tap [$driver getNet]
     set driver_cell [[[$driver getInst] getMaster] getName]
-    if {[loads_of $tap] >= 8 || [string match sram_clock_* [[$driver getInst] getName]] ||
+    if {[loads_of $tap] >= $tap_loads || [string match sram_clock_* [[$driver getInst] getName]] ||
         ![regexp {_(8|16)$} $driver_cell]} {
       continue
     }
@@ -183,8 +186,10 @@ proc hang_sram_clocks {bank pins lead corner} {
   set input [$buffer findITerm A]
   # The buffer stands beside the tap's driver and takes the long wire
   # itself, so that the tap's other sinks keep their time.
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]] {
     lassign $candidate score tap x y
+    set x [expr {round($x + $reach * ($pin_x - $x))}]
+    set y [expr {round($y + $reach * ($pin_y - $y))}]
     $buffer setLocation $x $y
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -192,12 +197,13 @@ proc hang_sram_clocks {bank pins lead corner} {
     $input connect $tap
     estimate_parasitics -placement
     set error [expr {[clock_arrival [get_pins $bank/[lindex $pins 0]] $corner] - $target}]
-    if {$best_error eq "" || abs($error) < abs($best_error)} {
+    if {$best_error eq "" || ($error <= $late && $best_error > $late) ||
+        (($error <= $late) == ($best_error <= $late) && abs($error) < abs($best_error))} {
       set best_error $error
       set best_tap $tap
       set best_place [list $x $y]
     }
-    if {abs($error) < 0.05} {
+    if {abs($error) < 0.05 && $error <= $late} {
       break
     }
   }

@@ -72,10 +72,13 @@ report_clock_arrivals slow $pairs {}
 # EARLY SRAM CLOCKS
 # The lead is set at the fast corner, where the banks' input hold binds;
 # at the slow corner it comes out about twice as long, which the address
-# and write paths can spare.
-set sram_lead [env_or SRAM_LEAD 0.45]
+# and write paths can spare. No tap may come later than the aim. The
+# tree's early taps lie up to 2.5 mm from a bank, so each bank's buffer
+# stands halfway along its wire, which brought u_bank0 from 0.81 ns to
+# 0.71 ns at the fast corner.
+set sram_lead [env_or SRAM_LEAD 0.50]
 foreach bank $banks {
-  lassign [hang_sram_clocks $bank $sram_clock_pins $sram_lead fast] target error tap
+  lassign [hang_sram_clocks $bank $sram_clock_pins $sram_lead fast 32 sg13g2_buf_8 8 0.0 0.5] target error tap
   puts [format "sram %s: clock aimed at %.3f ns, off by %+.3f ns, from %s" $bank $target $error $tap]
 }
 report_clock_arrivals slow $pairs {}

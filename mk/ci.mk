@@ -10,7 +10,7 @@ CI_THREADS  := 8
 ci: tools-present ci-units ci-function ci-flow ci-early ## everything that runs on each landing
 	@echo "ci: all steps passed"
 
-ci-units: model-test engine-test datapath-test datapath-expect-fail top-test ## model and unit tests
+ci-units: model-test engine-test datapath-test datapath-expect-fail top-test replay-test store-test equiv-stores ## model and unit tests
 
 ci-function: ## sign-off of the bench on the RTL, with coverage and mutants, at the grade's limits
 	$(SIGNOFF) run signoff/tdec$(GRADE).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/tdec_function

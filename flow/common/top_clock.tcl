@@ -119,8 +119,8 @@ proc loads_of {net} {
 # nearest estimate on, each timed, up to trials of them. A tap that
 # comes more than late ns after the aim is taken only when no tap tried
 # comes earlier. The buffer stands reach of the way from the tap's driver
-# to the bank.
-proc hang_sram_clocks {bank pins lead corner {trials 8} {cell sg13g2_buf_8} {tap_loads 8} {late 1e9} {reach 0.0}} {
+# to the bank. Nets named in avoid are never taps.
+proc hang_sram_clocks {bank pins lead corner {trials 8} {cell sg13g2_buf_8} {tap_loads 8} {late 1e9} {reach 0.0} {avoid {}}} {
   set block [ord::get_db_block]
   set inst [$block findInst $bank]
   set register_times {}
@@ -169,6 +169,7 @@ proc hang_sram_clocks {bank pins lead corner {trials 8} {cell sg13g2_buf_8} {tap
     set tap [$driver getNet]
     set driver_cell [[[$driver getInst] getMaster] getName]
     if {[loads_of $tap] >= $tap_loads || [string match sram_clock_* [[$driver getInst] getName]] ||
+        [lsearch -exact $avoid [$tap getName]] >= 0 ||
         ![regexp {_(8|16)$} $driver_cell]} {
       continue
     }
@@ -422,4 +423,30 @@ proc release_partition_budgets {} {
   }
   set ::partition_budget_pins {}
   return [llength $pins]
+}
+
+# Every net of the tree between the root and the given clock pins
+proc clock_path_nets {pins} {
+  set nets {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} {
+      lappend nets [$net getName]
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $nets
 }

@@ -75,10 +75,13 @@ report_clock_arrivals slow $pairs {}
 # and write paths can spare. No tap may come later than the aim. The
 # tree's early taps lie up to 2.5 mm from a bank, so each bank's buffer
 # stands halfway along its wire, which brought u_bank0 from 0.81 ns to
-# 0.71 ns at the fast corner.
+# 0.71 ns at the fast corner. The nets that lead to the partitions' clock
+# pins are no taps: four bank buffers on u_pair1's leaf made it 0.14 ns
+# later than the others.
 set sram_lead [env_or SRAM_LEAD 0.50]
+set pair_clock_nets [clock_path_nets [lmap pair $pairs {[$block findInst $pair] findITerm clk}]]
 foreach bank $banks {
-  lassign [hang_sram_clocks $bank $sram_clock_pins $sram_lead fast 32 sg13g2_buf_8 8 0.0 0.5] target error tap
+  lassign [hang_sram_clocks $bank $sram_clock_pins $sram_lead fast 32 sg13g2_buf_8 8 0.0 0.5 $pair_clock_nets] target error tap
   puts [format "sram %s: clock aimed at %.3f ns, off by %+.3f ns, from %s" $bank $target $error $tap]
 }
 report_clock_arrivals slow $pairs {}

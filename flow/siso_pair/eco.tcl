@@ -9,6 +9,8 @@ source [file dirname [info script]]/../common/eco.tcl
 set level_name siso_pair
 set results [env_or RESULTS build/siso_pair]
 set sdc [env_or SDC constraints/siso_pair.func.sdc]
+# The setup guard holds the fill margin of the repair.
+set eco_setup_guard [expr {max($eco_setup_guard, $setup_margin)}]
 
 read_corner_views [list $parity_macro]
 read_def $results/route.def

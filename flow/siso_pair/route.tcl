@@ -58,7 +58,7 @@ estimate_parasitics -global_routing
 report_corner_slacks
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -17,8 +17,11 @@ set parity_clock_lead 0.40           ;# bank clock ahead of its registers, fast 
 
 # REPAIR
 # Hold into the parity banks at the fast corner needs about 0.1 ns in hand.
+# Setup is repaired 0.30 ns inside the clock for the fill, which sign-off's
+# extraction leaves out: with the fill as ground the alpha store's read
+# path lost 0.40 ns and missed by 0.100 ns at 8.333 ns.
 set hold_margin 0.1
-set setup_margin 0.1
+set setup_margin 0.30
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

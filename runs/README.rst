@@ -316,6 +316,68 @@ cells belong to stages that the run did not reach.
      - 0
      - 0 in the main and extra rules; keep-out density windows pending
      - 4238.40 x 3231.90 die, 20,962 cells (198 spares)
+   * - `release 2.1 <release_2_1.rst>`_: trial, store write data held
+       still, partition layout and its power run
+     - da5aef9
+     - siso_pair
+     - GDS; power 34.70 mW at 120 MHz (``--only power``)
+     - +0.31 (finish stage)
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - 719.04 x 2139.48 die, 35,334 cells (354 spares)
+   * - `release 2.1 <release_2_1.rst>`_: trial, replay buffer in place and
+       bank clock taps, both layouts and their power runs
+     - 3735fc3 with the flow of bbaf7df
+     - tdec
+     - GDS; power 34.63 mW (partition), top alone 115.00 mW at 120 MHz
+       (``--only power``)
+     - +0.593 (ECO stage)
+     - 0
+     - +0.053
+     - 0
+     - not run
+     - 4238.40 x 3231.90 die, 21,245 cells (198 spares)
+   * - `release 2.1 first full pass <release_2_1.rst>`_: ``make signoff``
+       from a clean checkout, release runs
+     - ab5a6bb
+     - siso_pair
+     - GDS, ECO (nothing to repair), SIGNOFF PASS in both configurations
+       with the power goals (34.63 and 28.86 mW); release runs SIGNOFF
+       PASS
+     - +0.295 (8.333 ns); +0.292 (10 ns)
+     - 0
+     - +0.059
+     - 0
+     - 0, extra rules included
+     - 719.04 x 2139.48 die, 35,193 cells (354 spares)
+   * - `release 2.1 first full pass <release_2_1.rst>`_: ``make signoff``
+       from a clean checkout, ECO stage, tape-out DRC run, release runs
+     - ab5a6bb
+     - tdec
+     - GDS, ECO (1 cell sized, 2 nets rerouted), SIGNOFF PASS in both
+       configurations with the power goals (253.50 and 211.34 mW);
+       tape-out run clean in the main and extra rules; own checks
+       port-skew, pair-budgets and the fill bound missed
+     - +0.648 (8.333 ns); +2.247 (10 ns)
+     - 0
+     - +0.057
+     - 0
+     - 0 in the main and extra rules; keep-out density windows pending
+     - 4238.40 x 3231.90 die, 21,245 cells (198 spares)
+   * - `release 2.1 <release_2_1.rst>`_: trial of the own checks' fixes,
+       both layouts, own checks, fill bound and the partition's power run
+     - 8890a1b
+     - tdec
+     - GDS; port skew, partition budgets, flat timing at both periods and
+       the fill bound pass; partition power 34.65 mW (``--only power``)
+     - +0.329 (ECO stage)
+     - 0
+     - +0.042
+     - 0
+     - not run
+     - 4238.40 x 3231.90 die, 21,254 cells (198 spares)
 
 Pictures
 --------
@@ -364,3 +426,10 @@ Records
   the fixes of the closure build's three own-check misses with figures
   before and after, the ECO stage and its demonstration, the tape-out run,
   every own check, the release runs and the hand-off.
+* `power_release_2_0.rst <power_release_2_0.rst>`_: release 2.0's power
+  by unit, by cell class and, for three flops, by pin, before any change
+  of release 2.1.
+* `release_2_1.rst <release_2_1.rst>`_: release 2.1's trials and its
+  first full pass at ab5a6bb: power before and after by unit and class,
+  the bank clock leads, the ECO stage, the three own checks that missed
+  and their fixes on trial layouts.

@@ -807,3 +807,108 @@ from a review of a plan.
        (design plan, Top repair).
      - ``make own-checks-fill-bound`` on the release build: flat setup
        +0.092 ns at the bound (runs/release_2_0.rst)
+
+Review of the power recovery plan
+=================================
+
+The plan of release 2.1 (the design's architecture, section Power recovery)
+was checked by working release 2.0's power reports through it. Rows L1 to
+L6 are the findings on the plan, and F1 to F3 the findings of the review of
+release 2.0 that the issue of release 2.1 lists. The figures of the last
+column come from the release build of release 2.1 (runs/release_2_1.rst)
+unless a unit test is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix as built
+     - covered by
+   * - L1
+     - A store entry's 2.2 uW is about 18 fJ a cycle, and its D pin's 0.42
+       changes a cycle at the kit's energy explain only about half of it,
+       so the stores' saving and the goals looked unfounded. The power
+       analysis adds the D pin's two internal power groups (CLK low, and
+       one without a condition, with the same tables), so D counts
+       1 + P(CLK low) times.
+     - serious
+     - The goals are on the sign-off's figure; the saving is given by the
+       kit's energies beside it. One entry of each store and one replay
+       stage were broken down by pin before any RTL change; the clock pin
+       is counted 1 + P(D = Q) times as well.
+     - runs/power_release_2_0.rst (pins of three flops, the timer's figures
+       equal to the sign-off's instance table); power runs of all four
+       configurations, with no unannotated register or gated clock pin
+   * - L2
+     - Larger leaf clusters by position put a bank's clock pin under the
+       leaf buffer of its own address and read registers, and the lead that
+       the LLR bank read at 8.333 ns and the banks' input hold rest on
+       falls to about zero.
+     - serious
+     - Bank clock pins stay on their own early taps. Both clock tree stages
+       report each bank's lead over its wrapper registers at the fast
+       corner and fail below release 2.0's figure for that bank; the
+       top's leaf clusters stay at eight sinks.
+     - clock tree stage logs of both levels; ``make macro-leads-negative``
+       (every bank aimed at its registers' mean: 2 of 2 and 8 of 8 banks
+       below release 2.0's lead)
+   * - L3
+     - Group selects as new registers would have no partner in release
+       2.0, the rebuilt replay buffer has no register match at all, the
+       locked bench sees only decoded bits, so a select one cycle late
+       could pass, and a surviving mutant had no permitted test.
+     - serious
+     - Selects are decoded from the registers that drive the clock gate
+       enables, with no new register. The stores are proved equal to
+       release 2.0's RTL; the replay buffer runs in lockstep with release
+       2.0's shifting buffer in a unit testbench that also holds the write
+       groups; the store groups have a unit testbench of their own.
+     - ``make equiv-stores`` and ``make equiv-stores-negative``; ``make
+       replay-test`` and ``make replay-test-negative``; ``make store-test``
+       and ``make store-test-negative``
+   * - L4
+     - 265 and 221 mW were 9.8% under release 2.0.
+     - minor
+     - 264 and 220 mW.
+     - goals in the four configurations
+   * - L5
+     - The clock class assumed eight sinks a leaf everywhere, but the
+       partition's leaves already drive more, and the sinks' own pins stay.
+     - minor
+     - The class was limited to the top's leaves. It was not built: the
+       design's fanout limit of 8 is also the tree builder's largest
+       cluster.
+     - clock power of both levels in runs/release_2_1.rst
+   * - L6
+     - Alpha groups of two need about 12,600 um2 of gates a partition, more
+       than the utilization band leaves at the fixed outline.
+     - minor
+     - Groups of four.
+     - the partition's floorplan log (54.30% of the released core); the
+       outline goal
+   * - F1
+     - Synthesis warned that two reads in ``siso_engine`` can pass the end
+       of their arrays (5-bit indices over 16 entries), where simulation
+       gives x and the netlist any value.
+     - minor
+     - The indices are taken at the arrays' width, so the warning is gone
+       at W = 16; the store testbench asserts that each used index is
+       below W at W = 16, 20 and 24.
+     - synthesis log of the partition; ``make store-test`` (assertion) and
+       its bad input ``store_index_past_end``
+   * - F2
+     - The top's ECO stage ran the antenna check but did not count its
+       result among its failures, as the partition's does.
+     - minor
+     - It counts them.
+     - the top's ECO stage log (``antenna violations: 0``)
+   * - F3
+     - Flat timing across both levels ran at 8.333 ns only.
+     - minor
+     - ``make flat-timing-mission`` runs the mission's 10 ns constraints
+       on the same layouts as one of the own checks.
+     - own checks of the release build; ``make
+       flat-timing-mission-negative``

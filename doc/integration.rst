@@ -20,6 +20,10 @@ clean checkout at commit 9bbfa66, and the tape-out DRC run on it
 (runs/release_1_0_1.rst). The layouts of release 1.0.1 rebuilt bit for bit
 at ddef2e8, where release 1.1 was built (runs/release_1_1.rst).
 
+Release 2.1 is release 2.0 with less power on the same workload and
+nothing else changed at its boundary; the section Release 2.1 at the end
+gives its figures and views.
+
 Outline and keep-out
 ====================
 
@@ -834,3 +838,90 @@ or a worst slack more than 1% of the period from the figure of that mode
 and corner in the whole sign-off run of the file's configuration. From
 release 2.0 the hand-off parasitics come from the same open extractor as
 sign-off's, on the same DEF, and the two slacks lie within 0.0042 ns.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with less power on the same workload. Its
+function, cycles a block, ports, pins, pin order, outline, macros,
+keep-out, clocks, constraints, port budgets and scan chains are those of
+release 2.0, and it is signed off in the same four configurations. An
+integrator of release 2.0 takes new views and new power figures, and
+changes nothing else. Release 2.1 is not yet signed off: the figures
+below are those of its first full pass at ab5a6bb (one ``make signoff``
+from a clean checkout, runs/release_2_1.rst), on which three own checks
+missed. Their fixes change only the clock tree's bank taps at the top and
+the partition's setup margin, so the figures are expected to move by a
+few hundredths of a nanosecond and milliwatt; the release build will give
+the final ones.
+
+What changed inside
+-------------------
+
+* Each partition's window and alpha stores see their write data only
+  while the bank or group of four entries is written.
+* The top's address generator writes its replay buffer in place under a
+  clock gate per entry instead of shifting 128 stages every cycle. The
+  write head, its order and the read round trip are unchanged.
+* The bank clocks stand on their own early taps as before, at least as
+  far ahead of their wrapper registers as in release 2.0 (0.43 to 0.49 ns
+  for the LLR banks and 0.32 and 0.48 ns for the parity banks at the fast
+  corner).
+
+Figures of release 2.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (whole sign-off runs of the release build)
+     - ``clk`` 8.333 ns
+     - ``clk`` 10 ns
+     - runs
+   * - power, ``tdec`` with its partitions and banks
+     - 253.50 mW (release 2.0: 293.79)
+     - 211.34 mW (release 2.0: 244.92)
+     - ``tdec_120``, ``tdec``
+   * - power, ``siso_pair``
+     - 34.63 mW (41.39)
+     - 28.86 mW (34.50)
+     - ``siso_pair_120``, ``siso_pair``
+   * - energy a block, 6,144 bits, six iterations
+     - 22.68 uJ (26.29)
+     - 22.69 uJ (26.30)
+     - the same
+   * - ``tdec`` setup / hold
+     - +0.648 / +0.057 ns
+     - +2.247 / +0.057 ns
+     - ``tdec_120``, ``tdec``
+   * - ``siso_pair`` setup / hold
+     - +0.295 / +0.059 ns
+     - +0.292 / +0.059 ns
+     - ``siso_pair_120``, ``siso_pair``
+   * - static IR drop, ``siso_pair`` / ``tdec``
+     - 0.047% / 0.101%
+     - 0.039% / 0.084%
+     - the same
+   * - throughput
+     - 68.67 Mbps
+     - 57.22 Mbps
+     - ``tdec_120``, ``tdec`` (10,737 cycles a block)
+
+Power is taken from the whole sustained workload at the typical corner,
+with activity from a simulation without cell delays, as in release 2.0.
+The power analysis counts a clock-gated flop's D pin about twice (design
+plan, Power on the workload), so the saving by the kit's own energies is
+smaller than these figures show. A chip-level power budget built on
+release 2.0's figures can take release 2.1's in their place.
+
+Views
+-----
+
+Every hand-off file of release 2.0 will be written again from release
+2.1's release build by ``make handoff``, under the same names. The pins,
+their order and the outline come from the same floorplan scripts and
+constraints as release 2.0's; the netlists, parasitics and timing views
+are new, since the cells inside both levels changed. The abstracts have
+not yet been compared with release 2.0's, since ``make handoff`` has not
+run on a release 2.1 build.

@@ -1187,3 +1187,105 @@ would have followed.
 The grade's RTL is frozen at e522cca with this outline: die 4,238.40 x
 3,231.90 um (13.698 mm2), partition 719.04 x 2,139.48 um (1.538 mm2), keep-out
 1,171.80 um square.
+
+Power on the workload
+=====================
+
+The power figure that sign-off judges is the whole sustained workload at
+the typical corner (1.20 V, 25 C), with activity on every pin from the
+workload's simulation of the final netlist, which has no cell delays, so
+glitches are left out. Release 2.1 holds the block to 36.0 mW (partition)
+and 264 mW (top with its partitions and banks) at 120 MHz, and 30.0 and
+220 mW at 100 MHz, 10% under release 2.0 at the same energy a block.
+Release 2.0's power by unit, class and pin is in runs/power_release_2_0.rst.
+
+How the analysis counts a flop
+------------------------------
+
+The kit's scan flop (``sg13g2_sdfrbpq_1``) has two internal power groups
+on its D pin with the same tables, one for CLK low and one without a
+condition, and the power analysis adds both. A change at D is therefore
+counted 1 + P(CLK low) times: about twice in a clock-gated store entry,
+whose clock rests low, and about 1.5 times in a flop clocked every cycle.
+The clock pin is counted the same way, 1 + P(D = Q) times, about 1.5 times
+in each of the flops measured. On release 2.0's build a window store
+entry's D draws 2.02 uW in the sign-off figure against 1.01 uW by the
+kit's own energies, an alpha store entry's 2.01 against 1.02 uW, and a
+replay stage's D and clock 3.02 and 3.92 uW against 2.01 and 2.59 uW.
+The goals are on the sign-off's figure, so a fix that stills the D pins
+of gated entries saves about twice as much there as by the kit's
+energies.
+
+Store write data
+----------------
+
+A store entry's clock is gated and rests low, so its master latch follows
+every change on the write bus that it shares with the other entries.
+Each window store's write word is therefore ANDed with its bank's write
+select, and the alpha store's write word with the select of its group of
+four entries. Each select is the bank or group term of the entries' clock
+gate enables, decoded from the same registers (``bank``, ``step`` and the
+input count for the windows, ``fwd_run_q`` and ``fwd_addr_q[4:2]`` for
+alpha), so every enabled entry sees its word and no cycle is added. The
+gates take about 7,200 um2 a partition, and the partition's netlist starts
+at 54.30% of the released core, inside the utilization band, so the
+outline stays. Groups of two in the alpha store would need about twice the
+gates, more than the band leaves.
+
+The read indices of both stores are taken at the array's width. A
+recursion at rest can index past the window, and such a read is never
+used; the unit testbench asserts that every used index is below W.
+
+Replay buffer
+-------------
+
+The address generator keeps each read step's (bank, word) for the write
+side. Release 2.0 shifted them through 128 stages of 13 bits every cycle.
+Release 2.1 writes step t in place into entry t mod 128, the cycle
+counter's value, under one clock gate per entry, with the write data ANDed
+with the select of its group of eight entries. Selects and enables are
+decoded from the cycle counter. The 128-way read multiplexer stays, now
+addressed by a register of its own that holds the position read one write
+ahead of the head, so the write head, its order and the round trip are
+those of release 2.0 in every cycle. The data gates and 128 clock gates
+add about 7,100 um2 to the top.
+
+Classes not built
+-----------------
+
+* The top's clock tree keeps leaf clusters of eight sinks. The design's
+  constraints limit every net to a fanout of 8, and the tree builder takes
+  that limit as its largest cluster, so a larger cluster from the sinks'
+  spread would need a looser fanout rule.
+* Clock gates for registers clocked every cycle whose enable is rarely
+  asserted. The largest register groups left (the banks' wrapper
+  registers, 7.0 mW at the top, the butterfly network's pipeline, 1.6 mW,
+  and the engines' alpha read and recursion registers) are loaded in most
+  cycles of the workload. The tail unit's ``beta_q`` (88 flops) changes
+  only with the half-iteration, but the whole tail unit draws 0.39 mW at
+  120 MHz, so the class would save well under 1 mW.
+* Cells off the critical paths were not sized down after repair.
+
+Bank clock leads
+----------------
+
+Every bank's clock pins stay on their own early taps. The clock tree stage
+of each level reports each bank's lead over the earliest of its wrapper
+registers at the fast corner and fails when one falls below release 2.0's
+figure for that bank (``flow/siso_pair/macro_leads.tcl``,
+``flow/tdec/macro_leads.tcl``). With the replay buffer behind clock gates
+the top's early taps lie up to 2.5 mm from ``u_bank0``, so the top aims its
+banks 0.50 ns ahead, takes no tap that arrives after the aim and stands
+each bank's clock buffer halfway along its wire. No bank takes its tap
+from a net that leads to a partition clock pin, since the buffers' wires
+slow such a net and move that partition's clock away from the other
+three. The partition aims its parity banks 0.40 ns ahead.
+
+Fill margin of the partition
+----------------------------
+
+The partition's repair at the clock tree and route stages, and its ECO
+guard, hold setup 0.30 ns inside the clock, as the top's do (see Top
+repair). On release 2.1's first full pass the partition was repaired to
+its constraints alone, read +0.295 ns at sign-off, and lost 0.40 ns on
+the alpha store's read path with the fill as ground.

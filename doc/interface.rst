@@ -351,11 +351,13 @@ The STATUS bits are:
   transfer of the block's tail beat. A header that aborts a block keeps it at
   1 if its K is legal and clears it if not.
 * STATUS[1], decoding, is 1 while the sequencer runs a block, from the set-up
-  of its first half-iteration to the end of its last write-back. A loaded
-  block that waits for the previous block's output shows 0 until that output
-  ends.
+  of its first half-iteration to the end of the cycle after its last
+  write-back, in which the block is handed to the output. A loaded block that
+  waits for the previous block's output shows 0 until that output ends.
 * STATUS[2], outputting, is 1 from the cycle after decoding ends to the
-  ``dec_last`` transfer.
+  ``dec_last`` transfer. From the set-up of a block's first half-iteration
+  to its ``dec_last`` transfer, one of STATUS[1] and STATUS[2] is 1 in every
+  ``clk`` cycle.
 * STATUS[3], header expected, is 1 after reset and from each tail beat until
   the next header. It is 0 while a block loads and while the beats after a
   rejected header are consumed.

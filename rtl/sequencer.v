@@ -184,6 +184,8 @@ module sequencer (
   assign seq_size    = size_q;
   assign out_start   = done_q;
   assign out_size    = out_size_q;
-  assign decoding    = state != IDLE;
+  // STATUS[1] stays 1 through the hand-over cycle, in which out_start is on
+  // its way to the output unit and STATUS[2] is not yet 1.
+  assign decoding    = (state != IDLE) | done_q;
 
 endmodule

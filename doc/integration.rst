@@ -227,6 +227,10 @@ two-flop synchronizer in their own clock, which ``test_mode`` bypasses.
      - 8
      - 4
 
+``llr_ready``, ``dec_valid`` and ``dec_last`` fall as soon as ``rst_n`` is
+asserted, not at a ``clk`` edge, so the LLR source and the decoded output sink
+must be reset whenever ``rst_n`` is asserted.
+
 Test
 ====
 

@@ -246,6 +246,12 @@ output.
 A sink that holds ``dec_ready`` low stalls only the output. The next block
 still loads, and its decoding starts when the stalled output has ended.
 
+``dec_valid`` of a block's first beat is first 1 at a ``clk`` edge
+2I(S + D) + 10 to 2I(S + D) + 12 edges after the edge that transfers the later
+of its tail beat and the previous block's ``dec_last`` beat. S is K/8, I the
+block's iteration count and D = 3W + 14 the drain of a half-iteration, W the
+window length (Design plan, Throughput).
+
 Stream errors
 =============
 
@@ -351,7 +357,10 @@ The STATUS bits are:
   transfer of the block's tail beat. A header that aborts a block keeps it at
   1 if its K is legal and clears it if not.
 * STATUS[1], decoding, is 1 while the sequencer runs a block, from the set-up
-  of its first half-iteration to the end of the cycle after its last
+  of its first half-iteration, which begins at the second ``clk`` edge after
+  the block's tail beat is transferred, or at the first edge after the
+  previous block's ``dec_last`` transfer if that is later, to the end of the
+  cycle after its last
   write-back, in which the block is handed to the output. A loaded block that
   waits for the previous block's output shows 0 until that output ends.
 * STATUS[2], outputting, is 1 from the cycle after decoding ends to the
@@ -442,8 +451,8 @@ Because the access is taken on ``psel``, a setup phase that falls into the
 APB reset is still taken, at the first edge after the ``pclk`` side leaves
 reset, since APB holds the address and data until the access completes. The
 number of wait states depends on the phase between the clocks. At the nominal
-periods an access completes within 16 ``pclk`` cycles of its setup phase,
-which covers two synchronizers each way for the access and the return of the
+periods an access completes within 16 ``pclk`` cycles, counted from the edge
+that begins its setup phase to the edge at which it completes, which covers two synchronizers each way for the access and the return of the
 previous access's handshake. An access that completes with ``pslverr`` = 0
 has been executed once. The exception is an access whose ``psel`` stays 1
 through an APB reset: it is taken again after the reset and may already have
@@ -460,7 +469,8 @@ assertion as well as its release. The ``pclk`` side's copy of the core reset
 is taken from the ``clk`` side's synchronized reset, and the ``clk`` side's
 copy of the APB reset from the ``pclk`` side's synchronized reset, so each
 crossing starts at a register of the sending clock. Neither reset ever acts
-asynchronously on logic that the other clock is running.
+asynchronously on logic that the other clock is running. ``pclk`` may be
+stopped while ``presetn`` is low. The streams and decoding do not use it.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +547,9 @@ The edge counts below are for the nominal periods (``clk`` 10 ns, ``pclk``
        (see APB access)
    * - access starting in the first cycles after ``presetn`` rises
      - held with ``pready`` = 0 until both sides have left reset, then
-       executed normally
+       executed normally. If the ``pclk`` side then sees the core in reset,
+       the access is refused as above at the first ``pclk`` edge after the
+       ``pclk`` side leaves reset
    * - beat offered while ``rst_n`` is asserted or during its synchronized
        release
      - not accepted. After release the input expects a header

@@ -48,7 +48,8 @@ Levels, clocks and modes
      - active low, release synchronized in ``pclk``
    * - modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` = 1 and ``test_mode`` = 1 by case analysis
+     - ``shift`` holds ``test_mode`` = 1 by case analysis and leaves ``scan_en``
+       free
 
 The partition has ``clk`` only. These names are used by the sign-off limits and
 stay fixed.
@@ -231,12 +232,15 @@ run measured 10,881 cycles against 10,873 by the formula
 (runs/trial_netlist.rst). At W = 24 the formula gives 11,017 cycles
 (55.8 Mbps). Every legal W stays far inside the limit of 191 for D.
 
-With ``dec_ready`` held at 1, OUTPUT sends its S beats within S + 7 cycles of
-its start for every legal S but a few small ones. At S = 5 to 11 the word
-fetch sets the pace, and a block takes 17 to 19 cycles. At S = 33, 34, 35,
+With ``dec_ready`` held at 1, OUTPUT sends its S beats within S + 6 cycles,
+counted from the first cycle in which STATUS[2] is 1 to the ``dec_last``
+transfer, for every legal S but a few small ones. At S = 5 to 11 the word
+fetch sets the pace, and a block takes 16 to 18 cycles. At S = 33, 34, 35,
 37, 66 and 98 the short last word of each segment costs 2 to 6 more cycles
-(S = 33 takes 46). These figures come from a simulation of the output unit
-alone over all 188 sizes. The next DECODE waits for OUTPUT to end, so where
+(S = 33 takes 45). These figures come from the output timing bench
+(tests/unit/output_timing_tb.sv, run by ``make top-test``), which simulates
+the output unit alone over all 188 sizes and fails where a size outside
+this list takes more than S + 6 cycles. The next DECODE waits for OUTPUT to end, so where
 OUTPUT outlasts the next LOAD the difference adds to the block interval.
 
 Read round trip
@@ -886,7 +890,7 @@ Modes and corners
      - value
    * - modes
      - ``func`` (``clk`` 10 ns, ``pclk`` 20 ns), ``shift`` (both 40 ns,
-       ``scan_en`` = 1, ``test_mode`` = 1)
+       ``test_mode`` = 1, ``scan_en`` timed)
    * - setup corner
      - slow, 1.08 V, 125 C
    * - hold corners

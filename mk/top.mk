@@ -13,10 +13,11 @@ TOP_ENV       := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECOD
 APB_BENCH     := tests/unit/apb_regs_tb.sv rtl/apb_regs.v rtl/sync_2ff.v rtl/reset_sync.v rtl/clock_gate.v $(TOP_CELLS)
 TAIL_BENCH    := tests/unit/tail_unit_tb.sv rtl/tail_unit.v rtl/clock_gate.v $(TOP_CELLS)
 INPUT_BENCH   := tests/unit/llr_input_tb.sv rtl/llr_input.v rtl/clock_gate.v $(TOP_CELLS)
+OUTPUT_BENCH  := tests/unit/output_timing_tb.sv rtl/clock_gate.v $(TOP_CELLS)
 
-.PHONY: top-test top-lint top-sim top-verilator
+.PHONY: top-test top-lint top-sim top-verilator output-timing-negative
 
-top-test: top-lint top-sim top-verilator ## control unit tests (APB crossing and resets, tail unit, LLR input), in the simulator and in Verilator
+top-test: top-lint top-sim top-verilator ## control unit tests (APB crossing and resets, tail unit, LLR input, output timing), in the simulator and in Verilator
 
 # Own units lint clean with every warning on; the whole design must lint
 # without errors, since the sign-off testbench runs in Verilator. The reset
@@ -54,6 +55,18 @@ top-sim: $(TOP_BUILD)/tail_vectors.txt
 	$(SIM) $(INPUT_BENCH) --top llr_input_tb > $(TOP_BUILD)/llr_input.log 2>&1 || { tail -n 20 $(TOP_BUILD)/llr_input.log; exit 1; }
 	tail -n 1 $(TOP_BUILD)/llr_input.log
 	grep -q ' 0 failed$$' $(TOP_BUILD)/llr_input.log
+	$(SIM) $(OUTPUT_BENCH) rtl/dec_output.v --top output_timing_tb > $(TOP_BUILD)/output_timing.log 2>&1 || { tail -n 20 $(TOP_BUILD)/output_timing.log; exit 1; }
+	tail -n 2 $(TOP_BUILD)/output_timing.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/output_timing.log
+
+# The output timing bench on an output unit that fetches fewer words ahead.
+output-timing-negative: ## Must fail: the output timing bench on a slower output unit
+	@mkdir -p $(TOP_BUILD)
+	sed -f tests/cases/output_slow_fetch.sed rtl/dec_output.v > $(TOP_BUILD)/dec_output_slow.v
+	! cmp -s rtl/dec_output.v $(TOP_BUILD)/dec_output_slow.v
+	$(SIM) $(OUTPUT_BENCH) $(TOP_BUILD)/dec_output_slow.v --top output_timing_tb > $(TOP_BUILD)/output_timing_negative.log 2>&1 || { tail -n 20 $(TOP_BUILD)/output_timing_negative.log; exit 1; }
+	tail -n 1 $(TOP_BUILD)/output_timing_negative.log
+	grep -q ' 0 failed$$' $(TOP_BUILD)/output_timing_negative.log
 
 top-verilator: $(TOP_BUILD)/tail_vectors.txt
 	$(VERILATE) $(TOP_VL_OPTS) --top-module apb_regs_tb -Mdir $(TOP_BUILD)/vl_apb_regs $(APB_BENCH) > $(TOP_BUILD)/vl_apb_regs.build.log 2>&1

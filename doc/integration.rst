@@ -849,9 +849,12 @@ Release 2.1
 Release 2.1 is release 2.0 with less power on the same workload. Its
 function, cycles a block, ports, pins, pin order, outline, macros,
 keep-out, clocks, constraints, port budgets and scan chains are those of
-release 2.0, and it is signed off in the same four configurations. An
-integrator of release 2.0 takes new views and new power figures, and
-changes nothing else. Release 2.1 is not yet signed off: the figures
+release 2.0, and it is signed off in the same four configurations. The
+one change of function is in STATUS: STATUS[1] stays 1 in the cycle that
+hands a block to the output, in which release 2.0 read neither STATUS[1]
+nor STATUS[2] (Interface specification, Registers). An integrator of
+release 2.0 takes new views and new power figures, and changes nothing
+else. Release 2.1 is not yet signed off: the figures
 below are those of its first full pass at ab5a6bb (one ``make signoff``
 from a clean checkout, runs/release_2_1.rst), on which three own checks
 missed. Their fixes change only the clock tree's bank taps at the top and

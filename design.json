@@ -65,7 +65,6 @@
       "+test=saturated",
       "+test=malformed",
       "+test=registers",
-      "+test=status_edges",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -17,7 +17,7 @@ OUTPUT_BENCH  := tests/unit/output_timing_tb.sv rtl/clock_gate.v $(TOP_CELLS)
 
 .PHONY: top-test top-lint top-sim top-verilator output-timing-negative
 
-top-test: top-lint top-sim top-verilator ## control unit tests (APB crossing and resets, tail unit, LLR input, output timing), in the simulator and in Verilator
+top-test: top-lint top-sim top-verilator top-status ## control unit tests (APB crossing and resets, tail unit, LLR input, output timing, STATUS edges), in the simulator and in Verilator
 
 # Own units lint clean with every warning on; the whole design must lint
 # without errors, since the sign-off testbench runs in Verilator. The reset
@@ -88,6 +88,30 @@ top-verilator: $(TOP_BUILD)/tail_vectors.txt
 # Two runs start from a random register state instead of unknowns.
 SMOKE_BENCH := tests/unit/tdec_smoke_tb.sv $(TOP_ALL_RTL) $(TOP_CELLS) $(TOP_SRAM_SIM)
 SMOKE_RUNS  := small workload mid saturated iter:+iter=6,3,1,8 big_small:+stall=70 malformed:+stall=40
+
+# STATUS read in every clk cycle around the end of decoding (tests/unit/
+# status_edges_tb.sv) at two pclk phases at 10 ns and once at 8.333 ns.
+STATUS_BENCH := tests/unit/status_edges_tb.sv $(TOP_ALL_RTL) $(TOP_CELLS) $(TOP_SRAM_SIM)
+STATUS_RUNS  := 10:3.7 10:13.1 8.333:5.9
+
+.PHONY: top-status status-edges-negative
+
+top-status: ## STATUS in every clk cycle across the end of decoding, on the whole top
+	@mkdir -p $(TOP_BUILD)
+	for run in $(STATUS_RUNS); do \
+	  period=$${run%%:*}; phase=$${run#*:}; log=$(TOP_BUILD)/status_edges_$${period}_$${phase}.log; \
+	  $(SIM) $(STATUS_BENCH) --top status_edges_tb +period_ns=$$period +pclk_phase=$$phase > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  grep -q ' 0 failed$$' $$log || { grep FAIL $$log; exit 1; }; \
+	  echo "clk $$period ns, pclk phase $$phase ns: $$(tail -n 1 $$log) $$(grep FIGURE $$log)"; \
+	done
+
+status-edges-negative: ## Must fail: the STATUS bench on a sequencer whose decoding flag ends at the hand-over cycle
+	@mkdir -p $(TOP_BUILD)/status_gap
+	sed -f tests/cases/status_gap.sed rtl/sequencer.v > $(TOP_BUILD)/status_gap/sequencer.v
+	! cmp -s rtl/sequencer.v $(TOP_BUILD)/status_gap/sequencer.v
+	$(SIM) $(filter-out rtl/sequencer.v,$(STATUS_BENCH)) $(TOP_BUILD)/status_gap/sequencer.v --top status_edges_tb > $(TOP_BUILD)/status_gap/run.log 2>&1 || { tail -n 20 $(TOP_BUILD)/status_gap/run.log; exit 1; }
+	grep FAIL $(TOP_BUILD)/status_gap/run.log | head -n 3
+	grep -q ' 0 failed$$' $(TOP_BUILD)/status_gap/run.log
 
 .PHONY: top-smoke
 

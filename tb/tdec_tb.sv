@@ -988,10 +988,7 @@ module tdec_tb;
   endfunction
 
   // Appends one block of random LLRs with a random QPP interleaver at line
-  // first, its expected output at out_line; returns the lines it took. K is
-  // ref_k_force where that is not 0.
-  int ref_k_force = 0;
-
+  // first, its expected output at out_line; returns the lines it took.
   task automatic add_reference_block(input int b, input int first, input int out_line, input int iterations,
                                      input bit long_block, output int lines);
     int f1;
@@ -1005,7 +1002,7 @@ module tdec_tb;
     // takes a K and f2 whose step 2*f2 gives a partial remainder of 512 or
     // more after a subtraction in the set-up division.
     for (int tries = 0; tries < 100; tries++) begin
-      ref_k = ref_k_force != 0 ? ref_k_force : long_block ? 64 * rand_range(65, 96) : random_k();
+      ref_k = long_block ? 64 * rand_range(65, 96) : random_k();
       ref_s = ref_k / 8;
       limit = ref_k < 1024 ? ref_k : 1024;
       r = rand_range(1, (limit - 1) / radical(ref_k));
@@ -1241,155 +1238,6 @@ module tdec_tb;
     wait_outputs_done("blocks 1 and 2");
     check_idle_registers();
     expect_counters(3, 0, 0, 0);
-  endtask
-
-  // STATUS ACROSS THE END OF DECODING
-  // A set of K = 40 blocks is sent again and again with dec_ready held at 1.
-  // Each time the set starts one clk edge later after a pclk edge, and one
-  // STATUS read starts a fixed number of pclk edges after that pclk edge.
-  // With pclk a whole number of clk periods, the read's execution in clk
-  // steps one clk edge back through the block at each play, so the reads
-  // together sample STATUS in every clk cycle of a window around the end of
-  // one block's decoding. In the order of the block's cycles, STATUS[2:1]
-  // must read decoding (01), then outputting (10), then neither (00), each
-  // at least once and with nothing between: from a block's first
-  // half-iteration to its dec_last transfer one of the two bits is 1
-  // (Interface specification, Registers).
-
-  // One play of the set. A read is issued when pclk_edges > 0; returns its
-  // data and the clk cycles from the first header's transfer to each
-  // block's dec_last transfer.
-  task automatic status_play(input int delay, input int pclk_edges, output logic [31:0] data,
-                             output longint rel_last [MAX_BLOCKS]);
-    int first_hdr;
-    int first_last;
-    data = 'x;
-    @(posedge pclk);
-    next_clk();
-    first_hdr = hdr_cycles.size();
-    first_last = last_cycles.size();
-    fork
-      begin
-        bit aborted;
-        wait_clk(delay);
-        for (int i = 0; i < n_out; i++) exp_q.push_back(i);
-        play_lines(0, n_in, 1'b1, aborted);
-      end
-      begin
-        if (pclk_edges > 0) begin
-          bit err;
-          bit done;
-          repeat (pclk_edges) next_pclk();
-          apb_access(1'b0, ADDR_STATUS, '0, 1'b1, data, err, done);
-          if (err || !done) fail("STATUS read in the sweep gets pslverr or is abandoned");
-        end
-      end
-    join
-    wait_outputs_done("status sweep");
-    if (last_cycles.size() != first_last + n_blocks) fail("status sweep: a block was not output");
-    for (int b = 0; b < n_blocks; b++) rel_last[b] = last_cycles[first_last + b] - hdr_cycles[first_hdr];
-  endtask
-
-  // Sweeps the window around the end of block 'target' of a set of 'blocks'
-  // blocks at 'iterations'; adds the blocks it sent to played and returns the cycles in which
-  // STATUS[2] read 1.
-  task automatic status_sweep(input int blocks, input int iterations, input int target,
-                              inout int played, output int outputting);
-    int line;
-    int out_line;
-    int lines;
-    int ratio;
-    int pclk_edges;
-    int plays;
-    int s;
-    int phase;
-    int count [4];
-    bit last;
-    longint rel_last [MAX_BLOCKS];
-    longint calib [MAX_BLOCKS];
-    logic [31:0] data;
-    logic [31:0] reads [$];
-    string trace;
-
-    ref_k_force = 40;
-    line = 0;
-    out_line = 0;
-    n_blocks = 0;
-    for (int b = 0; b < blocks; b++) begin
-      add_reference_block(b, line, out_line, iterations, 1'b0, lines);
-      line += lines;
-      out_line += blk_k[b] / 8;
-      n_blocks++;
-    end
-    ref_k_force = 0;
-    n_in = line;
-    n_out = out_line;
-    s = blk_k[target] / 8;
-    set_iter(iterations);
-    llr_gap_pct = 0;
-    ready_force = 1;
-
-    // the set once without a read: where the target's dec_last lies
-    status_play(0, 0, data, calib);
-    played += blocks;
-
-    // The read executes some clk edges after the pclk edge that ends its
-    // setup phase; the window's end lies at least 6 cycles past dec_last.
-    ratio = $rtoi(pclk_period_ns / clk_period_ns + 0.5);
-    if (ratio * clk_period_ns - pclk_period_ns > 0.001 || pclk_period_ns - ratio * clk_period_ns > 0.001)
-      fail("status sweep: pclk is not a whole number of clk periods");
-    pclk_edges = int'((calib[target] + 6 + ratio - 1) / ratio);
-    plays = s + 24 + 6 + 12;
-    watchdog_cycles += plays * (ratio * pclk_edges + calib[blocks - 1] + 200);
-    for (int delay = 0; delay < plays; delay++) begin
-      status_play(delay, pclk_edges, data, rel_last);
-      played += blocks;
-      for (int b = 0; b < n_blocks; b++)
-        if (rel_last[b] != calib[b]) fail("status sweep: block timing differs between plays");
-      reads.push_front(data);      // in the order of the block's cycles
-    end
-
-    // decoding, outputting, neither: in that order, each at least once. A
-    // block that waits for the target's output starts decoding at the first
-    // edge after the dec_last transfer, so one cycle reads neither.
-    last = target == blocks - 1;
-    phase = 0;
-    count = '{0, 0, 0, 0};
-    trace = "";
-    foreach (reads[i]) begin
-      int kind;
-      trace = {trace, $sformatf(" %h", reads[i][4:0])};
-      case (reads[i][2:1])
-        2'b01: kind = phase == 3 || (phase == 2 && !last) ? 3 : 0;
-        2'b10: kind = 1;
-        2'b00: kind = 2;
-        default: kind = 5;
-      endcase
-      if (kind == 5 || kind < phase || kind > phase + 1 || (kind == phase + 1 && count[phase] == 0))
-        phase = 5;
-      if (phase != 5) begin
-        phase = kind;
-        count[kind]++;
-      end
-    end
-    $display("status sweep: %0d blocks, I=%0d, block %0d, STATUS by cycle:%s", blocks, iterations, target, trace);
-    if (phase == 5 || count[0] == 0 || count[1] == 0 || count[2] == 0 || (last ? phase != 2 : phase != 3 || count[2] != 1))
-      fail($sformatf("STATUS across the end of block %0d's decoding (I=%0d) is not decoding, outputting, %s:%s",
-                     target, iterations, last ? "then neither" : "one cycle of neither, then the next block's decoding", trace));
-    outputting = count[1];
-    ready_force = -1;
-  endtask
-
-  task automatic test_status_edges();
-    int played;
-    int outputting;
-    played = 0;
-    status_sweep(1, 1, 0, played, outputting);
-    $display("FIGURE status_output_cycles_s5 %0d", outputting);
-    status_sweep(2, 2, 0, played, outputting);
-    status_sweep(2, 2, 1, played, outputting);
-    check_idle_registers();
-    expect_counters(played, 0, 0, 0);
   endtask
 
   // RESET TESTS
@@ -1915,8 +1763,6 @@ module tdec_tb;
     pclk_phase_ns = 1.3 + 0.001 * real'(rand32() % 17000);
     pclk_period_ns = 20.0 * (1.0 + 0.0005 * real'(int'(rand32() % 9) - 4));
     if (test_name == "workload") pclk_period_ns = 20.0;
-    // a whole number of clk periods, no faster than the nominal 20 ns
-    if (test_name == "status_edges") pclk_period_ns = clk_period_ns * $ceil(20.0 / clk_period_ns - 0.001);
     if ($value$plusargs("pclk_ns=%f", value)) pclk_period_ns = value;
     if ($value$plusargs("win=%d", seed_arg)) ref_win = seed_arg;
     clk_drive_ns = clk_period_ns * 0.1;
@@ -1954,7 +1800,6 @@ module tdec_tb;
       "saturated": test_random_traffic(15, 15);
       "malformed": test_malformed();
       "registers": test_registers();
-      "status_edges": test_status_edges();
       "reset_core": test_reset(R_CORE);
       "reset_apb": test_reset(R_APB);
       "reset_both": test_reset(R_BOTH);

@@ -4,10 +4,11 @@ Step fault ECO plan
 
 This is the plan by which release 1.1 was made, kept as the record of its
 spare-cell change. Release 2.0 takes the step fault check into the sources
-(``rtl/``, ``tb/``, ``tests/unit/`` and ``doc/``), so the patches, the ECO
-stage and its configurations are no longer on main. Release 1.1 is rebuilt
-from its commit as the README says, and its run record is the release 1.1
-record under ``runs/``.
+(``rtl/``, ``tb/``, ``tests/unit/`` and ``doc/``), so main's build and CI
+no longer read the patches, the ECO stage and its configurations. They
+stand in ``eco/release_1_1/`` as they are at 8a2bcae, where they run.
+Release 1.1 is rebuilt from that commit as the README says, and its run
+record is the release 1.1 record under ``runs/``.
 
 The top writes back the results of all eight engines with ``u_pair0``'s
 ``wr_valid`` alone, and the strobes of ``u_pair1`` to ``u_pair3`` are unread.

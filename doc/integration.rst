@@ -854,13 +854,13 @@ one change of function is in STATUS: STATUS[1] stays 1 in the cycle that
 hands a block to the output, in which release 2.0 read neither STATUS[1]
 nor STATUS[2] (Interface specification, Registers). An integrator of
 release 2.0 takes new views and new power figures, and changes nothing
-else. Release 2.1 is not yet signed off: the figures
-below are those of its first full pass at ab5a6bb (one ``make signoff``
-from a clean checkout, runs/release_2_1.rst), on which three own checks
-missed. Their fixes change only the clock tree's bank taps at the top and
-the partition's setup margin, so the figures are expected to move by a
-few hundredths of a nanosecond and milliwatt; the release build will give
-the final ones.
+else. Release 2.1 is not yet released: the figures below are those of
+one ``make signoff`` from a clean checkout at 20914b8
+(runs/release_2_1.rst), which passed every sign-off run and own check but
+the fill bound, where three partition scan outputs miss their hold budget
+by up to 0.067 ns. Its fix belongs in the top's repair and a new top layout,
+which may move the top's figures by a few hundredths of a nanosecond and
+milliwatt.
 
 What changed inside
 -------------------
@@ -871,7 +871,7 @@ What changed inside
   clock gate per entry instead of shifting 128 stages every cycle. The
   write head, its order and the read round trip are unchanged.
 * The bank clocks stand on their own early taps as before, at least as
-  far ahead of their wrapper registers as in release 2.0 (0.43 to 0.49 ns
+  far ahead of their wrapper registers as in release 2.0 (0.48 to 0.58 ns
   for the LLR banks and 0.32 and 0.48 ns for the parity banks at the fast
   corner).
 
@@ -882,33 +882,33 @@ Figures of release 2.1
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - figure (whole sign-off runs of the release build)
+   * - figure (whole sign-off runs of the build at 20914b8)
      - ``clk`` 8.333 ns
      - ``clk`` 10 ns
      - runs
    * - power, ``tdec`` with its partitions and banks
-     - 253.50 mW (release 2.0: 293.79)
-     - 211.34 mW (release 2.0: 244.92)
+     - 253.26 mW (release 2.0: 293.79)
+     - 211.14 mW (release 2.0: 244.92)
      - ``tdec_120``, ``tdec``
    * - power, ``siso_pair``
-     - 34.63 mW (41.39)
-     - 28.86 mW (34.50)
+     - 34.65 mW (41.39)
+     - 28.88 mW (34.50)
      - ``siso_pair_120``, ``siso_pair``
    * - energy a block, 6,144 bits, six iterations
-     - 22.68 uJ (26.29)
-     - 22.69 uJ (26.30)
+     - 22.66 uJ (26.29)
+     - 22.67 uJ (26.30)
      - the same
    * - ``tdec`` setup / hold
-     - +0.648 / +0.057 ns
-     - +2.247 / +0.057 ns
+     - +0.912 / +0.054 ns
+     - +2.098 / +0.054 ns
      - ``tdec_120``, ``tdec``
    * - ``siso_pair`` setup / hold
-     - +0.295 / +0.059 ns
-     - +0.292 / +0.059 ns
+     - +0.500 / +0.056 ns
+     - +0.447 / +0.056 ns
      - ``siso_pair_120``, ``siso_pair``
    * - static IR drop, ``siso_pair`` / ``tdec``
-     - 0.047% / 0.101%
-     - 0.039% / 0.084%
+     - 0.051% / 0.099%
+     - 0.042% / 0.082%
      - the same
    * - throughput
      - 68.67 Mbps
@@ -925,10 +925,10 @@ release 2.0's figures can take release 2.1's in their place.
 Views
 -----
 
-Every hand-off file of release 2.0 will be written again from release
-2.1's release build by ``make handoff``, under the same names. The pins,
-their order and the outline come from the same floorplan scripts and
+Every hand-off file of release 2.0 is written again by ``make handoff``,
+under the same names; it ran on the build at 20914b8. The pins, their
+order and the outline come from the same floorplan scripts and
 constraints as release 2.0's; the netlists, parasitics and timing views
 are new, since the cells inside both levels changed. The abstracts have
-not yet been compared with release 2.0's, since ``make handoff`` has not
-run on a release 2.1 build.
+not been compared file by file with release 2.0's, whose build is no
+longer at hand.

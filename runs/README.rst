@@ -378,16 +378,40 @@ cells belong to stages that the run did not reach.
      - 0
      - not run
      - 4238.40 x 3231.90 die, 21,254 cells (198 spares)
+   * - `release 2.1 full pass at 20914b8 <release_2_1.rst>`_: ``make
+       signoff`` from a clean checkout, release runs
+     - 20914b8
+     - siso_pair
+     - GDS, ECO (nothing to repair), SIGNOFF PASS in both configurations
+       with the power goals (34.65 and 28.88 mW); release runs SIGNOFF
+       PASS
+     - +0.500 (8.333 ns); +0.447 (10 ns)
+     - 0
+     - +0.056
+     - 0
+     - 0, extra rules included
+     - 719.04 x 2139.48 die, 35,207 cells (354 spares)
+   * - `release 2.1 full pass at 20914b8 <release_2_1.rst>`_: ``make
+       signoff`` from a clean checkout with STATUS[1] through the
+       hand-over cycle, ECO stage, tape-out DRC run, release runs
+     - 20914b8
+     - tdec
+     - GDS, ECO (nothing to repair), SIGNOFF PASS in both configurations
+       with the power goals (253.26 and 211.14 mW); tape-out run clean in the main and extra rules; every
+       own check passed but the fill bound (partition hold budget
+       -0.067 ns at ``u_pair1`` ``scan_out[1]``)
+     - +0.912 (8.333 ns); +2.098 (10 ns)
+     - 0
+     - +0.054
+     - 0
+     - 0 in the main and extra rules; keep-out density windows pending
+     - 4238.40 x 3231.90 die, 21,010 cells (198 spares)
 
 Pictures
 --------
 
-``tdec_place.png`` and ``tdec_route.png`` are drawn from the placed and
-the final DEF of release 2.0's build at 87aa145 (``make pictures`` and
-``make picture-tdec`` draw them). ``siso_pair_place.png`` and
-``siso_pair_route.png`` were committed from the closure build at 993aa9d;
-drawn again from release 2.0's build, they came out the same pixel for
-pixel.
+The four pictures are drawn from the placed and final DEFs of the full
+pass at 20914b8 (``make pictures`` and ``make picture-tdec`` draw them).
 
 Records
 -------
@@ -429,7 +453,9 @@ Records
 * `power_release_2_0.rst <power_release_2_0.rst>`_: release 2.0's power
   by unit, by cell class and, for three flops, by pin, before any change
   of release 2.1.
-* `release_2_1.rst <release_2_1.rst>`_: release 2.1's trials and its
-  first full pass at ab5a6bb: power before and after by unit and class,
-  the bank clock leads, the ECO stage, the three own checks that missed
-  and their fixes on trial layouts.
+* `release_2_1.rst <release_2_1.rst>`_: release 2.1's trials, its first
+  full pass at ab5a6bb (power before and after by unit and class, the bank
+  clock leads, the ECO stage, the three own checks that missed and their
+  fixes on trial layouts) and the full pass at 20914b8 with STATUS[1]
+  held through the hand-over cycle (sign-off, own checks, the fill bound's
+  miss, tape-out and release runs).

@@ -2,21 +2,22 @@ Release 2.1
 ===========
 
 Release 2.1 is release 2.0 with less power on the same workload: the same
-function, 10,737 cycles a block, ports, pins and pin order, macros,
+function but for one cycle of STATUS (below), 10,737 cycles a block, ports, pins and pin order, macros,
 outline, keep-out, clocks, uncertainty, OCV, port budgets and scan chains,
 signed off in the same four configurations. Two RTL changes make the
 saving: the partition's store entries see write data only while their
 group is written, and the top's replay buffer is written in place instead
 of shifting every cycle (design plan, Power on the workload).
 
-The layouts were built from commit ab5a6bb by one ``make signoff`` in a
-clean clone of main at that commit, with ``build/`` linked to an empty
-folder (14:46 to 17:34). ``make release`` and ``make eco-demo`` ran on the
-same build. The RTL was frozen again at ab5a6bb, the first full pass.
-After it, two flow fixes for the own checks that missed were made and
-tried on trial layouts (section Own checks); the clean rebuild at the
-fixed commit and the release are still to run. The final layouts of this
-build:
+Two builds are recorded here. The first full pass was built from commit
+ab5a6bb by one ``make signoff`` in a clean clone of main at that commit,
+with ``build/`` linked to an empty folder (14:46 to 17:34). ``make
+release`` and ``make eco-demo`` ran on the same build. The RTL was frozen
+again at ab5a6bb. After it, two flow fixes for the own checks that missed
+were made and tried on trial layouts (section Own checks). The second
+build, at 20914b8, is main with those fixes and with STATUS[1] held
+through the hand-over cycle (section Full pass at 20914b8). The final
+layouts of the first full pass:
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +399,214 @@ The release bars of the sign-off command pass on these layouts, but the
 own checks above did not, so no release was made from them. ``make
 handoff`` was not run on this build.
 
+Full pass at 20914b8
+--------------------
+
+One ``make signoff`` in a clean clone of main at 20914b8, with ``build/``
+linked to an empty folder (01:44 to 04:59 on 2026-12-26), then ``make
+release``, ``make handoff``, ``make eco-demo``, ``make pictures`` and
+``make picture-tdec`` on the same build. Against the first full pass it
+holds the two flow fixes of the own checks (06be681, 8890a1b) and one RTL
+change at the top: the sequencer's decoding flag, which drives only
+STATUS[1], also holds in the cycle in which the finished block is handed to
+the output unit (5c42b88). Before it, STATUS read 0x8 (neither decoding nor
+outputting) in that cycle. The new bench ``tests/unit/status_edges_tb.sv``
+(``make top-status``, in CI) reads STATUS in every ``clk`` cycle of a
+window around the end of each block's decoding and fails on the sequencer
+without the change (``make status-edges-negative``: all three sweeps,
+``0a ... 0a 08 0c``). A first clean run at 5c42b88 was stopped during its
+partition runs: that commit had put the test into the top-level testbench,
+which the sign-off limits lock, and both partition runs failed the lock
+check (one locked file changed), and CI's run at c751b30 failed the
+design check (13 bench runs for at most 12). The test moved to its own
+bench at 20914b8, with the layouts' inputs unchanged.
+
+The final layouts of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/siso_pair/final.def``
+     - 2eca7d9262af1ac02dce26e046da7872642ecd37a9729801bf8acf453f795355
+   * - ``build/siso_pair/siso_pair.gds``
+     - 2a1719b4ae2bd2f17ff4f14a58b810961ea0b666ef702464e5174322d42eb8a3
+   * - ``build/tdec/final.def``
+     - ec2dafb8c77c8d642264176e1140082726b42129d888e112aa7fa972fc99328d
+   * - ``build/tdec/final.gds``
+     - 7af3e7d035b19a09971f8ebf59e0e571bc7450a0f01ee363fa748228030c8060
+
+From the ``make signoff`` log::
+
+    SIGNOFF PASS siso_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS siso_pair_120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tdec: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS tdec_120: 30 passed; not applicable: frozen, rebuilt, faults, record
+    ...
+    siso_pair_120          exit 0
+    siso_pair              exit 0
+    tdec_120               exit 0
+    tdec                   exit 0
+    tdec_tapeout           exit 0
+    handoff-sdc            exit 0
+    own-checks             exit 0
+    own-checks-fill-bound  exit 2
+    signoff: some steps failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``siso_pair_120``
+     - ``tdec_120``
+     - ``siso_pair``
+     - ``tdec``
+   * - power (mW), goal
+     - 34.65, at most 36.0
+     - 253.26, at most 264
+     - 28.88, at most 30.0
+     - 211.14, at most 220
+   * - setup slack, slow corner (ns)
+     - +0.500
+     - +0.912
+     - +0.447
+     - +2.098
+   * - hold slack, fast corner (ns)
+     - +0.056
+     - +0.054
+     - +0.056
+     - +0.054
+   * - setup slack in ``shift``, slow corner (ns)
+     - +0.501
+     - +1.446
+     - +0.829
+     - +3.113
+   * - static IR drop
+     - 0.051%
+     - 0.099%
+     - 0.042%
+     - 0.082%
+   * - throughput (Mbps)
+     -
+     - 68.67
+     -
+     - 57.22
+
+Energy a block of 6,144 bits at six iterations, power times 10,737
+cycles: 22.66 uJ at 8.333 ns and 22.67 uJ at 10 ns. The partition has
+29,056 cells synthesized and 35,205 placed (58.62% of its core after
+repair), and starts at 54.30% of the released core; the top has 13,806
+synthesized and 20,998 placed. Both outlines are release 2.0's.
+
+Both ECO stages found nothing to repair (``eco: nothing was fixed``; the
+partition before it at +0.370/+0.053 ns, the top at +0.342/+0.039 ns by
+the stages' own timing). ``make eco-demo`` on this build's routed
+partition at the demonstration's shortened period::
+
+    before: setup -0.163 ns (tns -0.674) at slow, hold 0.053 ns (tns 0.000) at fast
+    after: setup 0.184 ns (tns 0.000) at slow, hold 0.054 ns (tns 0.000) at fast
+    eco: 158 cells sized, 0 added, 0 removed, 689 nets rerouted
+
+Bank clock leads at the fast corner (clock tree stages): LLR banks 0.476
+to 0.582 ns, parity banks 0.321 and 0.481 ns, each at least release 2.0's.
+
+Own checks, from the same log::
+
+    flat-timing  PASS
+    flat-timing-mission PASS
+    port-skew    PASS
+        FIGURE port_skew_slow registers 0.327 partitions 0.055
+        FIGURE port_skew_fast registers 0.123 partitions 0.036
+    channels     PASS
+        FIGURE channels widest 39.84
+    utilization  PASS
+        FIGURE utilization start 54.30
+    keepout      PASS
+    round-trip   PASS
+    xprop        PASS
+    scan-shift   PASS
+    one-partition PASS
+    pair-budgets PASS
+        FIGURE pair_budgets_func_slow setup 0.170 hold 0.079 untimed 276
+        FIGURE pair_budgets_func_fast setup 0.701 hold 0.101 untimed 276
+    handoff-sdc-check PASS
+
+Flat timing at 8.333 ns: setup +0.499 ns, hold +0.054 ns; at 10 ns setup
++2.098 ns, hold +0.054 ns. The hand-off SDCs: 48 of 48 within 0.0074 ns
+of their sign-off runs. The three own checks that missed on the first
+full pass now pass: partition clock pins 0.055 ns apart at the slow corner
+(0.143 ns before), ``u_pair1``'s read data hold budget +0.151 ns at the
+fast corner (-0.008 ns before). The worst hold budget of all four
+placements is now ``u_pair1``'s ``scan_out[1]`` at the slow corner,
++0.079 ns.
+
+The fill bound missed::
+
+    FAIL pair budgets func slow u_pair1 scan_out: setup 1.335 ns at scan_out[5], hold -0.067 ns at scan_out[1]
+    FAIL pair budgets shift slow u_pair1 scan_out: setup 17.168 ns at scan_out[5], hold -0.067 ns at scan_out[1]
+
+At the bound the flat timing passed (8.333 ns: setup +0.104 ns, hold
++0.035 ns) and so did the partition clock pins (0.060 ns slow, 0.039 ns
+fast); the partition's alpha store read, which missed on the first full
+pass, now reads above the bound. Three of ``u_pair1``'s scan outputs miss
+their hold budget at the slow corner (``scan_out[1]`` -0.067 ns,
+``scan_out[7]`` -0.052 ns, ``scan_out[0]`` -0.046 ns; ``u_pair2``'s
+``scan_out[7]`` is at +0.005 ns). With the fill as ground, the top's hold
+requirement at those pins rose by 0.354 ns and the partition's clock at
+its registers by 0.208 ns, and the top's repair had left them 0.079 ns
+above the budget without fill. The miss stands in ``signoff/pending``
+(``fill-bound``); a hold margin for the fill at the partitions' output
+budgets in the top's repair, and a new layout and sign-off of the top,
+are the next step.
+
+Tape-out run (``--only drc``, two threads, after both top runs; 45
+minutes)::
+
+    KLayout DRC run for tables 'main' completed in 268.23 seconds
+    KLayout DRC run for tables 'nwell nbulay' completed in 191.03 seconds
+    KLayout DRC run for maximum ruleSet completed in 1923.48 seconds
+    KLayout DRC run for density table completed in 1802.8 seconds
+    OPEN  drc          3 of 9 items passed, 2701 s
+    SIGNOFF PARTIAL tdec_tapeout (not signed off): 0 passed; open: drc
+
+The kit's main and extra rules found nothing on the filled top. The 34
+markers are the 800 um density windows over the monitor keep-out, as on
+release 2.0: six each for AFil.g2 and M1Fil.h to M4Fil.h, four for
+M5Fil.h. Their coverage with fill, from ``scripts/keepout_windows.py`` on
+the density deck's input (the six windows at 400 um steps from the
+corner)::
+
+    Activ: 0.0 1.7 1.2 2.8 19.5 19.6 (min 0.0, max 19.6) %
+    Metal1: 0.0 1.7 1.6 3.2 22.7 22.6 (min 0.0, max 22.7) %
+    Metal2: 0.0 2.3 2.2 4.4 19.1 19.0 (min 0.0, max 19.1) %
+    Metal3: 0.0 2.3 2.2 4.4 20.2 20.0 (min 0.0, max 20.2) %
+    Metal4: 0.0 2.3 2.2 4.4 21.1 20.8 (min 0.0, max 21.1) %
+    Metal5: 0.0 2.3 2.2 4.4 27.5 28.6 (min 0.0, max 28.6) %
+
+The rows in ``signoff/pending`` now give these figures.
+
+``make release`` on the same build (the four configurations with
+``--release``, nothing may be open)::
+
+    SIGNOFF PASS siso_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS siso_pair_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tdec: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS tdec_120: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars of the sign-off command pass on these layouts, but the
+fill bound did not, so no release was made from them.
+
+``make handoff`` wrote the views of both levels and both clocks into
+``build/handoff``. They were not compared file by file with the first full
+pass's or release 2.0's, whose builds are no longer on this machine.
+
 Not checked
 -----------
 
+* The STATUS bench covers the end of decoding. The start of STATUS[1]
+  after a tail beat and the range of a block's first output beat
+  (Interface specification) are not checked by a committed test.
 * The stores' equivalence with release 2.0's RTL holds with ``scan_en``
   at 0 only. With ``scan_en`` free the checker finds a difference, since
   in the RTL an open gate now loads the gated word; in the netlist the
